@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. R1 to
+R15 are their findings. A second reading of the plan found R16 to R20. Every
+fix below is part of the specification, and no requirement was eased.
+
+Bench runs are named by their testbench run (``workload``, ``permutation``,
+``reset``, ``ahb``, ``bubble``, ``backpressure``, ``framing``, ``enable``,
+``neighbour``). The Murphi models are ``ring`` and ``allocator``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Escape regions on ring A all full, one queue with 10 shared slots free.
+       A terminal packet enters on VC1 against that shared room, then a VC0
+       grant takes the last shared slots, and no escape head can move.
+     - Serious
+     - Each escape VC has a private region of 10 slots, never shared, and is
+       compared against that region only.
+     - ``ring`` model, ``bubble`` at exactly 9 and 10 free escape slots
+   * - R2
+     - 15 escape packets on a ring of 16 packet buffers. A VC0 packet from
+       ``local_a1`` falls back to VC1 on ``local_a0``, is judged continuing by
+       port alone, and takes the last bubble.
+     - Serious
+     - Continuing means the same ring, direction and VC. The allocator
+       request carries the input VC.
+     - ``ring`` model, ``bubble`` with a VC0 to VC1 change on one ring
+   * - R3
+     - With one request per input, a head blocked on a busy output holds up
+       the other VCs, and uniform random traffic stalls near 0.62.
+     - Serious
+     - A route entry and a request per VC, and a two-stage allocator that
+       picks a VC per input, then an input per output.
+     - reference model prediction, ``workload`` (``uniform_throughput``)
+   * - R4
+     - Four heads meet on ``u_rt_west`` under permutation traffic and wait 0
+       to 3 cycles on a 10-cycle path, so the last leaves at 13.
+     - Serious
+     - An 8-cycle path (lookup driven from the input register, selection on
+       the read data), so the worst head leaves at 11.
+     - ``permutation`` (``head_latency_cycles``, four heads on one table)
+   * - R5
+     - A granted head followed by a five-cycle gap. The fixed read schedule
+       reads body 1 at the edge it is written, through an unset pointer.
+     - Serious
+     - A packet's flits must come in five consecutive cycles. A gap is filled
+       with filler and flagged.
+     - ``framing``
+   * - R6
+     - Head, three bodies, then a head in the tail slot. The fifth read
+       follows an unwritten pointer, frees a live slot and returns a surplus
+       credit.
+     - Serious
+     - The open packet is completed with filler and flagged, the early head's
+       packet is dropped with its five credits owed, and the list is never
+       read past a written slot.
+     - ``framing`` (early head, missing tail, body without head, slot count
+       checked afterwards)
+   * - R7
+     - A tile is reset alone. Its held flits never return credits, and its
+       counters restart full while the downstream still holds its flits, so
+       a later credit overflows.
+     - Serious
+     - A ready bit in each direction. The upstream stops granting while it is
+       low and reloads on its rise, counters clamp, and reset lasts at least
+       8 cycles. Each port's first accepted cycle is specified.
+     - ``reset`` (mid-traffic, minimum length, access in the first cycle
+       after reset), ``ring`` model
+   * - R8
+     - A configured neighbour sends before software has written the route
+       tables, and the entries still hold power-up bits, since reset does not
+       clear an SRAM.
+     - Serious
+     - Both tables are cleared in 256 cycles after reset, entries carry a
+       valid bit, ``P_rx_ready`` stays low until the port is enabled, and an
+       invalid entry is drained and counted.
+     - ``enable`` (traffic before enable), ``ahb`` (invalid entry)
+   * - R9
+     - A 48 um strip has 1,312 usable M4 and M6 tracks against about 1,250
+       crossbar wires (95%), with route tables under the bus blocking M4.
+     - Serious
+     - A strip of about 70 um (about 70% load), route tables at its ends.
+     - first top-level global route and its congestion map
+   * - R10
+     - The partition's 4,323 um2 in 8,505 um2 gives 50.8%, and port and hold
+       buffers, taps and the tree bring it to 54.3 to 55.1%.
+     - Serious
+     - About 5,100 um2 placed in 9,500 um2 of core (176 x 54 um), die about
+       368 x 182 um, buffers carried in the cell estimate.
+     - cell count at first synthesis, utilization at first placement
+   * - R11
+     - The register-to-register budget was about 85 ps too generous.
+     - Minor
+     - 766 ps inside a level and 690 ps between levels.
+     - flat timing at sign-off
+   * - R12
+     - A partition view written with ``set_driving_cell`` on ``clk`` adds
+       about 25 ps per arc, more than the 20 ps latency match.
+     - Minor
+     - Views are written without it, one corner per session.
+     - published latency against the flat figure
+   * - R13
+     - With ``scan_en`` held at 1 in the flow, clock gates pass no clock in
+       timing and hold repair misses gated scan paths.
+     - Minor
+     - The flow leaves ``scan_en`` free, and only sign-off's ``shift`` mode
+       holds it.
+     - ``shift`` hold at sign-off, scan shift simulation
+   * - R14
+     - A spread of 370 +- 40 ps can put a port register more than 50 ps from
+       the mean.
+     - Minor
+     - Port registers are placed within 25 ps of the mean.
+     - clock report (port register group), port budgets at sign-off
+   * - R15
+     - Two packets of room were asked only of escape VCs entering a ring, while
+       the requirement asks it of every entering packet.
+     - Minor
+     - The rule applies to every VC.
+     - ``ring`` model, ``bubble``
+   * - R16
+     - A tile reset alone reloads full credits while its neighbour's queue
+       still holds the tile's old flits.
+     - Serious
+     - When a port's registered ``P_tx_ready`` falls, its ``P_rx_ready`` is
+       held low until its queue is empty, all credits are sent and 16 cycles
+       have passed.
+     - ``neighbour``
+   * - R17
+     - A packet entering a ring needs 10 free flits, but continuing packets
+       keep taking each freed 5, so the entering packet can wait without
+       bound.
+     - Serious
+     - Open. The design has no age-based pause of continuing traffic yet. It
+       is listed under open items, and a fix will be checked in the ring
+       model first.
+     - ``ring`` model starvation watch (not yet passing)
+   * - R18
+     - The 370 ps insertion target does not match neighbours near 595 ps, and
+       link ports have no skew budget, so links between tiles see the
+       difference as skew.
+     - Serious
+     - The die delivers ``clk`` to the tile's pin so that the tile's mean sink
+       arrival matches the neighbours'. The tile publishes its mean insertion
+       from its ``clk`` pin, and the die adds the difference ahead of the pin.
+     - clock report
+   * - R19
+     - A port disabled and quickly re-enabled reloads the upstream's credits
+       while a granted packet is still on its way.
+     - Serious
+     - The rule of R16. ``P_rx_ready`` stays low at least 16 cycles, longer
+       than a granted packet takes to arrive, and until the queue is empty.
+     - ``neighbour``
+   * - R20
+     - A packet with a gap returns more credits than it was charged.
+     - Serious
+     - A malformed packet is completed with filler, and its flits beyond the
+       fifth position are dropped without credit up to the next head, so
+       exactly five credits return per packet.
+     - ``framing``

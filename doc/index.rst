@@ -1,0 +1,10 @@
+Group switch tile
+=================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,41 @@
+include = "signoff/group_switch.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/group_switch/1_synth.v"
+odb = "build/group_switch/6_final.odb"
+gds = "build/group_switch/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/group_switch.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/group_switch.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# The hardened partition
+[[macro]]
+name = "port_pair"
+lef = "build/port_pair/port_pair.lef"
+gds = "build/port_pair/6_final.gds"
+lib = { slow = "build/port_pair/port_pair_SS.lib", fast = "build/port_pair/port_pair_FF.lib", typical = "build/port_pair/port_pair_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
