@@ -49,11 +49,11 @@ package gsw_pkg;
   localparam int READY_QUIET_CYCLES = 16;
 
   function automatic logic is_ring_port(input logic [PORT_W-1:0] port);
-    return port inside {PORT_LOCAL_A0, PORT_LOCAL_A1, PORT_LOCAL_B0, PORT_LOCAL_B1};
+    return (port[PORT_W-1:1] == PORT_LOCAL_A0[PORT_W-1:1]) || (port[PORT_W-1:1] == PORT_LOCAL_B0[PORT_W-1:1]);
   endfunction
 
   function automatic logic is_global_port(input logic [PORT_W-1:0] port);
-    return port inside {PORT_GLOBAL0, PORT_GLOBAL1};
+    return port[PORT_W-1:1] == PORT_GLOBAL0[PORT_W-1:1];
   endfunction
 
   // A packet continues on a ring when it leaves the port opposite its

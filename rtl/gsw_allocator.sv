@@ -1,0 +1,312 @@
+// VC and switch allocator with the output credit counters.
+// Each cycle every input picks, round robin, one VC whose request can go now (the output is free
+// and ready and its counter for the out VC holds the room the bubble rule asks), and every output
+// then picks, round robin, one of the inputs that chose it. Grant, counter decrement and the new
+// room flags are all registered at the same edge, so the next cycle's compare sees the new count.
+module gsw_allocator
+  import gsw_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [NUM_PORTS*NUM_VCS-1:0]        request_valid,
+  input  logic [NUM_PORTS*NUM_VCS-1:0]        request_drop,
+  input  logic [NUM_PORTS*NUM_VCS*PORT_W-1:0] request_port,
+  input  logic [NUM_PORTS*NUM_VCS*VC_W-1:0]   request_vc,
+  input  logic [NUM_PORTS-1:0]                credit_valid,
+  input  logic [NUM_PORTS*VC_W-1:0]           credit_vc,
+  input  logic [NUM_PORTS-1:0]                downstream_ready,
+  output logic [NUM_PORTS-1:0]                grant_valid,
+  output logic [NUM_PORTS*VC_W-1:0]           grant_vc,
+  output logic [NUM_PORTS-1:0]                select_valid,
+  output logic [NUM_PORTS*NUM_PORTS-1:0]      select_onehot,
+  output logic [NUM_PORTS-1:0]                room_one,
+  output logic [NUM_PORTS-1:0]                room_two,
+  output logic [NUM_PORTS-1:0]                output_ready,
+  output logic [NUM_PORTS-1:0]                credit_overflow
+);
+
+  localparam int REQUESTS = NUM_PORTS * NUM_VCS;
+  localparam logic [2:0] HOLD_CYCLES = 3'(PACKET_FLITS - 1);
+
+  function automatic logic [PORT_W-1:0] port_index(input logic [NUM_PORTS-1:0] one_hot);
+    port_index = '0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      port_index = port_index | (one_hot[k] ? PORT_W'(k) : '0);
+    end
+  endfunction
+
+  function automatic logic [VC_W-1:0] vc_index(input logic [NUM_VCS-1:0] one_hot);
+    vc_index = '0;
+    for (int k = 0; k < NUM_VCS; k++) begin
+      vc_index = vc_index | (one_hot[k] ? VC_W'(k) : '0);
+    end
+  endfunction
+
+  // Output state
+  logic [NUM_PORTS-1:0] ready_q;
+  logic [NUM_PORTS-1:0] output_granted;
+  logic [NUM_PORTS-1:0] output_open;
+  logic [NUM_PORTS-1:0] fit_one_q [3];
+  logic [NUM_PORTS-1:0] fit_two_q [3];
+  logic [NUM_PORTS-1:0] output_request [NUM_PORTS];
+  logic [NUM_PORTS-1:0] winner [NUM_PORTS];
+  logic [2:0]           output_hold_q [NUM_PORTS];
+
+  // Input state
+  logic [NUM_PORTS-1:0] input_free_q;
+  logic [NUM_PORTS-1:0] input_granted;
+  logic [NUM_PORTS-1:0] pick_drop;
+  logic [NUM_PORTS-1:0] pick_class [3];
+  logic [NUM_VCS-1:0]   pick [NUM_PORTS];
+  logic [NUM_PORTS-1:0] won_by_input [NUM_PORTS];
+
+  // Request qualification
+  logic [REQUESTS-1:0]  eligible;
+  logic [REQUESTS-1:0]  escape_one_vc;
+  logic [REQUESTS-1:0]  escape_three_vc;
+  logic [NUM_PORTS-1:0] port_hit [REQUESTS];
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
+    for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
+      localparam int R = NUM_VCS * i + v;
+
+      logic [PORT_W-1:0] port;
+      logic [VC_W-1:0]   out_vc;
+      logic              two;
+      logic              room;
+
+      assign port = request_port[PORT_W*R +: PORT_W];
+      assign out_vc = request_vc[VC_W*R +: VC_W];
+      assign two = needs_two_packets(PORT_W'(i), VC_W'(v), port, out_vc);
+
+      // Out VC 1 and 3 have private regions, 0 and 2 share one
+      always_comb begin
+        if (!out_vc[0]) begin
+          room = two ? fit_two_q[0][port] : fit_one_q[0][port];
+        end else if (!out_vc[1]) begin
+          room = two ? fit_two_q[1][port] : fit_one_q[1][port];
+        end else begin
+          room = two ? fit_two_q[2][port] : fit_one_q[2][port];
+        end
+      end
+
+      assign eligible[R] = request_valid[R] & input_free_q[i] & (request_drop[R] | room);
+      assign escape_one_vc[R] = out_vc == 2'd1;
+      assign escape_three_vc[R] = out_vc == 2'd3;
+
+      for (genvar o = 0; o < NUM_PORTS; o++) begin : g_hit
+        assign port_hit[R][o] = !request_drop[R] && (port == PORT_W'(o));
+      end
+    end
+
+    // Stage 1: one VC per input
+    gsw_round_robin #(
+      .N(NUM_VCS)
+    ) u_vc_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(eligible[NUM_VCS*i +: NUM_VCS]),
+      .advance(input_granted[i]),
+      .grant  (pick[i])
+    );
+
+    assign pick_drop[i] = |(pick[i] & request_drop[NUM_VCS*i +: NUM_VCS]);
+    assign pick_class[1][i] = |(pick[i] & escape_one_vc[NUM_VCS*i +: NUM_VCS]);
+    assign pick_class[2][i] = |(pick[i] & escape_three_vc[NUM_VCS*i +: NUM_VCS]);
+    assign pick_class[0][i] = !pick_class[1][i] && !pick_class[2][i];
+
+    for (genvar o = 0; o < NUM_PORTS; o++) begin : g_route
+      logic [NUM_VCS-1:0] to_output;
+
+      for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc_hit
+        assign to_output[v] = port_hit[NUM_VCS*i+v][o];
+      end
+
+      assign output_request[o][i] = |(pick[i] & to_output);
+      assign won_by_input[i][o] = winner[o][i];
+    end
+
+    // A drop is granted without an output
+    assign input_granted[i] = pick_drop[i] | (|won_by_input[i]);
+  end
+
+  // Stage 2: one input per output
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
+    logic [VC_W-1:0] returned_vc;
+    logic            counted;
+    logic            reload;
+    logic [2:0]      overflow;
+
+    gsw_round_robin #(
+      .N(NUM_PORTS)
+    ) u_input_arbiter (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .request(output_request[o]),
+      .advance(output_granted[o]),
+      .grant  (winner[o])
+    );
+
+    assign output_granted[o] = |output_request[o];
+
+    // Next cycle's room flags carry the busy window and ready, so that the
+    // requests see one registered bit per output, region and need. A grant
+    // always closes the output, which keeps the decrement off that path.
+    assign output_open[o] = !output_granted[o] && (output_hold_q[o] <= 3'd1) && downstream_ready[o];
+
+    // Credits only count while the downstream is ready; a rising ready reloads
+    assign returned_vc = credit_vc[VC_W*o +: VC_W];
+    assign counted = credit_valid[o] && ready_q[o];
+    assign reload = downstream_ready[o] && !ready_q[o];
+
+    // Region counters: shared pool, VC1, VC3
+    for (genvar c = 0; c < 3; c++) begin : g_region
+      localparam int FULL = (c == 0) ? SHARED_SLOTS : ESCAPE_SLOTS;
+      localparam int WIDTH = $clog2(FULL + 1);
+      localparam logic [WIDTH-1:0] FULL_COUNT = WIDTH'(FULL);
+      localparam logic [WIDTH-1:0] PACKET = WIDTH'(PACKET_FLITS);
+      localparam logic [WIDTH-1:0] TWO_PACKETS = WIDTH'(2 * PACKET_FLITS);
+
+      logic             credit;
+      logic             take;
+      logic             at_full;
+      logic [WIDTH-1:0] count_q;
+      logic [WIDTH-1:0] after_take;
+      logic [WIDTH-1:0] after_credit;
+      logic [WIDTH-1:0] kept;
+
+      if (c == 0) begin : g_shared_credit
+        assign credit = counted && !returned_vc[0];
+      end else begin : g_escape_credit
+        assign credit = counted && returned_vc[0] && (returned_vc[1] == (c == 2));
+      end
+
+      // A credit at a full counter is dropped and flagged, even in a grant cycle
+      assign take = |(winner[o] & pick_class[c]);
+      assign at_full = count_q == FULL_COUNT;
+      assign after_take = count_q - PACKET + WIDTH'(credit && !at_full);
+      assign after_credit = (credit && !at_full) ? count_q + 1'b1 : count_q;
+      assign kept = reload ? FULL_COUNT : after_credit;
+      assign overflow[c] = credit && at_full;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count_q <= '0;
+          fit_one_q[c][o] <= 1'b0;
+          fit_two_q[c][o] <= 1'b0;
+        end else begin
+          count_q <= take ? after_take : kept;
+          fit_one_q[c][o] <= output_open[o] && (kept >= PACKET);
+          fit_two_q[c][o] <= output_open[o] && (kept >= TWO_PACKETS);
+        end
+      end
+
+      // Only the shared pool is broadcast to route selection
+      if (c == 0) begin : g_broadcast
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            room_one[o] <= 1'b0;
+            room_two[o] <= 1'b0;
+          end else begin
+            room_one[o] <= take ? (after_take >= PACKET) : (kept >= PACKET);
+            room_two[o] <= take ? (after_take >= TWO_PACKETS) : (kept >= TWO_PACKETS);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_overflow[o] <= 1'b0;
+      end else begin
+        credit_overflow[o] <= |overflow;
+      end
+    end
+  end
+
+  assign output_ready = ready_q;
+
+  // Busy windows: the next grant of an input or output comes five edges later
+  logic [2:0] input_hold_q [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_hold_q[p] <= '0;
+        input_hold_q[p] <= '0;
+        input_free_q[p] <= 1'b1;
+        ready_q[p] <= 1'b0;
+      end else begin
+        ready_q[p] <= downstream_ready[p];
+
+        if (output_granted[p]) begin
+          output_hold_q[p] <= HOLD_CYCLES;
+        end else if (output_hold_q[p] != 3'd0) begin
+          output_hold_q[p] <= output_hold_q[p] - 3'd1;
+        end
+
+        if (input_granted[p]) begin
+          input_hold_q[p] <= HOLD_CYCLES;
+        end else if (input_hold_q[p] != 3'd0) begin
+          input_hold_q[p] <= input_hold_q[p] - 3'd1;
+        end
+        input_free_q[p] <= !input_granted[p] && (input_hold_q[p] <= 3'd1);
+      end
+    end
+  end
+
+  // Grants to the partitions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= '0;
+    end else begin
+      grant_valid <= input_granted;
+    end
+  end
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_grant_vc
+    always_ff @(posedge clk) begin
+      grant_vc[VC_W*i +: VC_W] <= vc_index(pick[i]);
+    end
+  end
+
+  // Crossbar select: the grant delayed two edges, then held for the packet.
+  // The select leaves one-hot, so the crossbar is a plain AND-OR per bit.
+  logic [NUM_PORTS-1:0] granted_1_q;
+  logic [NUM_PORTS-1:0] granted_2_q;
+  logic [PORT_W-1:0]    input_1_q [NUM_PORTS];
+  logic [PORT_W-1:0]    input_2_q [NUM_PORTS];
+  logic [2:0]           select_hold_q [NUM_PORTS];
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_select
+    always_ff @(posedge clk) begin
+      input_1_q[o] <= port_index(winner[o]);
+      input_2_q[o] <= input_1_q[o];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        granted_1_q[o] <= 1'b0;
+        granted_2_q[o] <= 1'b0;
+        select_valid[o] <= 1'b0;
+        select_onehot[NUM_PORTS*o +: NUM_PORTS] <= '0;
+        select_hold_q[o] <= '0;
+      end else begin
+        granted_1_q[o] <= output_granted[o];
+        granted_2_q[o] <= granted_1_q[o];
+
+        if (granted_2_q[o]) begin
+          select_valid[o] <= 1'b1;
+          select_onehot[NUM_PORTS*o +: NUM_PORTS] <= NUM_PORTS'(1) << input_2_q[o];
+          select_hold_q[o] <= HOLD_CYCLES;
+        end else if (select_hold_q[o] != 3'd0) begin
+          select_hold_q[o] <= select_hold_q[o] - 3'd1;
+        end else begin
+          select_valid[o] <= 1'b0;
+          select_onehot[NUM_PORTS*o +: NUM_PORTS] <= '0;
+        end
+      end
+    end
+  end
+
+endmodule
