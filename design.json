@@ -39,25 +39,28 @@
     "top": "group_switch_tb",
     "files": [
       "tb/gsw_tb_pkg.sv",
-      "tb/group_switch_tb.sv",
-      "tb/gsw_tb_ahb_master.sv",
+      "tb/gsw_tb_link_sender.sv",
       "tb/gsw_tb_link_receiver.sv",
-      "tb/gsw_tb_link_sender.sv"
+      "tb/gsw_tb_ahb_master.sv",
+      "tb/group_switch_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=permutation +seed=2",
-      "+test=reset +seed=3",
-      "+test=ahb +seed=4",
-      "+test=bubble +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=framing +seed=7",
-      "+test=enable +seed=8",
-      "+test=neighbour +seed=9"
-    ]
+      "+test=permutation +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=ahb +seed=1",
+      "+test=bubble +seed=1",
+      "+test=fill +seed=1",
+      "+test=framing +seed=1",
+      "+test=framing +seed=2",
+      "+test=enable +seed=1",
+      "+test=ready +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/gsw_model.py",

@@ -1,0 +1,1447 @@
+// Self-checking testbench of the group switch tile. The bench plays the eight link
+// neighbours and the AHB-Lite master, and the +test plusarg picks one run. Each run
+// loads the route tables, offers its traffic and checks every packet, credit, ready
+// change and register against the bench's own model of the specification.
+module group_switch_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gsw_tb_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 20000;
+  localparam int NOMINAL_LATENCY = 8;
+  localparam int WORST_LATENCY = 11;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+
+  // Link lines by port number
+  logic         rx_valid [PORTS];
+  logic [1:0]   rx_vc [PORTS];
+  logic         rx_head [PORTS];
+  logic         rx_tail [PORTS];
+  logic [127:0] rx_data [PORTS];
+  logic         rx_credit [PORTS];
+  logic [1:0]   rx_credit_vc [PORTS];
+  logic         rx_ready [PORTS];
+  logic         tx_valid [PORTS];
+  logic [1:0]   tx_vc [PORTS];
+  logic         tx_head [PORTS];
+  logic         tx_tail [PORTS];
+  logic [127:0] tx_data [PORTS];
+  logic         tx_credit [PORTS];
+  logic [1:0]   tx_credit_vc [PORTS];
+  logic         tx_ready [PORTS];
+
+  // AHB-Lite
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  group_switch dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out),
+    .term0_rx_valid        (rx_valid[0]),
+    .term0_rx_vc           (rx_vc[0]),
+    .term0_rx_head         (rx_head[0]),
+    .term0_rx_tail         (rx_tail[0]),
+    .term0_rx_data         (rx_data[0]),
+    .term0_rx_credit       (rx_credit[0]),
+    .term0_rx_credit_vc    (rx_credit_vc[0]),
+    .term0_rx_ready        (rx_ready[0]),
+    .term0_tx_valid        (tx_valid[0]),
+    .term0_tx_vc           (tx_vc[0]),
+    .term0_tx_head         (tx_head[0]),
+    .term0_tx_tail         (tx_tail[0]),
+    .term0_tx_data         (tx_data[0]),
+    .term0_tx_credit       (tx_credit[0]),
+    .term0_tx_credit_vc    (tx_credit_vc[0]),
+    .term0_tx_ready        (tx_ready[0]),
+    .term1_rx_valid        (rx_valid[1]),
+    .term1_rx_vc           (rx_vc[1]),
+    .term1_rx_head         (rx_head[1]),
+    .term1_rx_tail         (rx_tail[1]),
+    .term1_rx_data         (rx_data[1]),
+    .term1_rx_credit       (rx_credit[1]),
+    .term1_rx_credit_vc    (rx_credit_vc[1]),
+    .term1_rx_ready        (rx_ready[1]),
+    .term1_tx_valid        (tx_valid[1]),
+    .term1_tx_vc           (tx_vc[1]),
+    .term1_tx_head         (tx_head[1]),
+    .term1_tx_tail         (tx_tail[1]),
+    .term1_tx_data         (tx_data[1]),
+    .term1_tx_credit       (tx_credit[1]),
+    .term1_tx_credit_vc    (tx_credit_vc[1]),
+    .term1_tx_ready        (tx_ready[1]),
+    .local_a0_rx_valid     (rx_valid[2]),
+    .local_a0_rx_vc        (rx_vc[2]),
+    .local_a0_rx_head      (rx_head[2]),
+    .local_a0_rx_tail      (rx_tail[2]),
+    .local_a0_rx_data      (rx_data[2]),
+    .local_a0_rx_credit    (rx_credit[2]),
+    .local_a0_rx_credit_vc (rx_credit_vc[2]),
+    .local_a0_rx_ready     (rx_ready[2]),
+    .local_a0_tx_valid     (tx_valid[2]),
+    .local_a0_tx_vc        (tx_vc[2]),
+    .local_a0_tx_head      (tx_head[2]),
+    .local_a0_tx_tail      (tx_tail[2]),
+    .local_a0_tx_data      (tx_data[2]),
+    .local_a0_tx_credit    (tx_credit[2]),
+    .local_a0_tx_credit_vc (tx_credit_vc[2]),
+    .local_a0_tx_ready     (tx_ready[2]),
+    .local_a1_rx_valid     (rx_valid[3]),
+    .local_a1_rx_vc        (rx_vc[3]),
+    .local_a1_rx_head      (rx_head[3]),
+    .local_a1_rx_tail      (rx_tail[3]),
+    .local_a1_rx_data      (rx_data[3]),
+    .local_a1_rx_credit    (rx_credit[3]),
+    .local_a1_rx_credit_vc (rx_credit_vc[3]),
+    .local_a1_rx_ready     (rx_ready[3]),
+    .local_a1_tx_valid     (tx_valid[3]),
+    .local_a1_tx_vc        (tx_vc[3]),
+    .local_a1_tx_head      (tx_head[3]),
+    .local_a1_tx_tail      (tx_tail[3]),
+    .local_a1_tx_data      (tx_data[3]),
+    .local_a1_tx_credit    (tx_credit[3]),
+    .local_a1_tx_credit_vc (tx_credit_vc[3]),
+    .local_a1_tx_ready     (tx_ready[3]),
+    .local_b0_rx_valid     (rx_valid[4]),
+    .local_b0_rx_vc        (rx_vc[4]),
+    .local_b0_rx_head      (rx_head[4]),
+    .local_b0_rx_tail      (rx_tail[4]),
+    .local_b0_rx_data      (rx_data[4]),
+    .local_b0_rx_credit    (rx_credit[4]),
+    .local_b0_rx_credit_vc (rx_credit_vc[4]),
+    .local_b0_rx_ready     (rx_ready[4]),
+    .local_b0_tx_valid     (tx_valid[4]),
+    .local_b0_tx_vc        (tx_vc[4]),
+    .local_b0_tx_head      (tx_head[4]),
+    .local_b0_tx_tail      (tx_tail[4]),
+    .local_b0_tx_data      (tx_data[4]),
+    .local_b0_tx_credit    (tx_credit[4]),
+    .local_b0_tx_credit_vc (tx_credit_vc[4]),
+    .local_b0_tx_ready     (tx_ready[4]),
+    .local_b1_rx_valid     (rx_valid[5]),
+    .local_b1_rx_vc        (rx_vc[5]),
+    .local_b1_rx_head      (rx_head[5]),
+    .local_b1_rx_tail      (rx_tail[5]),
+    .local_b1_rx_data      (rx_data[5]),
+    .local_b1_rx_credit    (rx_credit[5]),
+    .local_b1_rx_credit_vc (rx_credit_vc[5]),
+    .local_b1_rx_ready     (rx_ready[5]),
+    .local_b1_tx_valid     (tx_valid[5]),
+    .local_b1_tx_vc        (tx_vc[5]),
+    .local_b1_tx_head      (tx_head[5]),
+    .local_b1_tx_tail      (tx_tail[5]),
+    .local_b1_tx_data      (tx_data[5]),
+    .local_b1_tx_credit    (tx_credit[5]),
+    .local_b1_tx_credit_vc (tx_credit_vc[5]),
+    .local_b1_tx_ready     (tx_ready[5]),
+    .global0_rx_valid      (rx_valid[6]),
+    .global0_rx_vc         (rx_vc[6]),
+    .global0_rx_head       (rx_head[6]),
+    .global0_rx_tail       (rx_tail[6]),
+    .global0_rx_data       (rx_data[6]),
+    .global0_rx_credit     (rx_credit[6]),
+    .global0_rx_credit_vc  (rx_credit_vc[6]),
+    .global0_rx_ready      (rx_ready[6]),
+    .global0_tx_valid      (tx_valid[6]),
+    .global0_tx_vc         (tx_vc[6]),
+    .global0_tx_head       (tx_head[6]),
+    .global0_tx_tail       (tx_tail[6]),
+    .global0_tx_data       (tx_data[6]),
+    .global0_tx_credit     (tx_credit[6]),
+    .global0_tx_credit_vc  (tx_credit_vc[6]),
+    .global0_tx_ready      (tx_ready[6]),
+    .global1_rx_valid      (rx_valid[7]),
+    .global1_rx_vc         (rx_vc[7]),
+    .global1_rx_head       (rx_head[7]),
+    .global1_rx_tail       (rx_tail[7]),
+    .global1_rx_data       (rx_data[7]),
+    .global1_rx_credit     (rx_credit[7]),
+    .global1_rx_credit_vc  (rx_credit_vc[7]),
+    .global1_rx_ready      (rx_ready[7]),
+    .global1_tx_valid      (tx_valid[7]),
+    .global1_tx_vc         (tx_vc[7]),
+    .global1_tx_head       (tx_head[7]),
+    .global1_tx_tail       (tx_tail[7]),
+    .global1_tx_data       (tx_data[7]),
+    .global1_tx_credit     (tx_credit[7]),
+    .global1_tx_credit_vc  (tx_credit_vc[7]),
+    .global1_tx_ready      (tx_ready[7]),
+    .ahb_hsel              (ahb_hsel),
+    .ahb_haddr             (ahb_haddr),
+    .ahb_htrans            (ahb_htrans),
+    .ahb_hwrite            (ahb_hwrite),
+    .ahb_hsize             (ahb_hsize),
+    .ahb_hburst            (ahb_hburst),
+    .ahb_hprot             (ahb_hprot),
+    .ahb_hwdata            (ahb_hwdata),
+    .ahb_hready            (ahb_hready),
+    .ahb_hrdata            (ahb_hrdata),
+    .ahb_hreadyout         (ahb_hreadyout),
+    .ahb_hresp             (ahb_hresp)
+  );
+
+  // Neighbours
+  for (genvar port = 0; port < PORTS; port++) begin : gen_link
+    gsw_tb_link_sender #(
+      .PORT(port)
+    ) u_sender (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .rx_valid    (rx_valid[port]),
+      .rx_vc       (rx_vc[port]),
+      .rx_head     (rx_head[port]),
+      .rx_tail     (rx_tail[port]),
+      .rx_data     (rx_data[port]),
+      .rx_credit   (rx_credit[port]),
+      .rx_credit_vc(rx_credit_vc[port]),
+      .rx_ready    (rx_ready[port]),
+      .tx_ready    (tx_ready[port])
+    );
+
+    gsw_tb_link_receiver #(
+      .PORT(port)
+    ) u_receiver (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .tx_valid    (tx_valid[port]),
+      .tx_vc       (tx_vc[port]),
+      .tx_head     (tx_head[port]),
+      .tx_tail     (tx_tail[port]),
+      .tx_data     (tx_data[port]),
+      .tx_credit   (tx_credit[port]),
+      .tx_credit_vc(tx_credit_vc[port]),
+      .tx_ready    (tx_ready[port]),
+      .rx_ready    (rx_ready[port])
+    );
+  end
+
+  // Single slave, so the bus ready is the tile's own
+  assign ahb_hready = ahb_hreadyout;
+
+  gsw_tb_ahb_master u_ahb (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hburst   (ahb_hburst),
+    .ahb_hprot    (ahb_hprot),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp    (ahb_hresp)
+  );
+
+  // Clock, cycle count and watchdog
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  function automatic void finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+    if (failures > 30) begin
+      finish_run();
+    end
+  end
+
+  // Reset tracking: a tile reset loses every packet inside it
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      clear_scoreboard();
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
+      release_cycle = cycle;
+      reset_seen = 1'b0;
+    end
+  end
+
+  // Small steps
+  task automatic step(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic reset_tile(int cycles);
+    rst_n <= 1'b0;
+    step(cycles);
+    rst_n <= 1'b1;
+  endtask
+
+  // AHB-Lite transfers
+  ahb_request last_posted = null;
+
+  function automatic ahb_request ahb_post(bit write, logic [15:0] address, logic [31:0] data,
+                                          logic [2:0] size = 3'd2, bit deselect = 1'b0,
+                                          longint not_before = 0);
+    ahb_request request;
+    request = new();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.size = size;
+    request.deselect = deselect;
+    request.not_before = not_before;
+    ahb_requests.push_back(request);
+    last_posted = request;
+    return request;
+  endfunction
+
+  task automatic ahb_wait(ahb_request request, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!request.done && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!request.done) begin
+      fail($sformatf("AHB: transfer to %h did not complete", request.address));
+    end
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    ahb_request request;
+    request = ahb_post(1'b1, address, data);
+    ahb_wait(request);
+    if (request.error) begin
+      fail($sformatf("AHB: write to %h got an error response", address));
+    end
+  endtask
+
+  task automatic ahb_read(logic [15:0] address, output logic [31:0] data);
+    ahb_request request;
+    request = ahb_post(1'b0, address, '0);
+    ahb_wait(request);
+    if (request.error) begin
+      fail($sformatf("AHB: read of %h got an error response", address));
+    end
+    data = request.read_data;
+  endtask
+
+  task automatic expect_done(ahb_request request, logic [31:0] expected, logic [31:0] mask, string what);
+    ahb_wait(request);
+    if (request.error) begin
+      fail($sformatf("%s: error response", what));
+    end else if (!request.write && (request.read_data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %h, expected %h under mask %h", what, request.read_data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(ahb_request request, string what);
+    ahb_wait(request);
+    if (!request.error) begin
+      fail($sformatf("%s: no error response", what));
+    end
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    expect_done(ahb_post(1'b0, address, '0), expected, mask, what);
+  endtask
+
+  // Route tables
+  function automatic logic [31:0] table_command(bit write, int table_index, int index);
+    logic [31:0] command;
+    command = '0;
+    command[7:0] = 8'(index);
+    command[8] = 1'(table_index);
+    command[9] = write;
+    return command;
+  endfunction
+
+  function automatic void post_entry(int table_index, int index, logic [63:0] entry);
+    void'(ahb_post(1'b1, ADDR_STAGE_LO, entry[31:0]));
+    void'(ahb_post(1'b1, ADDR_STAGE_HI, entry[63:32]));
+    void'(ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b1, table_index, index)));
+    route_shadow[table_index][index] = entry;
+  endfunction
+
+  function automatic void post_both(int index, logic [63:0] entry);
+    void'(ahb_post(1'b1, ADDR_STAGE_LO, entry[31:0]));
+    void'(ahb_post(1'b1, ADDR_STAGE_HI, entry[63:32]));
+    void'(ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b1, TABLE_WEST, index)));
+    void'(ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b1, TABLE_EAST, index)));
+    route_shadow[TABLE_WEST][index] = entry;
+    route_shadow[TABLE_EAST][index] = entry;
+  endfunction
+
+  // Destination d leaves on port d % 8 in both phases
+  function automatic void post_uniform_routes();
+    logic [7:0] port_bit;
+    for (int destination = 0; destination < 32; destination++) begin
+      port_bit = 8'(1 << (destination % 8));
+      post_both(destination, route_entry(1'b1, port_bit, destination % 8, port_bit, destination % 8));
+    end
+  endfunction
+
+  task automatic read_entry(int table_index, int index, output logic [63:0] entry);
+    ahb_request command;
+    ahb_request low;
+    ahb_request high;
+    command = ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b0, table_index, index));
+    low = ahb_post(1'b0, ADDR_STAGE_LO, '0);
+    high = ahb_post(1'b0, ADDR_STAGE_HI, '0);
+    ahb_wait(high);
+    if (command.error || low.error || high.error) begin
+      fail($sformatf("AHB: error response reading entry %0d of table %0d", index, table_index));
+    end
+    entry = {high.read_data, low.read_data};
+  endtask
+
+  task automatic wait_posted();
+    if (last_posted != null) begin
+      ahb_wait(last_posted);
+    end
+  endtask
+
+  // Ports
+  function automatic bit all_ready(logic [7:0] ports);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port] && rx_ready[port] !== 1'b1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_ready(logic [7:0] ports, int limit);
+    int waited;
+    waited = 0;
+    while (!all_ready(ports) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!all_ready(ports)) begin
+      fail($sformatf("rx_ready did not rise on ports %b", ports));
+    end
+  endtask
+
+  task automatic enable_ports(logic [7:0] ports);
+    ahb_write(ADDR_CTRL, {24'h0, ports});
+    wait_ready(ports, 600);
+  endtask
+
+  task automatic bring_up(bit load_routes = 1'b1, logic [7:0] ports = 8'hFF);
+    reset_tile(8);
+    if (load_routes) begin
+      post_uniform_routes();
+    end
+    if (ports != 0) begin
+      enable_ports(ports);
+    end
+  endtask
+
+  // Packets
+  function automatic send_item send_packet(int port, int vc, int destination, longint start_cycle = 0);
+    send_item item;
+    item = new();
+    item.vc = vc;
+    item.destination = destination;
+    item.start_cycle = start_cycle;
+    queue_item(port, item);
+    return item;
+  endfunction
+
+  function automatic bit delivered(send_item item);
+    return item.sent && delivered_port.exists(item.serial) && !packets.exists(item.serial);
+  endfunction
+
+  task automatic wait_delivered(send_item item, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!delivered(item) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!delivered(item)) begin
+      fail($sformatf("%s: packet not delivered within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic expect_held(send_item item, int cycles, string what);
+    step(cycles);
+    if (item.sent && delivered_port.exists(item.serial)) begin
+      fail($sformatf("%s: packet was granted", what));
+    end
+  endtask
+
+  task automatic wait_stored(int port, int region, int flits, int limit);
+    int waited;
+    waited = 0;
+    while (stored_flits[port][region] != flits && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (stored_flits[port][region] != flits) begin
+      fail($sformatf("port %0d holds %0d flits in region %0d, expected %0d", port,
+                     stored_flits[port][region], region, flits));
+    end
+  endtask
+
+  function automatic void set_traffic(int mode, logic [7:0] ports, int vcs = 4'hF);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        traffic[port] = mode;
+        traffic_vcs[port] = vcs;
+      end
+    end
+  endfunction
+
+  function automatic longint flits_out();
+    longint total;
+    total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      total += tx_flits[port];
+    end
+    return total;
+  endfunction
+
+  task automatic measure_throughput(int warm_cycles, int window_cycles, output real throughput);
+    longint first;
+    step(warm_cycles);
+    first = flits_out();
+    step(window_cycles);
+    throughput = real'(flits_out() - first) / real'(PORTS * window_cycles);
+  endtask
+
+  // Draining
+  function automatic bit quiet();
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_busy(port) || input_open[port] || pending_credits[port] != 0 || outstanding_credits(port) != 0) begin
+        return 1'b0;
+      end
+    end
+    foreach (packets[serial]) begin
+      if (!packets[serial].drained) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    int waited;
+    set_traffic(TRAFFIC_OFF, 8'hFF);
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail("traffic did not drain");
+      for (int port = 0; port < PORTS; port++) begin
+        $display("  port %0d: sender busy %0d, input open %0d, receiver holds %0d, credits owed %0d",
+                 port, port_busy(port), input_open[port], pending_credits[port], outstanding_credits(port));
+      end
+    end
+    step(10);
+  endtask
+
+  // Registers against the model
+  task automatic check_error_register();
+    logic [31:0] expected;
+    logic [31:0] care;
+    logic [31:0] value;
+    expected = '0;
+    care = '1;
+    for (int port = 0; port < PORTS; port++) begin
+      expected[port] = framing_error_certain[port];
+      care[port] = framing_error_certain[port] || !framing_error_possible[port];
+      expected[8 + port] = invalid_error[port];
+      expected[16 + port] = overflow_error[port];
+      expected[24 + port] = credit_error[port];
+    end
+    ahb_read(ADDR_ERR, value);
+    if ((value & care) !== (expected & care)) begin
+      fail($sformatf("ERR reads %h, expected %h under mask %h", value, expected, care));
+    end
+  endtask
+
+  task automatic clear_error_register(logic [31:0] bits);
+    ahb_write(ADDR_ERR, bits);
+    for (int port = 0; port < PORTS; port++) begin
+      if (bits[port]) begin
+        framing_error_certain[port] = 1'b0;
+        framing_error_possible[port] = 1'b0;
+      end
+      if (bits[8 + port]) begin
+        invalid_error[port] = 1'b0;
+      end
+      if (bits[16 + port]) begin
+        overflow_error[port] = 1'b0;
+      end
+      if (bits[24 + port]) begin
+        credit_error[port] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic check_counts();
+    logic [31:0] value;
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_read(ADDR_COUNT + 16'(4 * port), value);
+      if (int'(value[15:0]) != invalid_count[port]) begin
+        fail($sformatf("COUNT[%0d] invalid field %0d, expected %0d", port, value[15:0], invalid_count[port]));
+      end
+      if ((framing_certain[port] > 0 && value[31:16] == 0) || int'(value[31:16]) > framing_possible[port]) begin
+        fail($sformatf("COUNT[%0d] framing field %0d, expected %0d to %0d", port, value[31:16],
+                       framing_certain[port] > 0 ? 1 : 0, framing_possible[port]));
+      end
+    end
+  endtask
+
+  task automatic clear_count(int port);
+    ahb_write(ADDR_COUNT + 16'(4 * port), 32'hFFFF_FFFF);
+    invalid_count[port] = 0;
+    framing_certain[port] = 0;
+    framing_possible[port] = 0;
+  endtask
+
+  task automatic check_status(bit clear_busy);
+    logic [31:0] expected;
+    expected = '0;
+    expected[0] = clear_busy;
+    for (int port = 0; port < PORTS; port++) begin
+      expected[8 + port] = rx_ready[port];
+      expected[16 + port] = tx_ready[port];
+    end
+    expect_register(ADDR_STATUS, expected, 32'h00FF_FF01, "STATUS");
+  endtask
+
+  task automatic final_checks();
+    int left;
+    left = 0;
+    foreach (packets[serial]) begin
+      if (!packets[serial].drained) begin
+        left++;
+        if (left <= 5) begin
+          fail($sformatf("packet %0d from port %0d VC%0d to %0d never left", serial, packets[serial].in_port,
+                         packets[serial].in_vc, packets[serial].destination));
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (credits_returned[port][vc] != credits_expected[port][vc]) begin
+          fail($sformatf("port %0d VC%0d returned %0d credits for %0d flits", port, vc,
+                         credits_returned[port][vc], credits_expected[port][vc]));
+        end
+      end
+      if (rx_ready[port] === 1'b1 && (sender_credits[port][0] != SHARED_ROOM ||
+          sender_credits[port][1] != ESCAPE_ROOM || sender_credits[port][2] != ESCAPE_ROOM)) begin
+        fail($sformatf("port %0d: upstream counters at %0d, %0d, %0d after draining", port,
+                       sender_credits[port][0], sender_credits[port][1], sender_credits[port][2]));
+      end
+    end
+    check_error_register();
+    check_counts();
+  endtask
+
+  // Uniform random traffic at full load on all four VCs
+  task automatic test_workload();
+    real throughput;
+    bring_up();
+    for (int port = 0; port < PORTS; port++) begin
+      credit_delay_max[port] = 3;
+    end
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    measure_throughput(400, 2000, throughput);
+    $display("FIGURE uniform_throughput %0.4f", throughput);
+    drain();
+    final_checks();
+  endtask
+
+  // Permutation traffic, then heads that meet on one route table
+  task automatic test_permutation();
+    real throughput;
+    int worst;
+    int alone;
+    int port;
+    int latency;
+    longint start;
+    send_item item;
+    send_item aligned [4];
+    int west_ports [4] = '{0, 1, 6, 7};
+    int east_ports [4] = '{2, 3, 4, 5};
+
+    bring_up();
+    for (int index = 0; index < PORTS; index++) begin
+      fixed_destination[index] = (index + 3) % PORTS;
+      credit_delay_max[index] = 1;
+    end
+    set_traffic(TRAFFIC_FIXED, 8'hFF, 4'h5);
+    measure_throughput(300, 1000, throughput);
+    $display("FIGURE permutation_throughput %0.4f", throughput);
+    drain();
+
+    item = send_packet(0, 0, 5);
+    wait_delivered(item, 100, "lone head");
+    alone = head_latency[item.serial];
+    $display("head latency without contention: %0d cycles", alone);
+    if (alone > NOMINAL_LATENCY) begin
+      fail($sformatf("lone head took %0d cycles pin to pin", alone));
+    end
+
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      start = cycle + 4;
+      for (int index = 0; index < 4; index++) begin
+        port = (round % 2 == 0) ? west_ports[index] : east_ports[index];
+        aligned[index] = send_packet(port, 2 * (round / 2), (port + 3 + 2 * (round / 2)) % PORTS, start);
+      end
+      for (int index = 0; index < 4; index++) begin
+        wait_delivered(aligned[index], 100, "aligned head");
+        if (aligned[index].sent_cycle != aligned[0].sent_cycle) begin
+          fail("aligned heads did not start in one cycle");
+        end
+        latency = head_latency[aligned[index].serial];
+        worst = latency > worst ? latency : worst;
+        if (latency > WORST_LATENCY) begin
+          fail($sformatf("head from port %0d took %0d cycles with four heads on its table",
+                         round % 2 == 0 ? west_ports[index] : east_ports[index], latency));
+        end
+      end
+      step(20);
+    end
+    $display("FIGURE head_latency_cycles %0d", worst);
+    drain();
+    final_checks();
+  endtask
+
+  // Reset for exactly the minimum length in mid-traffic, then restart
+  task automatic reset_in_traffic();
+    ahb_request reads [2];
+    ahb_request lost_write;
+    ahb_request first_write;
+    ahb_request command;
+    send_item eager [PORTS];
+    send_item early;
+    logic [31:0] pattern;
+    logic [63:0] entry;
+    logic [63:0] readback;
+    longint released;
+
+    for (int index = 0; index < 2; index++) begin
+      reads[index] = ahb_post(1'b0, ADDR_ID, '0);
+    end
+    step(random_below(3));
+    rst_n <= 1'b0;
+    set_traffic(TRAFFIC_OFF, 8'hFF);
+    step(4);
+
+    // Inside reset: a write that must be lost, a full packet and a head held until ready
+    lost_write = ahb_post(1'b1, ADDR_STAGE_HI, 32'hDEAD_BEEF);
+    for (int port = 0; port < PORTS; port++) begin
+      drop_items(port);
+      early = send_packet(port, random_below(VCS), random_below(32));
+      early.forced = 1'b1;
+      eager[port] = send_packet(port, random_below(VCS), random_below(32));
+      eager[port].eager = 1'b1;
+    end
+    step(4);
+    rst_n <= 1'b1;
+    released = cycle + 1;
+
+    for (int index = 0; index < 2; index++) begin
+      ahb_wait(reads[index]);
+      if (!reads[index].in_reset && reads[index].read_data !== ID_VALUE) begin
+        fail("ID read before the reset returned a wrong value");
+      end
+    end
+    if (!lost_write.done || !lost_write.in_reset) begin
+      fail("the write meant to fall inside reset did not");
+    end
+
+    // First accepted cycle after release
+    pattern = random32();
+    first_write = ahb_post(1'b1, ADDR_STAGE_LO, pattern, 3'd2, 1'b0, released);
+    expect_register(ADDR_STAGE_LO, pattern, '1, "STAGE_LO written in the first cycle after reset");
+    expect_register(ADDR_STAGE_HI, '0, '1, "STAGE_HI after a write inside reset");
+    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
+      fail("first write after reset was not in the first accepted cycle");
+    end
+    expect_register(ADDR_CTRL, '0, 32'hFF, "CTRL after reset");
+    expect_register(ADDR_ERR, '0, '1, "ERR after reset");
+    expect_register(ADDR_COUNT + 16'(4 * random_below(PORTS)), '0, '1, "COUNT after reset");
+    expect_register(ADDR_STATUS, 32'h1, 32'hFF01, "STATUS during the clear");
+
+    // A table command during the clear waits for it and is kept
+    entry = route_entry(1'b1, 8'h30, 5, 8'h30, 4);
+    post_entry(TABLE_EAST, 255, entry);
+    command = last_posted;
+    post_uniform_routes();
+    ahb_wait(command);
+    if (command.done_cycle < released + CLEAR_CYCLES - 6) begin
+      fail($sformatf("TABLE_CMD finished %0d cycles after reset, inside the clear", command.done_cycle - released));
+    end
+    enable_ports(8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      wait_delivered(eager[port], 200, "head presented in the first ready cycle");
+    end
+    read_entry(TABLE_EAST, 255, readback);
+    if (readback !== entry) begin
+      fail($sformatf("entry written during the clear reads %h, expected %h", readback, entry));
+    end
+  endtask
+
+  task automatic test_reset();
+    bring_up();
+    for (int round = 0; round < 2; round++) begin
+      set_traffic(TRAFFIC_RANDOM, 8'hFF);
+      step(100 + random_below(300));
+      reset_in_traffic();
+    end
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(200);
+    drain();
+    final_checks();
+  endtask
+
+  // Configuration port
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [63:0] entries [8];
+    int slots [8];
+    logic [63:0] entry;
+    logic [63:0] readback;
+    ahb_request request;
+    ahb_request command;
+    longint released;
+    int waited;
+    int worst_wait;
+
+    // Clear time after reset
+    reset_tile(8);
+    released = cycle + 1;
+    check_status(1'b1);
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID");
+    value = 32'h1;
+    while (value[0] && cycle < released + 400) begin
+      ahb_read(ADDR_STATUS, value);
+    end
+    if (cycle < released + CLEAR_CYCLES - 6 || cycle > released + CLEAR_CYCLES + 40) begin
+      fail($sformatf("table clear took %0d cycles", cycle - released));
+    end
+
+    // Commands issued during the clear wait for it
+    reset_tile(8);
+    released = cycle + 1;
+    entries[0] = route_entry(1'b1, 8'h0C, 2, 8'h30, 5);
+    entries[1] = route_entry(1'b1, 8'h81, 7, 8'h42, 1);
+    post_entry(TABLE_WEST, 0, entries[0]);
+    command = last_posted;
+    post_entry(TABLE_EAST, 255, entries[1]);
+    ahb_wait(last_posted);
+    if (command.done_cycle < released + CLEAR_CYCLES - 6) begin
+      fail($sformatf("TABLE_CMD finished %0d cycles after reset, inside the clear", command.done_cycle - released));
+    end
+    read_entry(TABLE_WEST, 0, readback);
+    if (readback !== entries[0]) begin
+      fail($sformatf("west entry 0 reads %h, expected %h", readback, entries[0]));
+    end
+    read_entry(TABLE_EAST, 255, readback);
+    if (readback !== entries[1]) begin
+      fail($sformatf("east entry 255 reads %h, expected %h", readback, entries[1]));
+    end
+    check_status(1'b0);
+
+    // Staging register, also read in the cycle after a write
+    first = random32();
+    second = random32();
+    ahb_write(ADDR_STAGE_LO, first);
+    ahb_write(ADDR_STAGE_HI, second);
+    expect_register(ADDR_STAGE_LO, first, '1, "STAGE_LO");
+    expect_register(ADDR_STAGE_HI, second, '1, "STAGE_HI");
+    first = random32();
+    void'(ahb_post(1'b1, ADDR_STAGE_LO, first));
+    expect_register(ADDR_STAGE_LO, first, '1, "STAGE_LO read behind its write");
+
+    // Table write and read back
+    for (int index = 0; index < 8; index++) begin
+      slots[index] = 128 + 15 * index + random_below(15);
+      entries[index] = route_entry(random32() % 2 == 0, 8'(random32()), random_below(8), 8'(random32()), random_below(8));
+      post_entry(index % 2, slots[index], entries[index]);
+    end
+    for (int index = 0; index < 8; index++) begin
+      read_entry(index % 2, slots[index], readback);
+      if (readback !== entries[index]) begin
+        fail($sformatf("entry %0d of table %0d reads %h, expected %h", slots[index], index % 2, readback, entries[index]));
+      end
+    end
+    read_entry(TABLE_WEST, 100, readback);
+    if (readback !== '0) begin
+      fail($sformatf("cleared west entry 100 reads %h", readback));
+    end
+    read_entry(TABLE_EAST, 100, readback);
+    if (readback !== '0) begin
+      fail($sformatf("cleared east entry 100 reads %h", readback));
+    end
+
+    // Plain registers
+    ahb_write(ADDR_CTRL, 32'h0000_00A5);
+    expect_register(ADDR_CTRL, 32'hA5, 32'hFF, "CTRL");
+    ahb_write(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_CTRL, 32'h0, 32'hFF, "CTRL");
+    expect_register(ADDR_TABLE_CMD, '0, '1, "TABLE_CMD");
+    expect_register(ADDR_ERR, '0, '1, "ERR");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(ADDR_COUNT + 16'(4 * port), '0, '1, "COUNT");
+    end
+
+    // Error responses leave every register as it was
+    first = random32();
+    ahb_write(ADDR_STAGE_LO, first);
+    expect_error(ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd0), "byte write");
+    expect_error(ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd1), "halfword write");
+    expect_error(ahb_post(1'b1, ADDR_STAGE_LO, ~first, 3'd3), "doubleword write");
+    expect_error(ahb_post(1'b0, ADDR_ID, '0, 3'd0), "byte read");
+    expect_error(ahb_post(1'b0, 16'h001C, '0), "read of 0x01C");
+    expect_error(ahb_post(1'b0, 16'h0040, '0), "read of 0x040");
+    expect_error(ahb_post(1'b0, 16'h0100, '0), "read of 0x100");
+    expect_error(ahb_post(1'b0, 16'h8004, '0), "read of 0x8004");
+    expect_error(ahb_post(1'b1, 16'h001C, 32'hFFFF_FFFF), "write to 0x01C");
+    expect_error(ahb_post(1'b1, 16'h0006, 32'hFF), "misaligned write");
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd2, 1'b1));
+    void'(ahb_post(1'b0, 16'h0024, '0, 3'd1));
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID read behind an error");
+    expect_register(ADDR_CTRL, '0, 32'hFF, "CTRL after refused writes");
+    expect_register(ADDR_STAGE_LO, first, '1, "STAGE_LO after a refused write");
+
+    // Table commands while the lookups keep the tables busy
+    post_uniform_routes();
+    enable_ports(8'hFF);
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(100);
+    worst_wait = 0;
+    for (int index = 0; index < 12; index++) begin
+      entry = route_entry(random32() % 2 == 0, 8'(random32()), random_below(8), 8'(random32()), random_below(8));
+      post_entry(index % 2, 200 + index, entry);
+      command = last_posted;
+      read_entry(index % 2, 200 + index, readback);
+      if (readback !== entry) begin
+        fail($sformatf("entry %0d written under traffic reads %h, expected %h", 200 + index, readback, entry));
+      end
+      worst_wait = command.wait_cycles > worst_wait ? command.wait_cycles : worst_wait;
+      read_entry(index % 2, index, readback);
+      if (readback !== route_shadow[index % 2][index]) begin
+        fail($sformatf("entry %0d in use reads %h", index, readback));
+      end
+    end
+    $display("worst TABLE_CMD wait under traffic: %0d cycles", worst_wait);
+    if (worst_wait > 20) begin
+      fail($sformatf("TABLE_CMD waited %0d cycles for a free table cycle", worst_wait));
+    end
+    check_status(1'b0);
+    drain();
+    final_checks();
+  endtask
+
+  // Room for one or two packets at a ring output
+  task automatic test_bubble();
+    send_item first;
+    send_item second;
+    send_item third;
+    send_item fill [20];
+
+    bring_up();
+    post_both(64, route_entry(1'b1, 8'h04, 2, 8'h04, 2));
+    post_both(65, route_entry(1'b1, 8'h00, 2, 8'h00, 2));
+    post_both(66, route_entry(1'b1, 8'h10, 4, 8'h10, 4));
+    wait_posted();
+
+    // Entering on VC1 needs ten free escape slots
+    hold_flits[2][1] = 1;
+    first = send_packet(0, 1, 64);
+    wait_delivered(first, 60, "entering VC1 packet into an empty region");
+    wait_stored(2, 1, 1, 40);
+    step(10);
+    second = send_packet(0, 1, 64);
+    expect_held(second, 40, "entering VC1 packet with 9 free escape slots");
+    hold_flits[2][1] = 0;
+    wait_delivered(second, 40, "entering VC1 packet with 10 free escape slots");
+    wait_stored(2, 1, 0, 40);
+
+    // A VC0 packet that falls back to VC1 on its own ring is entering
+    hold_flits[2][1] = 1;
+    first = send_packet(0, 1, 64);
+    wait_delivered(first, 60, "entering VC1 packet");
+    wait_stored(2, 1, 1, 40);
+    step(10);
+    second = send_packet(3, 0, 65);
+    expect_held(second, 40, "VC0 to VC1 on one ring with 9 free escape slots");
+    hold_flits[2][1] = 0;
+    wait_delivered(second, 40, "VC0 to VC1 on one ring with 10 free escape slots");
+    if (delivered_vc[second.serial] != 1) begin
+      fail("fallback packet did not leave on VC1");
+    end
+    wait_stored(2, 1, 0, 40);
+
+    // A continuing VC1 packet needs five
+    hold_flits[2][1] = ESCAPE_ROOM;
+    first = send_packet(0, 1, 64);
+    wait_delivered(first, 60, "entering VC1 packet");
+    second = send_packet(3, 1, 64);
+    wait_delivered(second, 40, "continuing VC1 packet with 5 free escape slots");
+    hold_flits[2][1] = 6;
+    wait_stored(2, 1, 6, 40);
+    step(10);
+    third = send_packet(3, 1, 64);
+    expect_held(third, 40, "continuing VC1 packet with 4 free escape slots");
+    hold_flits[2][1] = 5;
+    wait_delivered(third, 40, "continuing VC1 packet with 5 free escape slots");
+    hold_flits[2][1] = 0;
+    wait_stored(2, 1, 0, 40);
+
+    // Shared pool: an adaptive packet entering the ring needs ten, a continuing one five
+    hold_flits[2][0] = SHARED_ROOM - 9;
+    for (int index = 0; index < 20; index++) begin
+      fill[index] = send_packet(0, 0, 64);
+    end
+    for (int index = 0; index < 20; index++) begin
+      wait_delivered(fill[index], 200, "shared pool fill");
+      if (delivered_vc[fill[index].serial] != 0) begin
+        fail("adaptive packet fell back to escape with room in the shared pool");
+      end
+    end
+    wait_stored(2, 0, SHARED_ROOM - 9, 40);
+    step(10);
+    first = send_packet(0, 0, 64);
+    wait_delivered(first, 60, "entering VC0 packet with 9 free shared slots");
+    if (delivered_vc[first.serial] != 1) begin
+      fail("entering VC0 packet with 9 free shared slots did not fall back to VC1");
+    end
+    second = send_packet(3, 0, 64);
+    wait_delivered(second, 60, "continuing VC0 packet with 9 free shared slots");
+    if (delivered_vc[second.serial] != 0) begin
+      fail("continuing VC0 packet with 9 free shared slots left the adaptive VC");
+    end
+    wait_stored(2, 0, SHARED_ROOM - 9, 40);
+    hold_flits[2][0] = SHARED_ROOM - 10;
+    wait_stored(2, 0, SHARED_ROOM - 10, 40);
+    step(10);
+    third = send_packet(0, 0, 64);
+    wait_delivered(third, 60, "entering VC0 packet with 10 free shared slots");
+    if (delivered_vc[third.serial] != 0) begin
+      fail("entering VC0 packet with 10 free shared slots left the adaptive VC");
+    end
+    hold_flits[2][0] = 0;
+    wait_stored(2, 0, 0, 200);
+
+    // Phase one on ring B: VC3 entering from a global port, VC3 continuing
+    hold_flits[4][2] = 1;
+    first = send_packet(6, 3, 66);
+    wait_delivered(first, 60, "entering VC3 packet");
+    wait_stored(4, 2, 1, 40);
+    step(10);
+    second = send_packet(6, 3, 66);
+    third = send_packet(5, 3, 66);
+    wait_delivered(third, 60, "continuing VC3 packet with 9 free escape slots");
+    if (delivered(second)) begin
+      fail("entering VC3 packet granted with 9 free escape slots");
+    end
+    wait_stored(4, 2, 1, 40);
+    step(10);
+    if (delivered(second)) begin
+      fail("entering VC3 packet granted with 9 free escape slots");
+    end
+    hold_flits[4][2] = 0;
+    wait_delivered(second, 40, "entering VC3 packet with 10 free escape slots");
+
+    drain();
+    final_checks();
+  endtask
+
+  // The output is not ready, so nothing leaves and the queue takes every flit
+  task automatic fill_input(int port, int output_port);
+    send_item item;
+    int waited;
+    ready_mode[output_port] = READY_LOW;
+    step(10);
+    for (int index = 0; index < DEPTH / FLITS; index++) begin
+      item = send_packet(port, index < 2 ? 1 : index < 4 ? 3 : (index % 2) * 2, output_port);
+    end
+    waited = 0;
+    while (port_busy(port) && waited < 400) begin
+      step(1);
+      waited++;
+    end
+    step(30);
+    if (outstanding_credits(port) != DEPTH || sender_credits[port][0] != 0 || sender_credits[port][1] != 0 ||
+        sender_credits[port][2] != 0) begin
+      fail($sformatf("queue of port %0d holds %0d flits, expected %0d", port, outstanding_credits(port), DEPTH));
+    end
+    if (rx_ready[port] !== 1'b1) begin
+      fail($sformatf("rx_ready of the full queue of port %0d fell", port));
+    end
+  endtask
+
+  // One input queue filled to its last slot
+  task automatic test_fill();
+    send_item item;
+    int quiet_cycles;
+    int waited;
+
+    bring_up();
+    fill_input(0, 5);
+
+    // One more head must be dropped without a credit
+    overflow_allowed[0] = 1'b1;
+    item = send_packet(0, 0, 5);
+    item.forced = 1'b1;
+    item = send_packet(0, 1, 5);
+    item.forced = 1'b1;
+    step(30);
+    ready_mode[5] = READY_FOLLOW;
+    drain();
+    overflow_allowed[0] = 1'b0;
+    check_error_register();
+    clear_error_register(32'h0001_0000);
+    expect_register(ADDR_ERR, '0, '1, "ERR after clearing the overflow bit");
+
+    // Credits withheld: the output fills to the bubble limits, then the input
+    for (int region = 0; region < REGIONS; region++) begin
+      hold_flits[5][region] = 1000;
+    end
+    fixed_destination[0] = 5;
+    set_traffic(TRAFFIC_FIXED, 8'h01);
+    quiet_cycles = 0;
+    waited = 0;
+    while (quiet_cycles < 40 && waited < 1500) begin
+      step(1);
+      waited++;
+      quiet_cycles = (sender_credits[0][0] < FLITS && sender_credits[0][1] < FLITS &&
+                      sender_credits[0][2] < FLITS) ? quiet_cycles + 1 : 0;
+    end
+    set_traffic(TRAFFIC_OFF, 8'h01);
+    step(20);
+    if (stored_flits[5][0] != SHARED_ROOM - FLITS || stored_flits[5][1] != FLITS || stored_flits[5][2] != FLITS) begin
+      fail($sformatf("output 5 holds %0d, %0d, %0d flits, expected %0d, %0d, %0d", stored_flits[5][0],
+                     stored_flits[5][1], stored_flits[5][2], SHARED_ROOM - FLITS, FLITS, FLITS));
+    end
+    if (outstanding_credits(0) != DEPTH) begin
+      fail($sformatf("queue of port 0 holds %0d flits, expected %0d", outstanding_credits(0), DEPTH));
+    end
+    for (int region = 0; region < REGIONS; region++) begin
+      hold_flits[5][region] = 0;
+    end
+    drain();
+    final_checks();
+  endtask
+
+  // Malformed packets among normal traffic
+  function automatic void queue_framing_cases(int port);
+    send_item item;
+    int order [9];
+    for (int index = 0; index < 9; index++) begin
+      order[index] = index;
+    end
+    for (int index = 8; index > 0; index--) begin
+      int other;
+      int swap;
+      other = random_below(index + 1);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    for (int index = 0; index < 9; index++) begin
+      item = send_packet(port, random_below(VCS), random_below(32));
+      case (order[index])
+        0: begin
+          item.gap_before = 1 + random_below(3);
+          item.gap_cycles = 1 + random_below(3);
+        end
+        1: begin
+          item.gap_before = 4;
+          item.gap_cycles = 1;
+        end
+        2: item.flits = 2 + random_below(3);
+        3: item.flits = 1;
+        4: item.drop_tail = 1'b1;
+        5: begin
+          item.flits = 4;
+          item = new();
+          item.kind = ITEM_IDLE;
+          item.count = 3;
+          queue_item(port, item);
+        end
+        6: begin
+          item.kind = ITEM_STRAY;
+          item.count = 1 + random_below(3);
+        end
+        7: item.wrong_vc_at = 1 + random_below(4);
+        default: item.tail_at = 1 + random_below(3);
+      endcase
+      void'(send_packet(port, random_below(VCS), random_below(32)));
+      if (random_below(2) == 0) begin
+        item = new();
+        item.kind = ITEM_IDLE;
+        item.count = 1 + random_below(6);
+        queue_item(port, item);
+      end
+    end
+  endfunction
+
+  task automatic test_framing();
+    int waited;
+    bring_up();
+    set_traffic(TRAFFIC_RANDOM, 8'hFC);
+    step(50);
+    queue_framing_cases(0);
+    queue_framing_cases(1);
+    waited = 0;
+    while ((port_busy(0) || port_busy(1)) && waited < 2000) begin
+      step(1);
+      waited++;
+    end
+    step(100);
+    drain();
+    final_checks();
+
+    // Error bits clear one at a time, counts on a write
+    if (!framing_error_certain[0] || !framing_error_certain[1]) begin
+      fail("framing cases raised no framing event in the model");
+    end
+    clear_error_register(32'h0000_0001);
+    check_error_register();
+    clear_error_register(32'hFFFF_FFFF);
+    expect_register(ADDR_ERR, '0, '1, "ERR after clearing");
+    clear_count(0);
+    check_counts();
+
+    // No slot of either queue was lost
+    for (int port = 0; port < 2; port++) begin
+      fill_input(port, 5);
+      ready_mode[5] = READY_FOLLOW;
+      drain();
+    end
+    final_checks();
+  endtask
+
+  // Enables, invalid route entries and credit overflow
+  task automatic test_enable();
+    send_item item;
+    send_item held [3];
+
+    // Flits before the port is enabled are ignored
+    reset_tile(8);
+    for (int port = 0; port < PORTS; port++) begin
+      item = send_packet(port, random_below(VCS), random_below(32));
+      item.forced = 1'b1;
+    end
+    ahb_write(ADDR_CTRL, 32'h0F);
+    post_uniform_routes();
+    post_both(101, route_entry(1'b0, 8'h20, 5, 8'h20, 5));
+    wait_posted();
+    for (int port = 4; port < PORTS; port++) begin
+      item = send_packet(port, random_below(VCS), random_below(32));
+      item.forced = 1'b1;
+    end
+    wait_ready(8'h0F, 600);
+    step(20);
+    for (int port = 4; port < PORTS; port++) begin
+      if (rx_ready[port] !== 1'b0) begin
+        fail($sformatf("port %0d ready while disabled", port));
+      end
+    end
+    check_status(1'b0);
+    enable_ports(8'hFF);
+    check_status(1'b0);
+
+    // Packets with invalid entries are drained and counted
+    void'(send_packet(2, 0, 5));
+    void'(send_packet(2, 0, 100));
+    void'(send_packet(2, 0, 13));
+    void'(send_packet(2, 1, 101));
+    void'(send_packet(2, 1, 21));
+    void'(send_packet(7, 2, 100));
+    void'(send_packet(7, 2, 3));
+    drain();
+    if (invalid_count[2] != 2 || invalid_count[7] != 1) begin
+      fail("the invalid-route packets were not accepted as planned");
+    end
+    final_checks();
+    clear_error_register(32'h0000_0400);
+    check_error_register();
+    clear_count(2);
+    check_counts();
+
+    // Extra credits clamp at a full counter and raise the error bit
+    extra_credit_vc[3] = 1;
+    extra_credits[3] = FLITS;
+    extra_credit_vc[6] = 2;
+    extra_credits[6] = 1;
+    step(20);
+    credit_error[3] = 1'b1;
+    credit_error[6] = 1'b1;
+    check_error_register();
+    hold_flits[3][1] = 1000;
+    for (int index = 0; index < 3; index++) begin
+      held[index] = send_packet(2, 1, 3);
+    end
+    wait_delivered(held[1], 100, "continuing packets into a clamped counter");
+    expect_held(held[2], 40, "third continuing packet into a ten-slot region");
+    hold_flits[3][1] = 0;
+    wait_delivered(held[2], 60, "third continuing packet after credits");
+    clear_error_register(32'hFF00_0000);
+    drain();
+    final_checks();
+  endtask
+
+  // Ready rules on both sides of a link
+  task automatic test_ready();
+    int waited;
+    bit seen_low;
+
+    bring_up();
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(200);
+
+    // Our ready on port 1 falls while the tile holds packets from port 1
+    set_traffic(TRAFFIC_OFF, 8'hFF);
+    drain();
+    for (int region = 0; region < REGIONS; region++) begin
+      hold_flits[4][region] = 1000;
+    end
+    fixed_destination[1] = 4;
+    set_traffic(TRAFFIC_FIXED, 8'h02, 4'h5);
+    step(150);
+    if (outstanding_credits(1) == 0) begin
+      fail("port 1 queue empty before its ready test");
+    end
+    ready_mode[1] = READY_LOW;
+    step(5);
+    ready_mode[1] = READY_FOLLOW;
+    set_traffic(TRAFFIC_OFF, 8'h02);
+    step(60);
+    if (rx_ready[1] !== 1'b0) begin
+      fail("rx_ready of port 1 rose while its queue held flits");
+    end
+    for (int region = 0; region < REGIONS; region++) begin
+      hold_flits[4][region] = 0;
+    end
+    waited = 0;
+    while (outstanding_credits(1) != 0 && waited < 600) begin
+      step(1);
+      waited++;
+    end
+    wait_ready(8'h02, QUIET_CYCLES + 20);
+
+    // Quick disable and enable of port 4 under traffic
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(100);
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hEF));
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hFF));
+    wait_posted();
+    seen_low = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      seen_low = seen_low || rx_ready[4] !== 1'b1;
+      step(1);
+    end
+    if (!seen_low) begin
+      fail("rx_ready of port 4 stayed high through a disable");
+    end
+    wait_ready(8'h10, 400);
+
+    // Our ready on port 6 drops for three cycles under traffic
+    step(50);
+    ready_mode[6] = READY_LOW;
+    step(3);
+    ready_mode[6] = READY_FOLLOW;
+    step(5);
+    if (rx_ready[6] !== 1'b0) begin
+      fail("rx_ready of port 6 did not fall with tx_ready");
+    end
+    wait_ready(8'h40, 400);
+    step(100);
+    drain();
+
+    // On an idle port only the quiet time holds rx_ready low
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hFE));
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hFF));
+    wait_posted();
+    step(4);
+    if (rx_ready[0] !== 1'b0) begin
+      fail("rx_ready of idle port 0 did not fall on a disable");
+    end
+    wait_ready(8'h01, QUIET_CYCLES + 10);
+    ready_mode[3] = READY_LOW;
+    step(2);
+    ready_mode[3] = READY_FOLLOW;
+    step(5);
+    if (rx_ready[3] !== 1'b0) begin
+      fail("rx_ready of idle port 3 did not fall with tx_ready");
+    end
+    wait_ready(8'h08, QUIET_CYCLES + 10);
+    step(40);
+    final_checks();
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    clear_controls();
+    clear_scoreboard();
+    step(2);
+    armed = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "permutation": test_permutation();
+      "reset": test_reset();
+      "ahb": test_ahb();
+      "bubble": test_bubble();
+      "fill": test_fill();
+      "framing": test_framing();
+      "enable": test_enable();
+      "ready": test_ready();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,272 @@
+// Downstream neighbour of one tile output. Each packet is checked against the
+// scoreboard for its route, VC, order, data and the room it was granted with. Credits
+// go back one a cycle, late or held back as a run asks, and tx_ready follows the
+// link's ready rules.
+module gsw_tb_link_receiver #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         tx_valid,
+  input  logic [1:0]   tx_vc,
+  input  logic         tx_head,
+  input  logic         tx_tail,
+  input  logic [127:0] tx_data,
+  output logic         tx_credit,
+  output logic [1:0]   tx_credit_vc,
+  output logic         tx_ready,
+  input  logic         rx_ready
+);
+
+  import gsw_tb_pkg::*;
+
+  // Credits in the last cycles, to bound the tile's counter from above
+  localparam int HISTORY = 5;
+
+  // A head this long after our ready fell was granted after the tile saw it low
+  localparam int GRANT_STOP_CYCLES = 10;
+
+  bit open = 1'b0;
+  int position = 0;
+  int out_vc = 0;
+  packet_record record = null;
+  int stored [REGIONS] = '{0, 0, 0};
+  typedef struct {
+    int region;
+    int vc;
+    longint due;
+  } pending_credit_t;
+
+  // One queue for all regions, because an array of queues loses updates in Verilator
+  pending_credit_t credit_queue [$];
+  longint last_due [REGIONS] = '{0, 0, 0};
+  int credit_history [HISTORY] = '{-1, -1, -1, -1, -1};
+  int next_region = 0;
+  int low_edges = 0;
+  bit tile_ready_before = 1'b0;
+  bit fall_seen = 1'b0;
+  longint low_since = 0;
+
+  initial begin
+    tx_credit = 1'b0;
+    tx_credit_vc = '0;
+    tx_ready = 1'b1;
+  end
+
+  function automatic int recent_credits(int region);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      if (credit_history[slot] == region) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic void start_packet();
+    int serial;
+    int stream;
+    int region;
+    int bound;
+    serial = serial_of(tx_data);
+    open = 1'b1;
+    position = 1;
+    out_vc = int'(tx_vc);
+    record = null;
+    if (!packets.exists(serial)) begin
+      fail($sformatf("port %0d: packet %0d leaves but was never accepted, or leaves twice", PORT, serial));
+      return;
+    end
+    record = packets[serial];
+    if (!tx_ready && cycle >= low_since + GRANT_STOP_CYCLES) begin
+      fail($sformatf("port %0d: packet %0d granted %0d cycles after tx_ready fell", PORT, serial, cycle - low_since));
+    end
+    if (record.drained) begin
+      fail($sformatf("port %0d: packet %0d with an invalid route entry was sent", PORT, serial));
+    end
+    if (!record.allowed[4 * PORT + out_vc]) begin
+      fail($sformatf("port %0d: packet %0d from port %0d VC%0d left on VC%0d, not allowed by its entry %h",
+                     PORT, serial, record.in_port, record.in_vc, out_vc,
+                     route_shadow[table_of(record.in_port)][record.destination]));
+    end
+    if (tx_data !== record.data[0]) begin
+      fail($sformatf("port %0d: head of packet %0d corrupted", PORT, serial));
+    end
+
+    // Packets of one input VC leave in the order they arrived
+    stream = record.in_port * VCS + record.in_vc;
+    while (stream_size(stream) > 0 && stream_front(stream) != serial &&
+           packets.exists(stream_front(stream)) && packets[stream_front(stream)].drained) begin
+      stream_pop(stream);
+    end
+    if (stream_size(stream) == 0 || stream_front(stream) != serial) begin
+      fail($sformatf("port %0d: packet %0d from port %0d VC%0d overtook packet %0d", PORT, serial,
+                     record.in_port, record.in_vc, stream_size(stream) > 0 ? stream_front(stream) : -1));
+      while (stream_size(stream) > 0 && stream_front(stream) != serial) begin
+        stream_pop(stream);
+      end
+    end
+    if (stream_size(stream) > 0) begin
+      stream_pop(stream);
+    end
+
+    // The tile's counter at the grant can not have exceeded what we have freed
+    if (tx_ready) begin
+      region = region_of(out_vc);
+      bound = region_size(region) - stored[region] - recent_credits(region);
+      if (bound < room_needed(record.in_port, record.in_vc, PORT, out_vc)) begin
+        fail($sformatf("port %0d: packet %0d from port %0d VC%0d granted onto VC%0d with at most %0d free",
+                       PORT, serial, record.in_port, record.in_vc, out_vc, bound));
+      end
+    end
+
+    head_latency[serial] = int'(cycle - record.accept_cycle);
+    delivered_port[serial] = PORT;
+    delivered_vc[serial] = out_vc;
+  endfunction
+
+  always @(posedge clk) begin
+    int region;
+    int delay;
+    bit credit_sent;
+    int returned_vc;
+    int found;
+    pending_credit_t pending;
+    longint due;
+
+    if (!armed) begin
+      tx_credit <= 1'b0;
+      tx_ready <= 1'b1;
+    end else begin
+
+      // Packet checks
+      if (rst_n !== 1'b1) begin
+        low_edges++;
+        open = 1'b0;
+        record = null;
+        if (low_edges >= 4 && tx_valid !== 1'b0) begin
+          fail($sformatf("port %0d: tx_valid in reset", PORT));
+        end
+      end else begin
+        low_edges = 0;
+        if (tx_valid === 1'b1) begin
+          tx_flits[PORT]++;
+          if (!open) begin
+            if (tx_head !== 1'b1) begin
+              fail($sformatf("port %0d: flit outside a packet", PORT));
+            end else begin
+              start_packet();
+            end
+          end else begin
+            if (tx_head !== 1'b0) begin
+              fail($sformatf("port %0d: head inside a packet", PORT));
+            end
+            if (tx_tail !== (position == FLITS - 1)) begin
+              fail($sformatf("port %0d: tail bit wrong at flit %0d", PORT, position));
+            end
+            if (int'(tx_vc) != out_vc) begin
+              fail($sformatf("port %0d: VC changed inside a packet", PORT));
+            end
+            if (record != null && tx_data !== record.data[position]) begin
+              fail($sformatf("port %0d: packet %0d flit %0d is %h, expected %h", PORT, record.serial,
+                             position, tx_data, record.data[position]));
+            end
+            position++;
+            if (position == FLITS) begin
+              open = 1'b0;
+              if (record != null) begin
+                packets.delete(record.serial);
+                packets_delivered++;
+              end
+              record = null;
+            end
+          end
+        end else if (open) begin
+          fail($sformatf("port %0d: gap inside an outgoing packet", PORT));
+          open = 1'b0;
+          record = null;
+        end
+      end
+
+      // Store what we take and queue its credit
+      if (tx_valid === 1'b1 && tx_ready) begin
+        region = region_of(int'(tx_vc));
+        stored[region]++;
+        if (stored[region] > region_size(region)) begin
+          fail($sformatf("port %0d: region %0d overrun, %0d flits held", PORT, region, stored[region]));
+        end
+        delay = random_below(credit_delay_max[PORT] + 1);
+        due = cycle + delay;
+        if (last_due[region] > due) begin
+          due = last_due[region];
+        end
+        last_due[region] = due;
+        pending.region = region;
+        pending.vc = int'(tx_vc);
+        pending.due = due;
+        credit_queue.push_back(pending);
+      end
+
+      // Return one credit a cycle
+      credit_sent = 1'b0;
+      for (int slot = HISTORY - 1; slot > 0; slot--) begin
+        credit_history[slot] = credit_history[slot - 1];
+      end
+      credit_history[0] = -1;
+      if (extra_credits[PORT] > 0) begin
+        extra_credits[PORT]--;
+        tx_credit <= 1'b1;
+        tx_credit_vc <= 2'(extra_credit_vc[PORT]);
+        credit_sent = 1'b1;
+      end else begin
+        for (int step = 0; step < REGIONS; step++) begin
+          region = (next_region + step) % REGIONS;
+          if (!credit_sent && stored[region] > hold_flits[PORT][region]) begin
+            found = -1;
+            foreach (credit_queue[index]) begin
+              if (found < 0 && credit_queue[index].region == region) begin
+                found = index;
+              end
+            end
+            if (found >= 0 && credit_queue[found].due <= cycle) begin
+              returned_vc = credit_queue[found].vc;
+              credit_queue.delete(found);
+              tx_credit <= 1'b1;
+              tx_credit_vc <= 2'(returned_vc);
+              stored[region] = stored[region] - 1;
+              credit_history[0] = region;
+              next_region = (region + 1) % REGIONS;
+              credit_sent = 1'b1;
+            end
+          end
+        end
+      end
+      if (!credit_sent) begin
+        tx_credit <= 1'b0;
+        tx_credit_vc <= 2'(random32());
+      end
+
+      // Ready: drop when the tile's own ready falls, rise after the quiet time once empty
+      if (tile_ready_before && rx_ready !== 1'b1) begin
+        fall_seen = 1'b1;
+      end
+      tile_ready_before = rx_ready === 1'b1;
+      if (ready_mode[PORT] == READY_LOW || fall_seen) begin
+        if (tx_ready) begin
+          low_since = cycle;
+        end
+        tx_ready <= 1'b0;
+        fall_seen = 1'b0;
+      end else if (!tx_ready && cycle - low_since >= QUIET_CYCLES && stored[0] + stored[1] + stored[2] == 0) begin
+        tx_ready <= 1'b1;
+      end
+    end
+
+    for (int index = 0; index < REGIONS; index++) begin
+      stored_flits[PORT][index] = stored[index];
+    end
+    pending_credits[PORT] = stored[0] + stored[1] + stored[2];
+  end
+
+endmodule
