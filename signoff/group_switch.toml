@@ -39,3 +39,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+# Budgets the specification leaves to the project, with their reasons in constraints/README.rst
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# The same link and configuration budgets hold in scan shift
+[[timing.port]]
+name = "term*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "local_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "global*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]

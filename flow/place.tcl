@@ -1,0 +1,63 @@
+# Placement of either level
+
+source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/settings_$design.tcl
+
+open_stage $out_dir/2_2_pdn.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Port buffers
+# At the top, a link port wired to a partition pin is buffered inside the
+# partition, and a buffer at the port would land far from the die edge, so
+# those nets are held during buffer_ports. Where such a net also feeds top
+# logic (the rx_ready status bits), it is released again for repair.
+set shared_link_nets {}
+if {$design eq "group_switch"} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^(term|local_|global)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set partition_pins 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "port_pair"} {
+                incr partition_pins
+            }
+        }
+        if {$partition_pins == 0} continue
+        set_dont_touch [get_nets [$net getName]]
+        if {[llength [$net getITerms]] > $partition_pins} {
+            lappend shared_link_nets [$net getName]
+        }
+    }
+}
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+foreach name $shared_link_nets {
+    unset_dont_touch [get_nets $name]
+}
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage 3_1_global
+write_db $out_dir/3_1_global.odb
+
+# Electrical repair
+repair_design
+report_stage 3_2_repair
+write_db $out_dir/3_2_repair.odb
+
+# Setup repair and legal placement
+if {$repair_setup_at_placement} {
+    repair_timing -setup -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
+}
+detailed_placement
+check_placement -verbose
+
+# New buffers and resized cells need their supply pins joined
+global_connect
+estimate_parasitics -placement
+report_stage 3_place
+source [file dirname [info script]]/worst_paths.tcl
+report_worst_paths $out_dir/3_place_paths.rpt 30
+write_db $out_dir/3_place.odb.tmp
+file rename -force $out_dir/3_place.odb.tmp $out_dir/3_place.odb

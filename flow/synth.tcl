@@ -1,0 +1,76 @@
+# Synthesis of one level to ASAP7 cells (yosys -c)
+
+source [file dirname [info script]]/kit.tcl
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set rtl_files $::env(RTL_FILES)
+set period_ps $::env(PERIOD_PS)
+
+# Black boxes
+# The clock gate and the SRAMs are instantiated by the wrappers and stay
+# as they are. At the top, the hardened partition is a black box as well.
+foreach lib [cell_libs SS [lsort -unique [concat $logic_flavours $flop_flavour]]] {
+    yosys read_liberty -lib $lib
+}
+foreach macro $macro_names {
+    yosys read_liberty -lib $lib_dir/$macro.lib
+}
+
+set slang_args [list --top $design]
+if {$design eq "group_switch"} {
+    lappend slang_args --blackboxed-module port_pair
+}
+yosys read_slang {*}$slang_args {*}$rtl_files
+yosys hierarchy -check -top $design
+
+# Generic logic
+# ABC is left to the end so that it maps once, for delay, into real cells.
+# Registers are kept out of the memories' read ports, because memory mapping
+# would rebuild them as copies under generated names.
+yosys synth -top $design -flatten -noabc -nordff
+yosys opt -purge
+
+# Registers
+# Cells are named after the register bit that they hold before mapping,
+# because dfflibmap and abc would otherwise leave generated names.
+yosys splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+    lappend dont_use_args -dont_use $pattern
+}
+yosys dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_${flop_flavour}_SS_nldm_220123.lib {*}$dont_use_args
+yosys opt
+
+# Logic mapping for delay at the slow corner
+set constraint_file $out_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell $port_buffer_cell"
+puts $channel "set_load 10.0"
+close $channel
+
+set liberty_args {}
+foreach lib [cell_libs SS $logic_flavours] {
+    if {[string match *SEQ* $lib]} continue
+    lappend liberty_args -liberty $lib
+}
+yosys abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+yosys setundef -zero
+yosys hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
+yosys splitnets
+yosys opt_clean -purge
+yosys insbuf -buf $buffer_cell A Y
+yosys check -assert
+
+# Netlist and cell count
+yosys write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
+file rename -force $out_dir/1_synth.v.tmp $out_dir/1_synth.v
+set stat_libs {}
+foreach lib [cell_libs SS [lsort -unique [concat $logic_flavours $flop_flavour]]] {
+    lappend stat_libs -liberty $lib
+}
+foreach macro $macro_names {
+    lappend stat_libs -liberty $lib_dir/$macro.lib
+}
+yosys tee -q -o $out_dir/1_synth_stat.txt stat {*}$stat_libs
