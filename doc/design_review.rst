@@ -7,8 +7,8 @@ R15 are their findings. A second reading of the plan found R16 to R20. Every
 fix below is part of the specification, and no requirement was eased.
 
 Bench runs are named by their testbench run (``workload``, ``permutation``,
-``reset``, ``ahb``, ``bubble``, ``backpressure``, ``framing``, ``enable``,
-``neighbour``). The Murphi models are ``ring`` and ``allocator``.
+``reset``, ``ahb``, ``bubble``, ``fill``, ``framing``, ``enable``,
+``ready``). The Murphi models are ``ring`` and ``allocator``.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
      - When a port's registered ``P_tx_ready`` falls, its ``P_rx_ready`` is
        held low until its queue is empty, all credits are sent and 16 cycles
        have passed.
-     - ``neighbour``
+     - ``ready``
    * - R17
      - A packet entering a ring needs 10 free flits, but continuing packets
        keep taking each freed 5, so the entering packet can wait without
@@ -160,7 +160,7 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
      - Serious
      - The rule of R16. ``P_rx_ready`` stays low at least 16 cycles, longer
        than a granted packet takes to arrive, and until the queue is empty.
-     - ``neighbour``
+     - ``ready``
    * - R20
      - A packet with a gap returns more credits than it was charged.
      - Serious

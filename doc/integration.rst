@@ -111,10 +111,10 @@ equivalent of ``BUFx4_ASAP7_75t_R`` and outputs see a 10 fF load.
      - ``func``
    * - ``rst_n``
      - 500 ps
-     - ``func``
+     - ``func`` and ``shift``
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - 5.0 ns
-     - ``shift``
+     - 500 ps
+     - ``func`` and ``shift``
 
 Reset
 -----

@@ -34,10 +34,10 @@ on outputs.
      - ``ahb_*``
    * - reset
      - 500 ps
-     - ``rst_n``, in ``func``
-   * - shift
-     - 5.0 ns
-     - ``scan_in``, ``scan_out``, ``scan_en``, in ``shift`` only
+     - ``rst_n``, in both modes
+   * - scan
+     - 500 ps
+     - ``scan_in``, ``scan_out``, ``scan_en``, in both modes
    * - clock
      -
      - ``clk``

@@ -616,12 +616,12 @@ the link edge with only the port buffer in front of it. The route request and th
 allocator request feed top logic in the cycle they leave the partition, and
 every other crossing runs flop to flop.
 
-``rst_n`` gets the AHB-Lite budget of 500 ps, because it comes from the same
-die logic at mid-west and is registered on entry next to its pin. The scan
-ports are only timed in ``shift``, where ``scan_in`` and ``scan_out`` get
-5.0 ns, half the 10 ns shift period, shared evenly between the tester path and
-the tile. ``scan_en`` is held static in both sign-off modes and gets the same
-5.0 ns in the flow, where it is left free.
+``rst_n`` and the scan ports get the AHB-Lite budget of 500 ps, because they
+come from the same die logic at mid-west (the reset synchronizer and the test
+controller, both on ``clk``) and ``rst_n`` is registered on entry next to its
+pin. The same budgets are kept in ``shift``, where they are small beside the
+10 ns period. ``scan_en`` is held by case analysis in both sign-off modes and
+is left free in the flow.
 
 IR drop
 ~~~~~~~
@@ -663,17 +663,20 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One hardened partition serves terminal, local and global ports, so its link
-ports take the tightest of the three classes, 550 ps of external delay on
-every link input and output. The top's own link budgets are those of each
-class (400, 450 and 550 ps).
+ports take the class that leaves the least time inside, the global one
+(550 ps of external delay), plus under 10 ps of top wiring from the die edge
+to the partition pin and 20 ps for the partition's own mean arrival, which may
+sit that far from the flat mean. That gives 580 ps on every link input and
+output. The top's own link budgets are those of each class (400, 450 and
+550 ps).
 
 The crossbar-facing ports are budgeted from the top's launch and capture. An
-input delay is the top's launch (clock to output or SRAM read) plus its
-logic and wire up to the partition pin. An output delay is the top's wire and
-logic after the pin plus the capture setup. Both include the 80 ps spread and
-are taken against the partition's mean clock arrival.
+input delay is the top's launch (clock to output or SRAM read) plus its logic
+and wire up to the partition pin. An output delay is the top's wire and logic
+after the pin plus the capture setup. The derivation of each figure is kept
+with the constraints (``constraints/README.rst``).
 
-.. list-table:: Partition port budgets at SS (estimate)
+.. list-table:: Partition port budgets at SS (derived, not yet measured flat)
    :header-rows: 1
    :widths: 35 15 15 35
 
@@ -682,35 +685,38 @@ are taken against the partition's mean clock arrival.
      - Output (ps)
      - Top side of the path
    * - Link ports, both ports of every instance
-     - 550
-     - 550
-     - global class, the tightest
+     - 580
+     - 580
+     - global class, the tightest, plus top wiring and latency spread
    * - ``xbar_out``, ``grant_*``, ``lookup_ack``, ``room_*``,
-       ``output_ready``, ``port_enable``, ``rst_n``
+       ``output_ready``, ``port_enable``, ``rst_n``, ``strap_pair``
      - 300
      -
-     - top flop (104) and strip wire, plus spread
+     - top flop (about 120) and up to 180 um of buffered wire
    * - ``lookup_entry``
-     - 420
+     - 330
      -
-     - SRAM read (240) and wire (100), plus spread
+     - SRAM read (240 with the derate) and about 90 of wire
    * - ``lookup_valid``, ``lookup_dest``
      -
-     - 550
-     - wire to the table, arbiter and index multiplexer, SRAM setup (55),
-       plus spread
+     - 450
+     - wire to the table, arbiter and index multiplexer, SRAM setup (55)
    * - ``request_*``
      -
      - 700
-     - allocator (about 500) and setup, plus spread
+     - up to 170 um of wire, both round-robin stages, the credit compare and
+       the grant register's setup
    * - ``xbar_in``, ``credit_*``, ``downstream_ready``, ``event_*``
      -
      - 600
-     - wire to the strip centre, crossbar multiplexer and setup, plus spread
+     - wire to the strip centre, crossbar multiplexer or counter update, setup
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 600
+     - 600
+     - the tile's 500 and about 100 of wire from mid-west
 
-Each partition output that carries a budget above 550 ps is launched by a
-flop at the partition edge. The partition then only needs its clock to output
-and the pin wire in the rest of the cycle.
+The request and lookup budgets split one cycle of logic between the levels,
+so they are the first to be checked by the flat timing run.
 
 Reference model and protocol models
 -----------------------------------
