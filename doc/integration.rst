@@ -136,7 +136,7 @@ link:
 * Send packets of exactly five flits on one VC in five consecutive cycles,
   with head and tail marked and the destination in ``data[7:0]`` of the head.
 * Keep three counters for our input, for VC1, VC3 and the shared pool of VC0
-  and VC2, loaded to 10, 10 and 105 flits. Start a packet only when its
+  and VC2, loaded to 10, 10 and 95 flits. Start a packet only when its
   counter holds 5 flits (10 for a tile moving a packet onto a ring), take 5
   per packet and add 1 for each credit.
 * Start no packet while our ``P_rx_ready`` is 0, finish a packet already

@@ -227,7 +227,7 @@ presented when ``P_rx_valid`` is 1, and accepted only when ``P_rx_ready`` is
 completely (no write, no credit, no event).
 
 A head is accepted with room when its VC's region of the queue has room for
-five more flits. The regions are 10 slots for VC1, 10 for VC3 and 105 shared
+five more flits. The regions are 10 slots for VC1, 10 for VC3 and 95 shared
 by VC0 and VC2. A packet so opened is written in full, and its flits go out
 as one packet on the output chosen by its route entry. The tile sends every
 packet as five flits in five consecutive cycles with head and tail marked, on
@@ -243,7 +243,7 @@ accepted with room, whatever happens to the packet afterwards. The cases are
 listed under framing below.
 
 On the send side the tile keeps three counters per output (VC1, VC3, and the
-shared pool of VC0 and VC2), loaded to 10, 10 and 105 when the downstream's
+shared pool of VC0 and VC2), loaded to 10, 10 and 95 when the downstream's
 ready rises. A credit at the ``P_tx_credit`` pin reaches its counter two
 cycles later. The tile starts a packet that enters a ring only when its
 counter holds 10 flits, and every other packet when it holds 5, so seen from
@@ -265,7 +265,7 @@ Ready
   still drain and return their credits.
 
 An upstream must stop starting packets while ``P_rx_ready`` is 0, finish a
-packet it has begun, and reload its counters to 10, 10 and 105 when
+packet it has begun, and reload its counters to 10, 10 and 95 when
 ``P_rx_ready`` rises. Credits sent while ``P_rx_ready`` is 0 belong to flits
 sent before it fell.
 

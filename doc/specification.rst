@@ -263,11 +263,12 @@ input stage opens a packet only when the head's region has room for all five
 flits. A body flit therefore always finds a slot, and the queue holds at most
 ``QUEUE_DEPTH`` flits.
 
-``QUEUE_DEPTH`` is 125. The SRAMs have 128 rows and the requirement allows
+``QUEUE_DEPTH`` is 115. The SRAMs have 128 rows and the requirement allows
 64 to 128 flits. The depth must be a multiple of 5 because grants take room in
-steps of 5, and any remainder in the shared pool could not be granted. 125 is
-the largest multiple of 5 that fits, and gives a shared pool of 105 slots
-(21 packets). The legal range is 65 to 125.
+steps of 5, and any remainder in the shared pool could not be granted, so the
+legal range is 65 to 125. The depth was chosen to bring the placed partition
+nearest to its planned 24,000 cells: 125 placed 25,270 cells and 115 placed
+23,646 (runs/qdepth.rst). 115 gives a shared pool of 95 slots (19 packets).
 
 The input stage also checks framing. A malformed packet is completed to five
 flits with zero filler so that the linked list is never read past a written
@@ -279,7 +280,7 @@ Route FIFOs
 
 The result of each lookup is stored per packet in a FIFO for its VC: a valid
 bit, the 8-bit candidate mask and the 3-bit escape port of the packet's phase.
-The FIFOs are 21 deep for VC0 and VC2 (the shared region holds at most 21
+The FIFOs are 19 deep for VC0 and VC2 (the shared region holds at most 19
 packets, all possibly on one VC) and 2 deep for VC1 and VC3. When a FIFO is
 empty, the table's read data bypasses it into route selection.
 

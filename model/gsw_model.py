@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict, deque
 
 # Sizes, as in gsw_pkg
-QUEUE_DEPTH = 125
+QUEUE_DEPTH = 115
 PACKET_FLITS = 5
 ESCAPE_SLOTS = 10
 SHARED_SLOTS = QUEUE_DEPTH - 2 * ESCAPE_SLOTS

@@ -3,7 +3,7 @@ package gsw_pkg;
 
   // Queue size
   // Must be a multiple of 5 so that the shared region holds whole packets.
-  localparam int QUEUE_DEPTH = 125;
+  localparam int QUEUE_DEPTH = 115;
   localparam int SLOT_W = 7;
   localparam int ESCAPE_SLOTS = 10;
   localparam int SHARED_SLOTS = QUEUE_DEPTH - 2 * ESCAPE_SLOTS;
