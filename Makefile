@@ -148,3 +148,16 @@ check-floorplan-bad:
 
 ci:
 	tests/run_ci.sh
+
+# Layout pictures in doc/images, rendered by KLayout from the placed databases
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+.PHONY: pictures
+pictures: $(PP)/3_place.odb $(TOP)/3_place.odb $(PP)/port_pair.lef
+	mkdir -p build/picture doc/images
+	DATABASE=$(PP)/3_place.odb DEF_FILE=build/picture/port_pair_place.def openroad -no_init -exit flow/write_def.tcl > build/picture/port_pair.log 2>&1
+	DATABASE=$(TOP)/3_place.odb DEF_FILE=build/picture/group_switch_place.def openroad -no_init -exit flow/write_def.tcl > build/picture/group_switch.log 2>&1
+	klayout -zz -r flow/picture.py -rd def=build/picture/port_pair_place.def -rd out=doc/images/port_pair_place.png \
+		-rd lefs="$(PICTURE_LEFS)" -rd width=900
+	klayout -zz -r flow/picture.py -rd def=build/picture/group_switch_place.def -rd out=doc/images/group_switch_place.png \
+		-rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(PP)/port_pair.lef" -rd width=900

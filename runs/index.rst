@@ -1,0 +1,85 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS in ``func``
+with ideal clocks and placement parasitics, in ps. Hold, overflow and DRC
+need a clock tree and routing, which no run has reached yet. Area is the
+placed standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+     - Record
+   * - place-125
+     - 3508626
+     - ``port_pair``
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 25,270 / 3,210
+     - ``first_placement.rst``
+   * - place-125
+     - 3508626
+     - ``group_switch``
+     - placement
+     - -7.3
+     - -183.6
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``first_placement.rst``
+   * - qdepth-115
+     - 3508626
+     - ``port_pair``
+     - placement
+     - -0.4
+     - -0.4
+     - not run
+     - not run
+     - not run
+     - 23,646 / 2,995
+     - ``qdepth.rst``
+   * - place-115
+     - af8985c
+     - ``port_pair``
+     - placement
+     - -0.4
+     - -0.4
+     - not run
+     - not run
+     - not run
+     - 23,646 / 2,995
+     - this table
+   * - place-115
+     - af8985c
+     - ``group_switch``
+     - placement
+     - -7.6
+     - -51.0
+     - not run
+     - not run
+     - not run
+     - 19,273 / 2,422
+     - this table
+
+place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
+``make pp-place pp-views top-place`` at 6 threads. The partition's outline
+follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
+die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
+worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
+
+Other records: ``mutants.rst`` (the bench's mutation score).
