@@ -142,9 +142,10 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
        bound.
      - Serious
      - Open. The design has no age-based pause of continuing traffic yet. It
-       is listed under open items, and a fix will be checked in the ring
-       model first.
-     - ``ring`` model starvation watch (not yet passing)
+       is listed in ``signoff/pending`` (``ring_entry_starvation``), and a fix
+       will be checked in the ring model first.
+     - ``ring`` model, configuration ``ring_starvation``, which finds the
+       unbounded wait
    * - R18
      - The 370 ps insertion target does not match neighbours near 595 ps, and
        link ports have no skew budget, so links between tiles see the

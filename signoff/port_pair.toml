@@ -35,7 +35,12 @@ model = ["sim/fakeram_256x64.sv"]
 # Port budgets of the partition, derived in constraints/README.rst.
 # One hardened block serves all four places, so each budget is the worst of them.
 [[timing.port]]
-name = "port*_*"
+name = "port0_*"
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "port1_*"
 input_ns = [0.0, 0.580]
 output_ns = [0.0, 0.580]
 
