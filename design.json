@@ -58,7 +58,8 @@
       "+test=framing +seed=1",
       "+test=framing +seed=2",
       "+test=enable +seed=1",
-      "+test=ready +seed=1"
+      "+test=ready +seed=1",
+      "+test=routing +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -580,22 +580,23 @@ module group_switch_tb;
   endtask
 
   // Registers against the model
-  task automatic check_error_register();
+  function automatic logic [31:0] expected_errors();
     logic [31:0] expected;
-    logic [31:0] care;
-    logic [31:0] value;
     expected = '0;
-    care = '1;
     for (int port = 0; port < PORTS; port++) begin
-      expected[port] = framing_error_certain[port];
-      care[port] = framing_error_certain[port] || !framing_error_possible[port];
+      expected[port] = framing_error[port];
       expected[8 + port] = invalid_error[port];
       expected[16 + port] = overflow_error[port];
       expected[24 + port] = credit_error[port];
     end
+    return expected;
+  endfunction
+
+  task automatic check_error_register();
+    logic [31:0] value;
     ahb_read(ADDR_ERR, value);
-    if ((value & care) !== (expected & care)) begin
-      fail($sformatf("ERR reads %h, expected %h under mask %h", value, expected, care));
+    if (value !== expected_errors()) begin
+      fail($sformatf("ERR reads %h, expected %h", value, expected_errors()));
     end
   endtask
 
@@ -603,8 +604,7 @@ module group_switch_tb;
     ahb_write(ADDR_ERR, bits);
     for (int port = 0; port < PORTS; port++) begin
       if (bits[port]) begin
-        framing_error_certain[port] = 1'b0;
-        framing_error_possible[port] = 1'b0;
+        framing_error[port] = 1'b0;
       end
       if (bits[8 + port]) begin
         invalid_error[port] = 1'b0;
@@ -625,9 +625,8 @@ module group_switch_tb;
       if (int'(value[15:0]) != invalid_count[port]) begin
         fail($sformatf("COUNT[%0d] invalid field %0d, expected %0d", port, value[15:0], invalid_count[port]));
       end
-      if ((framing_certain[port] > 0 && value[31:16] == 0) || int'(value[31:16]) > framing_possible[port]) begin
-        fail($sformatf("COUNT[%0d] framing field %0d, expected %0d to %0d", port, value[31:16],
-                       framing_certain[port] > 0 ? 1 : 0, framing_possible[port]));
+      if (int'(value[31:16]) != framing_count[port]) begin
+        fail($sformatf("COUNT[%0d] framing field %0d, expected %0d", port, value[31:16], framing_count[port]));
       end
     end
   endtask
@@ -635,8 +634,7 @@ module group_switch_tb;
   task automatic clear_count(int port);
     ahb_write(ADDR_COUNT + 16'(4 * port), 32'hFFFF_FFFF);
     invalid_count[port] = 0;
-    framing_certain[port] = 0;
-    framing_possible[port] = 0;
+    framing_count[port] = 0;
   endtask
 
   task automatic check_status(bit clear_busy);
@@ -985,7 +983,7 @@ module group_switch_tb;
     send_item first;
     send_item second;
     send_item third;
-    send_item fill [20];
+    send_item fill [SHARED_ROOM / FLITS];
 
     bring_up();
     post_both(64, route_entry(1'b1, 8'h04, 2, 8'h04, 2));
@@ -1038,10 +1036,10 @@ module group_switch_tb;
 
     // Shared pool: an adaptive packet entering the ring needs ten, a continuing one five
     hold_flits[2][0] = SHARED_ROOM - 9;
-    for (int index = 0; index < 20; index++) begin
+    for (int index = 0; index < (SHARED_ROOM - FLITS) / FLITS; index++) begin
       fill[index] = send_packet(0, 0, 64);
     end
-    for (int index = 0; index < 20; index++) begin
+    for (int index = 0; index < (SHARED_ROOM - FLITS) / FLITS; index++) begin
       wait_delivered(fill[index], 200, "shared pool fill");
       if (delivered_vc[fill[index].serial] != 0) begin
         fail("adaptive packet fell back to escape with room in the shared pool");
@@ -1090,57 +1088,212 @@ module group_switch_tb;
     end
     hold_flits[4][2] = 0;
     wait_delivered(second, 40, "entering VC3 packet with 10 free escape slots");
+    wait_stored(4, 2, 0, 40);
 
+    bubble_sweep();
     drain();
     final_checks();
   endtask
 
-  // The output is not ready, so nothing leaves and the queue takes every flit
-  task automatic fill_input(int port, int output_port);
-    send_item item;
+  // Every input and VC entering a ring's escape region, and every continuing escape VC
+  task automatic bubble_sweep();
+    int output_port;
+    int region;
+    send_item first;
+    send_item second;
+    send_item third;
+    send_item probe;
+    bit continuing;
+
+    for (int port = 2; port <= 5; port++) begin
+      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
+    end
+    wait_posted();
+
+    // Entering needs ten free slots, from an escape VC or as an adaptive fallback
+    for (int port = 0; port < PORTS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        output_port = is_ring(port) ? (port < 4 ? 4 + (port + vc) % 2 : 2 + (port + vc) % 2) : 2 + (port + vc) % 4;
+        region = vc < 2 ? 1 : 2;
+        hold_flits[output_port][region] = 1;
+        first = send_packet(port, vc, 72 + output_port);
+        wait_delivered(first, 60, $sformatf("port %0d VC%0d entering an empty escape region", port, vc));
+        wait_stored(output_port, region, 1, 40);
+        step(8);
+        second = send_packet(port, vc, 72 + output_port);
+        expect_held(second, 30, $sformatf("port %0d VC%0d entering port %0d with 9 free escape slots",
+                                          port, vc, output_port));
+        hold_flits[output_port][region] = 0;
+        wait_delivered(second, 40, $sformatf("port %0d VC%0d entering port %0d with 10 free escape slots",
+                                             port, vc, output_port));
+        if (delivered_vc[second.serial] != 2 * region - 1) begin
+          fail($sformatf("port %0d VC%0d left on VC%0d, not on its escape VC", port, vc, delivered_vc[second.serial]));
+        end
+        wait_stored(output_port, region, 0, 40);
+      end
+    end
+
+    // Continuing needs five
+    for (int port = 2; port <= 5; port++) begin
+      for (int vc = 1; vc < VCS; vc += 2) begin
+        output_port = port ^ 1;
+        region = vc == 1 ? 1 : 2;
+        hold_flits[output_port][region] = ESCAPE_ROOM;
+        first = send_packet(port, vc, 72 + output_port);
+        second = send_packet(port, vc, 72 + output_port);
+        wait_delivered(second, 60, $sformatf("port %0d VC%0d continuing with 5 free escape slots", port, vc));
+        hold_flits[output_port][region] = 6;
+        wait_stored(output_port, region, 6, 40);
+        step(8);
+        third = send_packet(port, vc, 72 + output_port);
+        expect_held(third, 30, $sformatf("port %0d VC%0d continuing with 4 free escape slots", port, vc));
+        hold_flits[output_port][region] = 5;
+        wait_delivered(third, 40, $sformatf("port %0d VC%0d continuing with 5 free escape slots", port, vc));
+        hold_flits[output_port][region] = 0;
+        wait_stored(output_port, region, 0, 40);
+      end
+    end
+
+    // Shared pool at 9 free: only a continuing adaptive packet keeps its VC
+    hold_flits[2][0] = SHARED_ROOM - 9;
+    for (int index = 0; index < (SHARED_ROOM - FLITS) / FLITS; index++) begin
+      void'(send_packet(7, 2 * (index % 2), 64));
+    end
+    wait_stored(2, 0, SHARED_ROOM - 9, 400);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int vc = 0; vc < VCS; vc += 2) begin
+        step(8);
+        probe = send_packet(port, vc, 64);
+        wait_delivered(probe, 60, $sformatf("port %0d VC%0d with 9 free shared slots", port, vc));
+        continuing = is_continuing(port, vc, 2, vc);
+        if (delivered_vc[probe.serial] != (continuing ? vc : vc + 1)) begin
+          fail($sformatf("port %0d VC%0d with 9 free shared slots at port 2 left on VC%0d", port, vc,
+                         delivered_vc[probe.serial]));
+        end
+        wait_stored(2, 0, SHARED_ROOM - 9, 40);
+        wait_stored(2, 1 + vc / 2, 0, 40);
+      end
+    end
+    hold_flits[2][0] = 0;
+    wait_stored(2, 0, 0, 200);
+  endtask
+
+  // Half of the inputs fill their queues towards the other half, whose outputs are not ready.
+  // The sinks' own inputs lose rx_ready with their outputs, so they stay idle. Packets pick
+  // one of three or four entries at random, so that an entry that moves to the wrong place in
+  // a route FIFO mostly sends its packet astray. In a fallback round every candidate is the
+  // first sink, which stays not ready until the queues have drained through their escapes.
+  task automatic fill_half(int sources [4], int sinks [4], int shared_vc, bit fallback, bit probe);
+    int port;
+    int candidate;
+    int escape;
     int waited;
-    ready_mode[output_port] = READY_LOW;
+    int variants;
+    logic [7:0] sink_ports;
+
+    variants = fallback ? 3 : 4;
+    sink_ports = '0;
+    for (int index = 0; index < 4; index++) begin
+      sink_ports[sinks[index]] = 1'b1;
+      port = sources[index];
+      for (int variant = 0; variant < variants; variant++) begin
+        candidate = fallback ? sinks[0] : sinks[(index + 1 + variant) % 4];
+        escape = fallback ? sinks[1 + (index + variant) % 3] : sinks[(index + variant) % 4];
+        post_both(192 + 8 * variant + port, route_entry(1'b1, 8'(1 << candidate), escape, 8'(1 << candidate), escape));
+      end
+    end
+    wait_posted();
+    for (int index = 0; index < 4; index++) begin
+      ready_mode[sinks[index]] = READY_LOW;
+    end
     step(10);
-    for (int index = 0; index < DEPTH / FLITS; index++) begin
-      item = send_packet(port, index < 2 ? 1 : index < 4 ? 3 : (index % 2) * 2, output_port);
+
+    for (int index = 0; index < 4; index++) begin
+      port = sources[index];
+      for (int packet = 0; packet < DEPTH / FLITS; packet++) begin
+        void'(send_packet(port, packet < 2 ? 1 : packet < 4 ? 3 : shared_vc, 192 + 8 * random_below(variants) + port));
+      end
     end
     waited = 0;
-    while (port_busy(port) && waited < 400) begin
+    while ((port_busy(sources[0]) || port_busy(sources[1]) || port_busy(sources[2]) || port_busy(sources[3])) &&
+           waited < 400) begin
       step(1);
       waited++;
     end
     step(30);
-    if (outstanding_credits(port) != DEPTH || sender_credits[port][0] != 0 || sender_credits[port][1] != 0 ||
-        sender_credits[port][2] != 0) begin
-      fail($sformatf("queue of port %0d holds %0d flits, expected %0d", port, outstanding_credits(port), DEPTH));
+    for (int index = 0; index < 4; index++) begin
+      port = sources[index];
+      if (outstanding_credits(port) != DEPTH || sender_credits[port][0] != 0 || sender_credits[port][1] != 0 ||
+          sender_credits[port][2] != 0) begin
+        fail($sformatf("queue of port %0d holds %0d flits, expected %0d", port, outstanding_credits(port), DEPTH));
+      end
+      if (rx_ready[port] !== 1'b1) begin
+        fail($sformatf("rx_ready of the full queue of port %0d fell", port));
+      end
     end
-    if (rx_ready[port] !== 1'b1) begin
-      fail($sformatf("rx_ready of the full queue of port %0d fell", port));
+
+    // One more head on every VC is dropped without a credit
+    if (probe) begin
+      for (int index = 0; index < 4; index++) begin
+        port = sources[index];
+        overflow_allowed[port] = 1'b1;
+        for (int vc = 0; vc < VCS; vc++) begin
+          send_item item;
+          item = send_packet(port, vc, 192 + port);
+          item.forced = 1'b1;
+        end
+      end
+      step(40);
+      check_error_register();
+      clear_error_register(32'(sink_ports ^ 8'hFF) << 16);
+      check_error_register();
+      for (int index = 0; index < 4; index++) begin
+        overflow_allowed[sources[index]] = 1'b0;
+      end
+    end
+
+    // Release, with a second queue of packets behind, so that route FIFOs push while they pop
+    for (int index = 0; index < 4; index++) begin
+      port = sources[index];
+      for (int packet = 0; packet < DEPTH / FLITS; packet++) begin
+        send_item gap;
+        gap = new();
+        gap.kind = ITEM_IDLE;
+        gap.count = random_below(5);
+        queue_item(port, gap);
+        void'(send_packet(port, shared_vc, 192 + 8 * random_below(variants) + port));
+      end
+    end
+    for (int index = fallback ? 1 : 0; index < 4; index++) begin
+      ready_mode[sinks[index]] = READY_FOLLOW;
+    end
+    drain(4000);
+    ready_mode[sinks[0]] = READY_FOLLOW;
+    wait_ready(8'hFF, 200);
+  endtask
+
+  task automatic fill_all(bit probe, bit with_fallback);
+    int first_half [4] = '{0, 2, 5, 7};
+    int second_half [4] = '{1, 3, 4, 6};
+    // Sink order puts escape output 4 behind port 5, so an escape port with bit 1 clear is used
+    int first_sinks [4] = '{6, 3, 1, 4};
+    int second_sinks [4] = '{0, 2, 5, 7};
+    fill_half(first_half, first_sinks, 0, 1'b0, probe);
+    fill_half(second_half, second_sinks, 0, 1'b0, probe);
+    if (with_fallback) begin
+      fill_half(first_half, first_sinks, 2, 1'b1, probe);
+      fill_half(second_half, second_sinks, 2, 1'b1, probe);
     end
   endtask
 
-  // One input queue filled to its last slot
+  // Every input queue filled to its last slot
   task automatic test_fill();
-    send_item item;
     int quiet_cycles;
     int waited;
 
     bring_up();
-    fill_input(0, 5);
-
-    // One more head must be dropped without a credit
-    overflow_allowed[0] = 1'b1;
-    item = send_packet(0, 0, 5);
-    item.forced = 1'b1;
-    item = send_packet(0, 1, 5);
-    item.forced = 1'b1;
-    step(30);
-    ready_mode[5] = READY_FOLLOW;
-    drain();
-    overflow_allowed[0] = 1'b0;
-    check_error_register();
-    clear_error_register(32'h0001_0000);
-    expect_register(ADDR_ERR, '0, '1, "ERR after clearing the overflow bit");
+    fill_all(1'b1, 1'b1);
+    expect_register(ADDR_ERR, '0, '1, "ERR after clearing the overflow bits");
 
     // Credits withheld: the output fills to the bubble limits, then the input
     for (int region = 0; region < REGIONS; region++) begin
@@ -1223,17 +1376,25 @@ module group_switch_tb;
         queue_item(port, item);
       end
     end
+
+    // An early head on every VC, so that each VC is owed credits
+    for (int vc = 0; vc < VCS; vc++) begin
+      item = send_packet(port, random_below(VCS), random_below(32));
+      item.flits = 1 + random_below(4);
+      void'(send_packet(port, vc, random_below(32)));
+      void'(send_packet(port, random_below(VCS), random_below(32)));
+    end
   endfunction
 
   task automatic test_framing();
     int waited;
+    int port;
     bring_up();
-    set_traffic(TRAFFIC_RANDOM, 8'hFC);
-    step(50);
-    queue_framing_cases(0);
-    queue_framing_cases(1);
+    for (port = 0; port < PORTS; port++) begin
+      queue_framing_cases(port);
+    end
     waited = 0;
-    while ((port_busy(0) || port_busy(1)) && waited < 2000) begin
+    while (!quiet() && waited < 3000) begin
       step(1);
       waited++;
     end
@@ -1242,22 +1403,21 @@ module group_switch_tb;
     final_checks();
 
     // Error bits clear one at a time, counts on a write
-    if (!framing_error_certain[0] || !framing_error_certain[1]) begin
-      fail("framing cases raised no framing event in the model");
+    for (port = 0; port < PORTS; port++) begin
+      if (!framing_error[port]) begin
+        fail($sformatf("framing cases on port %0d raised no framing event in the model", port));
+      end
     end
-    clear_error_register(32'h0000_0001);
+    port = random_below(PORTS);
+    clear_error_register(32'h1 << port);
     check_error_register();
     clear_error_register(32'hFFFF_FFFF);
     expect_register(ADDR_ERR, '0, '1, "ERR after clearing");
-    clear_count(0);
+    clear_count(port);
     check_counts();
 
-    // No slot of either queue was lost
-    for (int port = 0; port < 2; port++) begin
-      fill_input(port, 5);
-      ready_mode[5] = READY_FOLLOW;
-      drain();
-    end
+    // No slot of any queue was lost
+    fill_all(1'b0, 1'b0);
     final_checks();
   endtask
 
@@ -1291,17 +1451,21 @@ module group_switch_tb;
     enable_ports(8'hFF);
     check_status(1'b0);
 
-    // Packets with invalid entries are drained and counted
-    void'(send_packet(2, 0, 5));
-    void'(send_packet(2, 0, 100));
-    void'(send_packet(2, 0, 13));
-    void'(send_packet(2, 1, 101));
-    void'(send_packet(2, 1, 21));
-    void'(send_packet(7, 2, 100));
-    void'(send_packet(7, 2, 3));
+    // Packets with invalid entries are drained and counted, on every port and VC
+    for (int port = 0; port < PORTS; port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        void'(send_packet(port, vc, random_below(32)));
+        void'(send_packet(port, vc, 100 + (port + vc) % 2));
+        if (random_below(2) == 0) begin
+          void'(send_packet(port, vc, 100 + random_below(2)));
+        end
+      end
+    end
     drain();
-    if (invalid_count[2] != 2 || invalid_count[7] != 1) begin
-      fail("the invalid-route packets were not accepted as planned");
+    for (int port = 0; port < PORTS; port++) begin
+      if (invalid_count[port] < VCS) begin
+        fail($sformatf("port %0d: the invalid-route packets were not accepted as planned", port));
+      end
     end
     final_checks();
     clear_error_register(32'h0000_0400);
@@ -1327,6 +1491,190 @@ module group_switch_tb;
     hold_flits[3][1] = 0;
     wait_delivered(held[2], 60, "third continuing packet after credits");
     clear_error_register(32'hFF00_0000);
+    drain();
+    final_checks();
+  endtask
+
+  // Entry 128 + 8 * a + b has the candidates a and b (a <= b) in both phases
+  function automatic int choice_index(int first, int second);
+    return first <= second ? 128 + 8 * first + second : 128 + 8 * second + first;
+  endfunction
+
+  function automatic void post_choice_entries();
+    logic [7:0] mask;
+    int escape;
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = first; second < PORTS; second++) begin
+        mask = 8'((1 << first) | (1 << second));
+        escape = (second + 1) % PORTS;
+        while (mask[escape]) begin
+          escape = (escape + 1) % PORTS;
+        end
+        post_both(choice_index(first, second), route_entry(1'b1, mask, escape, mask, escape));
+      end
+    end
+  endfunction
+
+  // Route choice, and table writes that meet lookups of the same index
+  task automatic test_routing();
+    localparam int PAIRS = 64;
+    localparam int RACE_INDEX = 210;
+    localparam int KEPT_INDEX = 211;
+    send_item last [PORTS][2];
+    bit covered [PORTS][2][PORTS][PAIRS];
+    int uncovered [PORTS][2];
+    int pointer;
+    int start;
+    int chosen;
+    bit busy;
+    int waited;
+    int port;
+    int old_port;
+    int new_port;
+    int table_index;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    ahb_request command;
+    send_item item;
+    send_item first;
+    send_item second;
+    bit old_expected;
+    int old_reads = 0;
+
+    bring_up();
+
+    // Every adaptive VC of every input, one packet at a time, so that every candidate is eligible.
+    // Each pair of candidates is offered at every pointer value. When the pointer has no pair
+    // left, a single candidate moves it to one that has.
+    post_choice_entries();
+    wait_posted();
+    for (port = 0; port < PORTS; port++) begin
+      exact_choice[port] = 1'b1;
+      for (int slot = 0; slot < 2; slot++) begin
+        last[port][slot] = null;
+        uncovered[port][slot] = 0;
+        for (int pointer = 0; pointer < PORTS; pointer++) begin
+          for (int pair = 0; pair < PAIRS; pair++) begin
+            covered[port][slot][pointer][pair] = pair / PORTS > pair % PORTS;
+            uncovered[port][slot] += pair / PORTS > pair % PORTS ? 0 : 1;
+          end
+        end
+      end
+    end
+    waited = 0;
+    busy = 1'b1;
+    while (busy && waited < 8000) begin
+      busy = 1'b0;
+      for (port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (last[port][slot] != null && !delivered(last[port][slot])) begin
+            busy = 1'b1;
+          end else if (uncovered[port][slot] > 0) begin
+            pointer = choice_pointer[port][slot];
+            start = random_below(PAIRS);
+            chosen = -1;
+            for (int offset = 0; offset < PAIRS; offset++) begin
+              if (chosen < 0 && !covered[port][slot][pointer][(start + offset) % PAIRS]) begin
+                chosen = (start + offset) % PAIRS;
+              end
+            end
+            if (chosen < 0) begin
+              for (int target = 0; target < PORTS; target++) begin
+                for (int pair = 0; pair < PAIRS; pair++) begin
+                  if (chosen < 0 && !covered[port][slot][target][pair]) begin
+                    chosen = choice_index((target + PORTS - 1) % PORTS, (target + PORTS - 1) % PORTS) - 128;
+                  end
+                end
+              end
+            end
+            if (!covered[port][slot][pointer][chosen]) begin
+              covered[port][slot][pointer][chosen] = 1'b1;
+              uncovered[port][slot]--;
+            end
+            last[port][slot] = send_packet(port, 2 * slot, 128 + chosen);
+            busy = 1'b1;
+          end
+        end
+      end
+      step(1);
+      waited++;
+    end
+    for (port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (busy || uncovered[port][slot] > 0) begin
+          fail($sformatf("port %0d VC%0d: %0d pointer and candidate pairs not reached", port, 2 * slot,
+                         uncovered[port][slot]));
+        end
+      end
+      exact_choice[port] = 1'b0;
+    end
+    drain();
+
+    // A head looked up before the write's access reads the old entry. With no other lookup on
+    // the table, the lookup is made one edge after the head is sampled and the write two edges
+    // after its address phase, and a lookup in the same cycle goes first.
+    for (int offset = 0; offset < 10; offset++) begin
+      port = (3 * offset + 1) % PORTS;
+      table_index = table_of(port);
+      old_port = (port + 1 + offset % 3) % PORTS;
+      new_port = (old_port + 1 + offset % 2) % PORTS;
+      if (new_port == port) begin
+        new_port = (new_port + 1) % PORTS;
+      end
+      old_entry = route_entry(1'b1, 8'(1 << old_port), old_port, 8'(1 << old_port), old_port);
+      new_entry = route_entry(1'b1, 8'(1 << new_port), new_port, 8'(1 << new_port), new_port);
+      post_entry(table_index, RACE_INDEX, old_entry);
+      void'(ahb_post(1'b1, ADDR_STAGE_LO, new_entry[31:0]));
+      void'(ahb_post(1'b1, ADDR_STAGE_HI, new_entry[63:32]));
+      wait_posted();
+      route_pending[table_index][RACE_INDEX] = new_entry;
+      route_pending_valid[table_index][RACE_INDEX] = 1'b1;
+      command = ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b1, table_index, RACE_INDEX), 3'd2, 1'b0, cycle + 12);
+      item = send_packet(port, 2 * (offset % 2), RACE_INDEX, cycle + 8 + offset);
+      ahb_wait(command);
+      wait_delivered(item, 100, "head meeting a table write");
+      route_shadow[table_index][RACE_INDEX] = new_entry;
+      route_pending_valid[table_index][RACE_INDEX] = 1'b0;
+      old_expected = accepted_at[item.serial] + 1 <= command.address_cycle + 2;
+      old_reads += old_expected ? 1 : 0;
+      if (delivered_port[item.serial] != (old_expected ? old_port : new_port)) begin
+        fail($sformatf("head sampled %0d cycles after the TABLE_CMD address phase left on port %0d, expected the %s entry",
+                       accepted_at[item.serial] - command.address_cycle, delivered_port[item.serial],
+                       old_expected ? "old" : "new"));
+      end
+    end
+
+    $display("heads meeting a table write: %0d read the old entry, %0d the new one", old_reads, 10 - old_reads);
+    if (old_reads == 0 || old_reads == 10) begin
+      fail("the table write sweep did not reach both orders");
+    end
+
+    // A queued packet keeps the entry it read
+    old_entry = route_entry(1'b1, 8'h40, 6, 8'h40, 6);
+    new_entry = route_entry(1'b1, 8'h80, 7, 8'h80, 7);
+    post_entry(TABLE_WEST, KEPT_INDEX, old_entry);
+    wait_posted();
+    ready_mode[6] = READY_LOW;
+    step(10);
+    first = send_packet(0, 0, KEPT_INDEX);
+    waited = 0;
+    while (!(first.sent && accepted_at.exists(first.serial)) && waited < 100) begin
+      step(1);
+      waited++;
+    end
+    step(10);
+    post_entry(TABLE_WEST, KEPT_INDEX, new_entry);
+    wait_posted();
+    second = send_packet(0, 0, KEPT_INDEX);
+    step(40);
+    ready_mode[6] = READY_FOLLOW;
+    wait_delivered(first, 200, "packet queued across a table write");
+    wait_delivered(second, 200, "packet behind it");
+    if (delivered_port[first.serial] != 6 || delivered_port[second.serial] != 7) begin
+      fail($sformatf("packets around a table write left on ports %0d and %0d, expected 6 and 7",
+                     delivered_port[first.serial], delivered_port[second.serial]));
+    end
+    wait_ready(8'hFF, 200);
     drain();
     final_checks();
   endtask
@@ -1438,6 +1786,7 @@ module group_switch_tb;
       "fill": test_fill();
       "framing": test_framing();
       "enable": test_enable();
+      "routing": test_routing();
       "ready": test_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

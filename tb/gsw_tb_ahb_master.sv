@@ -84,6 +84,7 @@ module gsw_tb_ahb_master (
         if (data_phase != null) begin
           // The top still holds its registered reset at the first edge after release
           data_phase.in_reset = in_reset || high_edges == 1;
+          data_phase.address_cycle = cycle;
         end
         wait_cycles = 0;
         if (data_phase != null && data_phase.write) begin

@@ -69,6 +69,9 @@ module gsw_tb_link_receiver #(
     int stream;
     int region;
     int bound;
+    int phase;
+    int expected;
+    int candidate;
     serial = serial_of(tx_data);
     open = 1'b1;
     position = 1;
@@ -90,6 +93,27 @@ module gsw_tb_link_receiver #(
                      PORT, serial, record.in_port, record.in_vc, out_vc,
                      route_shadow[table_of(record.in_port)][record.destination]));
     end
+
+    // Adaptive VCs take the first eligible candidate at or after their pointer
+    if (record.in_vc % 2 == 0) begin
+      phase = record.in_vc / 2;
+      if (record.exact) begin
+        expected = -1;
+        for (int offset = 0; offset < PORTS; offset++) begin
+          candidate = (choice_pointer[record.in_port][phase] + offset) % PORTS;
+          if (expected < 0 && record.candidates[candidate]) begin
+            expected = candidate;
+          end
+        end
+        if (expected >= 0 && (expected != PORT || out_vc % 2 != 0)) begin
+          fail($sformatf("port %0d: packet %0d from port %0d VC%0d left on VC%0d, expected port %0d (pointer %0d, candidates %b)",
+                         PORT, serial, record.in_port, record.in_vc, out_vc, expected,
+                         choice_pointer[record.in_port][phase], record.candidates));
+        end
+      end
+      choice_pointer[record.in_port][phase] = (PORT + 1) % PORTS;
+    end
+
     if (tx_data !== record.data[0]) begin
       fail($sformatf("port %0d: head of packet %0d corrupted", PORT, serial));
     end

@@ -118,7 +118,7 @@ module gsw_tb_link_sender #(
     send_item head_item;
     script_flit_t flit;
 
-    ready_now = armed && rst_n !== 1'bx && rx_ready === 1'b1;
+    ready_now = armed && rst_n === 1'b1 && rx_ready === 1'b1;
 
     // Counters reload when ready rises, like the tile's own allocator
     if (ready_now && !ready_seen) begin
@@ -221,6 +221,7 @@ module gsw_tb_link_sender #(
   bit open = 1'b0;
   bit filling = 1'b0;
   bit dropping = 1'b0;
+  bit flagged = 1'b0;
   int position = 0;
   int open_vc = 0;
   packet_record record = null;
@@ -232,13 +233,17 @@ module gsw_tb_link_sender #(
   longint tx_fall_check_from = 0;
   longint tx_fall_check_until = 0;
 
-  function automatic void framing_event(bit certain);
-    framing_possible[PORT]++;
-    framing_error_possible[PORT] = 1'b1;
-    if (certain) begin
-      framing_certain[PORT]++;
-      framing_error_certain[PORT] = 1'b1;
+  // A malformed packet counts once, at its first fault, and every stray flit once
+  function automatic void framing_event();
+    framing_count[PORT]++;
+    framing_error[PORT] = 1'b1;
+  endfunction
+
+  function automatic void packet_fault();
+    if (!flagged) begin
+      framing_event();
     end
+    flagged = 1'b1;
   endfunction
 
   function automatic void write_position(logic [127:0] data);
@@ -273,9 +278,15 @@ module gsw_tb_link_sender #(
     record.in_vc = int'(vc);
     record.destination = int'(data[7:0]);
     record.accept_cycle = cycle;
+    accepted_at[record.serial] = cycle;
     entry = route_shadow[table_of(PORT)][data[7:0]];
     record.drained = !entry[63];
     record.allowed = allowed_outputs(entry, int'(vc));
+    record.exact = exact_choice[PORT] && vc[0] == 1'b0;
+    record.candidates = vc[1] ? entry[23:16] : entry[7:0];
+    if (route_pending_valid[table_of(PORT)][data[7:0]]) begin
+      record.allowed |= allowed_outputs(route_pending[table_of(PORT)][data[7:0]], int'(vc));
+    end
     record.data[0] = data;
     if (packets.exists(record.serial)) begin
       fail($sformatf("port %0d: packet serial %0d accepted twice", PORT, record.serial));
@@ -289,6 +300,7 @@ module gsw_tb_link_sender #(
     open = 1'b1;
     filling = 1'b0;
     dropping = 1'b0;
+    flagged = 1'b0;
     open_vc = int'(vc);
     position = 1;
   endfunction
@@ -367,7 +379,7 @@ module gsw_tb_link_sender #(
       if (open) begin
         if (accepted && rx_head) begin
           // Early head: the open packet is completed with filler and the new one dropped whole
-          framing_event(1'b1);
+          packet_fault();
           vc = int'(rx_vc);
           region = region_of(vc);
           credits_expected[PORT][vc] += FLITS;
@@ -376,23 +388,20 @@ module gsw_tb_link_sender #(
           dropping = 1'b1;
           write_position('0);
         end else if (filling) begin
-          if (accepted) begin
-            framing_event(1'b0);
-          end
           write_position('0);
         end else if (accepted) begin
           if (int'(rx_vc) != open_vc || rx_tail != (position == FLITS - 1)) begin
-            framing_event(1'b1);
+            packet_fault();
           end
           write_position(rx_data);
         end else begin
-          framing_event(1'b1);
+          packet_fault();
           write_position('0);
         end
       end else if (accepted && rx_head) begin
         accept_head(rx_vc, rx_data);
-      end else if (accepted) begin
-        framing_event(!dropping);
+      end else if (accepted && !dropping) begin
+        framing_event();
       end
     end
     tx_ready_before = tx_ready === 1'b1;

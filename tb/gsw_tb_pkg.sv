@@ -176,11 +176,22 @@ package gsw_tb_pkg;
     int destination;
     longint accept_cycle;
     bit drained;
+    bit exact;
+    logic [7:0] candidates;
     logic [31:0] allowed;
     logic [127:0] data [FLITS];
   endclass
 
   packet_record packets [int];
+
+  // Route choice: the rotating pointer of every adaptive VC, and where the rule is checked
+  int choice_pointer [PORTS][2];
+  bit exact_choice [PORTS];
+
+  // A table write in flight: a head may read either entry
+  logic [63:0] route_pending [2][256];
+  bit route_pending_valid [2][256];
+  longint accepted_at [int];
 
   // Arrival order of each input VC
   // An array of queues indexed by a variable loses updates in Verilator 5.046,
@@ -219,10 +230,8 @@ package gsw_tb_pkg;
   longint packets_delivered = 0;
 
   // Expected error and count registers, from the input stage model
-  int framing_certain [PORTS];
-  int framing_possible [PORTS];
-  bit framing_error_certain [PORTS];
-  bit framing_error_possible [PORTS];
+  int framing_count [PORTS];
+  bit framing_error [PORTS];
   int invalid_count [PORTS];
   bit invalid_error [PORTS];
   bit overflow_error [PORTS];
@@ -247,6 +256,7 @@ package gsw_tb_pkg;
     bit done = 1'b0;
     bit in_reset = 1'b0;
     longint done_cycle = 0;
+    longint address_cycle = 0;
     int wait_cycles = 0;
   endclass
 
@@ -317,6 +327,7 @@ package gsw_tb_pkg;
 
   function automatic void clear_scoreboard();
     packets.delete();
+    accepted_at.delete();
     stream_entry.delete();
     for (int stream = 0; stream < PORTS * VCS; stream++) begin
       stream_first[stream] = 0;
@@ -327,10 +338,10 @@ package gsw_tb_pkg;
         credits_expected[port][vc] = 0;
         credits_returned[port][vc] = 0;
       end
-      framing_certain[port] = 0;
-      framing_possible[port] = 0;
-      framing_error_certain[port] = 1'b0;
-      framing_error_possible[port] = 1'b0;
+      framing_count[port] = 0;
+      framing_error[port] = 1'b0;
+      choice_pointer[port][0] = 0;
+      choice_pointer[port][1] = 0;
       invalid_count[port] = 0;
       invalid_error[port] = 1'b0;
       overflow_error[port] = 1'b0;
@@ -340,6 +351,7 @@ package gsw_tb_pkg;
     for (int table_index = 0; table_index < 2; table_index++) begin
       for (int index = 0; index < 256; index++) begin
         route_shadow[table_index][index] = '0;
+        route_pending_valid[table_index][index] = 1'b0;
       end
     end
     ctrl_shadow = '0;
@@ -360,6 +372,7 @@ package gsw_tb_pkg;
       credit_delay_max[port] = 2;
       extra_credits[port] = 0;
       extra_credit_vc[port] = 0;
+      exact_choice[port] = 1'b0;
       tx_flits[port] = 0;
     end
   endfunction
