@@ -39,7 +39,20 @@ The same check with the twelve runs caught 27 of 30 (2 equivalent) and 17 of
     PASS  bench        15 of 15 items passed, 99 s
     PASS  mutants      2 of 2 items passed, 622 s
 
-Survivors left: a stuck drop select in ``local_a1``'s read sequencer, the VC3
-room update on ``local_b0``, the AHB-Lite command capture register, the
-allocator's reset into one crossbar clock-gate enable, and a route-FIFO write
-enable on ``global0`` VC2. Each still needs a sharper test.
+Six survivors are left, each with the reason the bench does not see it:
+
+- 5, an escape request reloaded one cycle after its grant: the input is busy
+  for five cycles then, so the request can never be granted. Probably
+  equivalent, but the tool's proof did not finish.
+- 11, a stuck drop select in ``local_a1``'s read sequencer: the drained flits
+  reach ``xbar_in``, but no output selects that input then.
+- 24, the VC3 room flag on ``local_b0`` in the one cycle where the region goes
+  from 6 to 5 flits: the specification does not state in which cycle a freed
+  slot counts as room, so a bench written from it cannot catch this.
+- 95, the AHB-Lite command index capture: it shows only if ``ahb_hwdata``
+  changes during wait states, which AHB-Lite forbids.
+- 103, the allocator's reset into one crossbar clock-gate enable: it changes
+  ``tx_head``, ``tx_tail`` and ``tx_vc`` only while ``tx_valid`` is 0, where
+  the specification leaves them undefined.
+- 108, a route-FIFO write while popping at 16 or more queued packets on
+  ``global0`` VC2: the fill run does not reach that timing yet.
