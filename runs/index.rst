@@ -82,4 +82,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``mutants.rst`` (the bench's mutation score).
+Other records: ``mutants.rst`` (the bench's mutation score) and ``ci_first.rst`` (the landing checks, failed and passed).
