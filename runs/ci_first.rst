@@ -1,7 +1,7 @@
 First landing checks from a clean checkout
 ==========================================
 
-``.ci/run`` was run on a fresh clone of commit ab33ea3's parent (with
+``.ci/run`` was run on a fresh clone of commit e36f2ff (with
 ``QUEUE_DEPTH`` at 115). Two of nine checks failed::
 
     FAIL  bench        13 of 14 items passed, 67 s
