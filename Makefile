@@ -32,14 +32,24 @@ openroad = cd $(CURDIR) && $(5) DESIGN=$(2) OUT_DIR=$(1) SDC_FILE=constraints/$(
 	/usr/bin/time -f '%e s, %M kB' -o $(1)/$(4).time \
 	openroad -no_init -exit $(3) > $(1)/$(4).log 2>&1 || { tail -n 30 $(1)/$(4).log; exit 1; }
 
+# $(call gds,DEF,GDS,TOP_CELL,MORE_GDS,LEVEL_DIR,MORE_LEFS,MORE_EMPTY_CELLS)
+# The SRAMs have no layout in the kit and stay empty cells.
+KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+gds = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(basename $(2)).tmp.gds -rd top=$(3) \
+	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(6)" \
+	-rd gds="$(KIT_GDS) $(4)" -rd allow_empty='^(fake.*$(7))$$' > $(5)/$(notdir $(2)).log 2>&1 \
+	|| { tail -n 20 $(5)/$(notdir $(2)).log; exit 1; }; mv $(basename $(2)).tmp.gds $(2)
+
 .PHONY: FORCE
 FORCE:
 
 # Partition
-PP_SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/kit.tcl
-PP_FLOOR_INPUTS := $(PP)/1_synth.v flow/floorplan_port_pair.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/scan_map.v flow/kit.tcl
+PP_FLOOR_INPUTS := $(PP)/1_synth.v flow/floorplan_port_pair.tcl flow/scan_connect.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_PDN_INPUTS := $(PP)/2_1_floorplan.odb flow/pdn_port_pair.tcl flow/settings_port_pair.tcl $(SESSION)
-PP_PLACE_INPUTS := $(PP)/2_2_pdn.odb flow/place.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_PLACE_INPUTS := $(PP)/2_2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_VIEW_INPUTS := $(PP)/3_place.odb flow/views.tcl $(SESSION) constraints/port_pair.sdc
 
 $(PP)/1_synth.hash: FORCE
@@ -65,29 +75,68 @@ $(PP)/3_place.hash: $(PP)/2_2_pdn.odb FORCE
 $(PP)/3_place.odb: $(PP)/3_place.hash
 	$(call openroad,$(PP),port_pair,flow/place.tcl,3_place)
 
-# Abstract and timing models of the placed partition for the top, one
-# corner a session, since several loaded corners mix their figures
-$(PP)/views.hash: $(PP)/3_place.odb FORCE
+PP_CTS_INPUTS := $(PP)/3_place.odb flow/cts_port_pair.tcl flow/clock_sinks.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_REPAIR_INPUTS := $(PP)/4_1_cts.odb flow/cts_repair.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_GRT_INPUTS := $(PP)/4_cts.odb flow/global_route.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_ROUTE_INPUTS := $(PP)/5_1_grt.odb flow/detail_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_FINAL_INPUTS := $(PP)/5_2_route.odb flow/final.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_VIEW_INPUTS := $(PP)/6_final.odb $(PP)/6_final.spef $(PP)/6_final.v flow/views.tcl $(SESSION) constraints/port_pair.sdc
+
+$(PP)/4_1_cts.hash: $(PP)/3_place.odb FORCE
+	@$(call stamp,$@,$(PP_CTS_INPUTS),$(THREADS))
+$(PP)/4_1_cts.odb: $(PP)/4_1_cts.hash
+	$(call openroad,$(PP),port_pair,flow/cts_port_pair.tcl,4_1_cts)
+
+$(PP)/4_cts.hash: $(PP)/4_1_cts.odb FORCE
+	@$(call stamp,$@,$(PP_REPAIR_INPUTS),$(THREADS))
+$(PP)/4_cts.odb: $(PP)/4_cts.hash
+	$(call openroad,$(PP),port_pair,flow/cts_repair.tcl,4_cts)
+
+$(PP)/5_1_grt.hash: $(PP)/4_cts.odb FORCE
+	@$(call stamp,$@,$(PP_GRT_INPUTS),$(THREADS))
+$(PP)/5_1_grt.odb: $(PP)/5_1_grt.hash
+	$(call openroad,$(PP),port_pair,flow/global_route.tcl,5_1_grt)
+
+$(PP)/5_2_route.hash: $(PP)/5_1_grt.odb FORCE
+	@$(call stamp,$@,$(PP_ROUTE_INPUTS),$(THREADS))
+$(PP)/5_2_route.odb: $(PP)/5_2_route.hash
+	$(call openroad,$(PP),port_pair,flow/detail_route.tcl,5_2_route)
+
+$(PP)/6_final.hash: $(PP)/5_2_route.odb FORCE
+	@$(call stamp,$@,$(PP_FINAL_INPUTS),$(THREADS))
+$(PP)/6_final.odb $(PP)/6_final.def $(PP)/6_final.v $(PP)/6_final.spef &: $(PP)/6_final.hash
+	$(call openroad,$(PP),port_pair,flow/final.tcl,6_final)
+
+$(PP)/6_final.gds: $(PP)/6_final.def flow/gds.py
+	$(call gds,$(PP)/6_final.def,$@,port_pair,,$(PP))
+
+# Hand-off views of the routed partition, one corner a session, since
+# several loaded corners mix their figures
+$(PP)/views.hash: $(PP)/6_final.odb FORCE
 	@$(call stamp,$@,$(PP_VIEW_INPUTS),$(THREADS))
-$(PP)/port_pair.lef $(PP)/port_pair_SS.lib &: $(PP)/views.hash
+$(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_clock_SS.txt $(PP)/port_pair.sdc $(PP)/port_pair.v &: $(PP)/views.hash
 	$(call openroad,$(PP),port_pair,flow/views.tcl,views_SS,CORNER=SS)
-$(PP)/port_pair_TT.lib: $(PP)/views.hash
+$(PP)/port_pair_TT.lib $(PP)/port_pair_clock_TT.txt &: $(PP)/views.hash
 	$(call openroad,$(PP),port_pair,flow/views.tcl,views_TT,CORNER=TT)
-$(PP)/port_pair_FF.lib: $(PP)/views.hash
+$(PP)/port_pair_FF.lib $(PP)/port_pair_clock_FF.txt &: $(PP)/views.hash
 	$(call openroad,$(PP),port_pair,flow/views.tcl,views_FF,CORNER=FF)
 
-.PHONY: pp-synth pp-floorplan pp-pdn pp-place pp-views
+.PHONY: pp-synth pp-floorplan pp-pdn pp-place pp-cts pp-route pp-final pp-views
 pp-synth: $(PP)/1_synth.v
 pp-floorplan: $(PP)/2_1_floorplan.odb
 pp-pdn: $(PP)/2_2_pdn.odb
 pp-place: $(PP)/3_place.odb
+pp-cts: $(PP)/4_cts.odb
+pp-grt: $(PP)/5_1_grt.odb
+pp-route: $(PP)/5_2_route.odb
+pp-final: $(PP)/6_final.odb $(PP)/6_final.gds
 pp-views: $(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_TT.lib $(PP)/port_pair_FF.lib
 
 # Top
-TOP_SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/kit.tcl
-TOP_FLOOR_INPUTS := $(TOP)/1_synth.v $(PP)/port_pair.lef $(PP)/port_pair_SS.lib flow/floorplan_group_switch.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/scan_map.v flow/kit.tcl
+TOP_FLOOR_INPUTS := $(TOP)/1_synth.v flow/scan_connect.tcl $(PP)/port_pair.lef $(PP)/port_pair_SS.lib flow/floorplan_group_switch.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_PDN_INPUTS := $(TOP)/2_1_floorplan.odb flow/pdn_group_switch.tcl flow/settings_group_switch.tcl $(SESSION)
-TOP_PLACE_INPUTS := $(TOP)/2_2_pdn.odb $(PP)/port_pair_SS.lib flow/place.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_PLACE_INPUTS := $(TOP)/2_2_pdn.odb flow/scan_stitch.tcl $(PP)/port_pair_SS.lib flow/place.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
 $(TOP)/1_synth.hash: FORCE
 	@$(call stamp,$@,$(TOP_SYNTH_INPUTS),group_switch $(PERIOD_PS))
@@ -112,11 +161,53 @@ $(TOP)/3_place.hash: $(TOP)/2_2_pdn.odb FORCE
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call openroad,$(TOP),group_switch,flow/place.tcl,3_place)
 
-.PHONY: top-synth top-floorplan top-pdn top-place
+PP_VIEWS := $(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_TT.lib $(PP)/port_pair_FF.lib $(PP)/port_pair_clock_SS.txt
+TOP_CTS_INPUTS := $(TOP)/3_place.odb $(PP_VIEWS) flow/cts_group_switch.tcl flow/clock_sinks.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_ROUTE_INPUTS := $(TOP)/5_1_grt.odb $(PP_VIEWS) flow/detail_route.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_FINAL_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+
+$(TOP)/4_1_cts.hash: $(TOP)/3_place.odb $(PP_VIEWS) FORCE
+	@$(call stamp,$@,$(TOP_CTS_INPUTS),$(THREADS))
+$(TOP)/4_1_cts.odb: $(TOP)/4_1_cts.hash
+	$(call openroad,$(TOP),group_switch,flow/cts_group_switch.tcl,4_1_cts)
+
+$(TOP)/4_cts.hash: $(TOP)/4_1_cts.odb FORCE
+	@$(call stamp,$@,$(TOP_REPAIR_INPUTS),$(THREADS))
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(call openroad,$(TOP),group_switch,flow/cts_repair.tcl,4_cts)
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb FORCE
+	@$(call stamp,$@,$(TOP_GRT_INPUTS),$(THREADS))
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(call openroad,$(TOP),group_switch,flow/global_route.tcl,5_1_grt)
+
+$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_INPUTS),$(THREADS))
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
+	$(call openroad,$(TOP),group_switch,flow/detail_route.tcl,5_2_route)
+
+$(TOP)/6_final.hash: $(TOP)/5_2_route.odb FORCE
+	@$(call stamp,$@,$(TOP_FINAL_INPUTS),$(THREADS))
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.hash
+	$(call openroad,$(TOP),group_switch,flow/final.tcl,6_final)
+
+# The top alone, with the partitions as empty cells, and the flat tile
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PP)/port_pair.lef flow/gds.py
+	$(call gds,$(TOP)/6_final.def,$@,group_switch,,$(TOP),$(CURDIR)/$(PP)/port_pair.lef,|port_pair)
+$(TOP)/6_flat.gds: $(TOP)/6_final.def $(PP)/port_pair.lef $(PP)/6_final.gds flow/gds.py
+	$(call gds,$(TOP)/6_final.def,$@,group_switch,$(PP)/6_final.gds,$(TOP),$(CURDIR)/$(PP)/port_pair.lef)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_flat.gds
 
 # Checks on the placed partition
 # ci-flow fails on an unconstrained endpoint, a constraint that matches
@@ -128,13 +219,15 @@ ci-flow: $(PP)/3_place.odb $(TOP)/1_synth.v
 	@if grep -E '\[WARNING (STA|PSM|DPL)-[0-9]+\]' $(PP)/ci_checks.log; then echo "ci-flow: FAIL on the warnings above"; exit 1; fi
 	@tail -n 1 $(PP)/ci_checks.log
 
-check-floorplan: $(PP)/3_place.odb
-	DESIGN=port_pair OUT_DIR=$(PP) DATABASE=$(PP)/3_place.odb \
+# CHECK_STAGE picks the database: the placed one in CI, 6_final in sign-off.
+CHECK_STAGE ?= 3_place
+check-floorplan: $(PP)/$(CHECK_STAGE).odb
+	DESIGN=port_pair OUT_DIR=$(PP) DATABASE=$(PP)/$(CHECK_STAGE).odb \
 	openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(PP)/check_floorplan.log | grep -E '^(PASS|FAIL)'
 	@tail -n 1 $(PP)/check_floorplan.log | grep -q '^floorplan: PASS'
 
-check-floorplan-top: $(TOP)/3_place.odb
-	DESIGN=group_switch OUT_DIR=$(TOP) DATABASE=$(TOP)/3_place.odb PARTITION_LEF=$(PP)/port_pair.lef \
+check-floorplan-top: $(TOP)/$(CHECK_STAGE).odb
+	DESIGN=group_switch OUT_DIR=$(TOP) DATABASE=$(TOP)/$(CHECK_STAGE).odb PARTITION_LEF=$(PP)/port_pair.lef \
 	openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log | grep -E '^(PASS|FAIL)'
 	@tail -n 1 $(TOP)/check_floorplan.log | grep -q '^floorplan: PASS'
 
@@ -148,6 +241,11 @@ check-floorplan-bad:
 
 ci:
 	tests/run_ci.sh
+
+# Both levels to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	checks/run_signoff.sh
 
 # Layout pictures in doc/images, rendered by KLayout from the placed databases
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \

@@ -19,6 +19,11 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock slew
+# The tree is built to this at the slow corner, which keeps every clock pin
+# under 60 ps at the typical corner.
+set_max_transition 80 -clock_path [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -81,3 +86,12 @@ set_input_delay {*}$outside -max 500 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The flow leaves scan_en free (see above), which would time its paths at
+# the functional period. scan_en only changes while the clock runs at the
+# shift period, and sign-off's modes hold it constant, so the flow alone
+# gives those paths the shift period.
+if {$scan_en_free} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

@@ -8,7 +8,7 @@ proc setting {name default} {
 
 set mode [setting SIGNOFF_MODE func]
 set scan_en_free [setting SCAN_EN_FREE 0]
-set clock_driver [setting SDC_CLOCK_DRIVER 1]
+set drivers [setting SDC_DRIVERS 1]
 
 # Clock
 if {$mode eq "shift"} {
@@ -18,6 +18,11 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Clock slew
+# The tree is built to this at the slow corner, which keeps every clock pin
+# under 60 ps at the typical corner.
+set_max_transition 80 -clock_path [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -40,10 +45,10 @@ if {!$scan_en_free} {
 }
 
 # Drivers and loads
-# Timing views are written without a driver on clk, because write_timing_model
-# would fold that cell's delay into every arc of the view.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-if {$clock_driver} {
+# Timing views are written without drivers, because write_timing_model
+# would fold the clock driver's delay into every arc of the view.
+if {$drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 10 [all_outputs]
@@ -91,3 +96,12 @@ set_input_delay {*}$outside -max 600 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The flow leaves scan_en free (see above), which would time its paths at
+# the functional period. scan_en only changes while the clock runs at the
+# shift period, and sign-off's modes hold it constant, so the flow alone
+# gives those paths the shift period.
+if {$scan_en_free} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

@@ -417,7 +417,8 @@ ignored with OKAY.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - ``[0]`` table clear busy, ``[15:8]`` ``P_rx_ready`` per port,
+     - ``[0]`` table clear busy, ``[15:8]`` ``P_rx_ready`` per port as it
+       was one cycle earlier,
        ``[23:16]`` registered ``P_tx_ready`` per port as the allocator sees it
    * - 0x00C
      - ``ERR``

@@ -394,6 +394,15 @@ of 650 flops shifts in 6.5 us at 100 MHz. Sign-off holds ``scan_en`` at 0 in
 ``func`` and at 1 in ``shift``. The flow leaves it free so that hold repair
 sees the scan paths through the clock gates.
 
+Synthesis maps every register to ``SDFHx1`` with ``SE`` and ``SI`` tied low,
+so its netlist equals the RTL. The floorplan moves ``SE`` to ``scan_en``.
+After global placement each level's flops are cut into vertical stripes of
+equal count, one chain a stripe, and each stripe is walked from north to
+south in bands of 2.16 um, west to east and back. Every scan port gets a
+buffer of its own. ``SDFHx1`` has only ``QN``, so the data inverts at every
+stage of a chain. The chain order is written to ``scan_chains.txt`` in each
+level's build folder, and a copy of each is kept in ``runs/``.
+
 Floorplan and clocking
 ----------------------
 

@@ -87,6 +87,27 @@ foreach bterm [$block getBTerms] {
     lappend signal_pins $bterm
 }
 
+# SDFH instances whose SE pin the net reaches through buffers
+proc scan_enable_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+                lappend found [$inst getName]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
+        }
+    }
+    return $found
+}
+
 # Routing layers
 set layer_limit [dict get {port_pair M6 group_switch M7} $design]
 judge routing_layers [expr {$max_routing_layer eq $layer_limit && $min_routing_layer eq "M2"}] \
@@ -247,6 +268,111 @@ if {$design eq "port_pair"} {
     judge pin_sides [expr {[llength $wrong] == 0}] \
         "[llength $signal_pins] pins, misplaced: [join [lrange $wrong 0 9] {, }]"
 }
+
+# Scan
+# Each chain is traced from its scan input port through buffers and scan
+# flops to its scan output port. Every scan flop must lie on exactly one
+# chain, have its SE on scan_en, and no chain may exceed the length limit.
+set scan_chain_limit 650
+proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        dict set scan_flops [$inst getName] 0
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+judge scan_flops [expr {[dict size $scan_flops] > 0 && [llength $plain_flops] == 0}] \
+    "[dict size $scan_flops] scan flops, [llength $plain_flops] without scan"
+
+set scan_enable "NULL"
+if {[$block findBTerm scan_en] ne "NULL"} {
+    set scan_enable [[$block findBTerm scan_en] getNet]
+}
+set off_enable 0
+if {$scan_enable ne "NULL"} {
+    set enabled {}
+    foreach item [scan_enable_loads $scan_enable] { dict set enabled $item 1 }
+}
+dict for {name visits} $scan_flops {
+    if {$scan_enable eq "NULL" || ![dict exists $enabled $name]} { incr off_enable }
+}
+judge scan_enable [expr {$off_enable == 0}] "$off_enable scan flops without scan_en on SE"
+
+set chain_lengths {}
+set broken {}
+foreach port $scan_chain_ports {
+    set in_bterm [$block findBTerm "scan_in\[$port\]"]
+    if {$in_bterm eq "NULL" || [$in_bterm getNet] eq "NULL"} {
+        lappend broken "scan_in\[$port\] unconnected"
+        continue
+    }
+    set net [$in_bterm getNet]
+    set length 0
+    while {1} {
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+            lappend broken "chain $port splits or ends after $length flops"
+            break
+        }
+        set item [lindex $next 0]
+        if {[string match *dbBTerm* $item]} {
+            if {[$item getName] ne "scan_out\[$port\]"} {
+                lappend broken "chain $port ends on [$item getName]"
+            }
+            break
+        }
+        set name [[$item getInst] getName]
+        if {![dict exists $scan_flops $name] || [dict get $scan_flops $name] > 0} {
+            lappend broken "chain $port meets $name twice"
+            break
+        }
+        dict incr scan_flops $name
+        incr length
+        set net [[[$item getInst] findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend broken "chain $port stops at $name"
+            break
+        }
+    }
+    lappend chain_lengths $length
+}
+set unchained 0
+dict for {name visits} $scan_flops {
+    if {$visits == 0} { incr unchained }
+}
+set longest [expr {[llength $chain_lengths] ? [tcl::mathfunc::max {*}$chain_lengths] : 0}]
+judge scan_chains [expr {[llength $broken] == 0 && [llength $chain_lengths] == [llength $scan_chain_ports] \
+    && $unchained == 0 && $longest <= $scan_chain_limit}] \
+    "lengths [join $chain_lengths { }], longest $longest of $scan_chain_limit, $unchained flops on no chain; [join [lrange $broken 0 4] {, }]"
 
 if {$failures} {
     puts "floorplan: FAIL ($failures)"

@@ -12,6 +12,8 @@ read_constraints
 # Buffers from logic mapping
 remove_buffers
 
+source [file dirname [info script]]/scan_connect.tcl
+
 # Outline
 # Two rows of partitions against the north and south edges, the strip for
 # the crossbar, allocator and route tables between them, and a channel

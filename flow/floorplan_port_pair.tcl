@@ -14,6 +14,8 @@ read_constraints
 # and repair_design buffers again once cells have positions.
 remove_buffers
 
+source [file dirname [info script]]/scan_connect.tcl
+
 # Outline from the synthesized area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

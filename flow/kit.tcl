@@ -12,12 +12,13 @@ set flop_flavour RVT
 
 # Cells that synthesis and repair must not pick
 # DFFHQx4 and the other flops listed have no scan twin in the kit, so a
-# netlist using them could not be made fully scannable. The xp and x1p
+# netlist using them could not be made fully scannable. Negative-edge scan
+# flops are kept out, while repair may size the positive-edge ones. The xp and x1p
 # cells are barred as in the platform's own setup, to ease congestion.
 set dont_use_cells {
     *x1p*_ASAP7*
     *xp*_ASAP7*
-    SDF*
+    SDFL*
     ICG*
     DFFHQx4*
     DFFLQx4*

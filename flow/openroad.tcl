@@ -43,6 +43,25 @@ proc read_timing_views {} {
     }
 }
 
+# Slow and fast corners in one session, for repair after the tree. Views
+# are never written from such a session, since its figures mix corners.
+proc read_repair_views {} {
+    global logic_flavours lib_dir macro_names design platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [cell_libs $corner $logic_flavours] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macro_names {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+        if {$design eq "group_switch"} {
+            read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $::env(PARTITION_LIB)]
+        }
+    }
+}
+
 proc read_constraints {} {
     global design platform_dir dont_use_cells
     read_sdc $::env(SDC_FILE)

@@ -30,13 +30,32 @@ if {$design eq "group_switch"} {
         }
     }
 }
+
+# The level's own scan ports get their buffers when the chains are stitched.
+set scan_port_nets {}
+foreach port $scan_chain_ports {
+    foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        if {$net ne "NULL"} {
+            lappend scan_port_nets [$net getName]
+        }
+    }
+}
+set scan_port_nets [lsort -unique $scan_port_nets]
+foreach name $scan_port_nets {
+    set_dont_touch [get_nets $name]
+}
+
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-foreach name $shared_link_nets {
+foreach name [concat $shared_link_nets $scan_port_nets] {
     unset_dont_touch [get_nets $name]
 }
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains by location
+source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 report_stage 3_1_global
 write_db $out_dir/3_1_global.odb

@@ -31,3 +31,27 @@ set sram_strap_pitch 2.16
 set place_density 0.60
 set repair_setup_at_placement 1
 set utilization_limit 0.70
+
+# Scan
+# Ports 0 to 31 pass through the partitions' own chains.
+set scan_chain_ports {32 33 34 35}
+
+# Routing
+set clock_min_routing_layer M2
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_end_iteration 64
+
+# Clock tree
+# The register tree is built from the clk port and then moved onto the
+# tap at the end of the trunk, from which each partition gets a branch.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_step 60.0
+set branch_buffer BUFx12f_ASAP7_75t_L
+set tree_delay_buffer BUFx12f_ASAP7_75t_L
+set branch_delay_buffer BUFx2_ASAP7_75t_L
+set branch_tolerance 8.0
+set hold_margin 5

@@ -33,3 +33,20 @@ set m6_strap_pitch 5.4
 set sram_strap_pitch 2.16
 set repair_setup_at_placement 1
 set utilization_limit 0.70
+
+# Scan
+set scan_chain_ports {0 1 2 3 4 5 6 7}
+
+# Clock tree
+# LVT buffers keep the insertion near the planned 220 ps inside the
+# partition. The wires are estimated on M5, the layer the tree mostly uses.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set hold_margin 10
+
+# Routing
+set clock_min_routing_layer M2
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_end_iteration 64

@@ -56,6 +56,14 @@ foreach lib [cell_libs SS $logic_flavours] {
     lappend liberty_args -liberty $lib
 }
 yosys abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+
+# Scan flops
+# Every register becomes its scan twin here, so that the outline and timing
+# see the real cell from the floorplan on. Equivalence holds with SE low.
+yosys techmap -map [file dirname [info script]]/scan_map.v
+if {[llength [yosys select -list t:DFF*]] > 0} {
+    error "registers left without a scan twin"
+}
 yosys setundef -zero
 yosys hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 yosys splitnets

@@ -213,6 +213,19 @@ module gsw_ahb_regs
     end
   end
 
+  // Ready status
+  // The rx_ready bits come from the partitions' link edges, far from the
+  // configuration port, so they are sampled here before the read mux.
+  logic [NUM_PORTS-1:0] rx_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_ready_q <= '0;
+    end else begin
+      rx_ready_q <= rx_ready;
+    end
+  end
+
   // Read data
   logic [31:0] read_data;
 
@@ -220,7 +233,7 @@ module gsw_ahb_regs
     case (word_q)
       WORD_ID: read_data = ID_VALUE;
       WORD_CTRL: read_data = {24'd0, ctrl_q};
-      WORD_STATUS: read_data = {8'd0, output_ready, rx_ready, 7'd0, clear_busy};
+      WORD_STATUS: read_data = {8'd0, output_ready, rx_ready_q, 7'd0, clear_busy};
       WORD_ERR: read_data = err_q;
       WORD_STAGE_LO: read_data = stage_lo_q;
       WORD_STAGE_HI: read_data = stage_hi_q;

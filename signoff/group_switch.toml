@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/group_switch/1_synth.v"
 odb = "build/group_switch/6_final.odb"
-gds = "build/group_switch/6_final.gds"
+gds = "build/group_switch/6_flat.gds"
 
 # Modes
 [[mode]]

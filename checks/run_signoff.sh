@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels to GDS, the sign-off command on each level,
+# then the project's own checks. Every step runs, and the summary at the
+# end lists the failures.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/${name}.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log"
+  fi
+}
+
+# The command's verdict is its last line. Only SIGNOFF PASS passes the step:
+# OPEN means that every miss stands in signoff/pending, which is not signed off.
+run_signoff() {
+  local config=$1
+  local name
+  name=$(basename "$config" .toml)
+  signoff run "$config" 2>&1 | tee "$log_dir/signoff_${name}.out"
+  tail -n 1 "$log_dir/signoff_${name}.out" | grep -q '^SIGNOFF PASS'
+}
+
+step build_partition make pp-final pp-views
+step build_top make top-final
+step signoff_port_pair run_signoff signoff/port_pair.toml
+step signoff_group_switch run_signoff signoff/group_switch.toml
+step floorplan_partition make check-floorplan CHECK_STAGE=6_final
+step floorplan_top make check-floorplan-top CHECK_STAGE=6_final
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "signoff: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,173 @@
+# Group switch tile clock tree
+#
+# A trunk of buffers carries clk from the port at mid-west to a tap at the
+# die centre. The tap drives a branch to each partition clock pin and the
+# register tree of the top, which the builder makes first and which is then
+# moved from the port onto the tap. The route tables hang on that tree's
+# leaves. Delay buffers on the short side bring the partitions' registers
+# (branch arrival plus their published latency) level with the top's.
+
+source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/settings_group_switch.tcl
+source [file dirname [info script]]/clock_sinks.tcl
+
+open_stage $out_dir/3_place.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Partition and route-table clock pins off the tree
+set partition_pins {}
+set table_pins {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        port_pair {
+            set iterm [$inst findITerm clk]
+            $iterm disconnect
+            lappend partition_pins $iterm
+        }
+        fakeram_256x64 {
+            set iterm [$inst findITerm clk]
+            $iterm disconnect
+            lappend table_pins $iterm
+        }
+    }
+}
+if {[llength $partition_pins] != 4 || [llength $table_pins] != 2} {
+    error "expected 4 partition and 2 route-table clock pins"
+}
+
+# Register tree, built from the port
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+hang_on_register_tree $table_pins
+
+# Trunk from the port to the tap at the centre
+set port_net [[$block findBTerm clk] getNet]
+set tree_roots [$port_net getITerms]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set stages [expr {int(ceil(($centre_x - [$core xMin]) / ($trunk_step * $dbu)))}]
+set tap_net $port_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {min([$core xMin] + $stage * $trunk_step * $dbu, $centre_x)}]
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+    $buffer setLocation [expr {round($x)}] [expr {round($trunk_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    set tap_net [odb::dbNet_create $block clock_trunk_$stage]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm Y] connect $tap_net
+}
+
+# The register tree moves onto the tap
+foreach iterm $tree_roots {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+
+# Branches
+set branch_master [[ord::get_db] findMaster $branch_buffer]
+foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    lassign [iterm_centre $iterm] x y
+    set y [expr {$y < $centre_y ? $y + 2 * $dbu : $y - 2 * $dbu}]
+    set buffer [odb::dbInst_create $block $branch_master clock_branch_$name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    set branch_net [odb::dbNet_create $block clock_branch_$name]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm Y] connect $branch_net
+    $iterm connect $branch_net
+}
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set channel [open [file dirname $::env(PARTITION_LIB)]/port_pair_clock_SS.txt]
+if {![regexp {clock_latency_ps\s+([-0-9.]+)} [read $channel] -> partition_latency]} {
+    error "no clock_latency_ps in the partition's clock file"
+}
+close $channel
+puts [format "clock: trunk of %d buffers, tap at %.1f ps, partition latency %.1f ps" \
+    [expr {$stages + 1}] [pin_arrival clock_trunk_$stages/Y] $partition_latency]
+
+# Balance
+# First the register tree is delayed at the tap until the top registers
+# reach the latest partition, then each early partition gets fine delay
+# buffers ahead of its branch buffer. Neither side is revisited, so the
+# two never chase each other.
+proc partition_arrivals {} {
+    global partition_pins partition_latency
+    set arrivals {}
+    foreach iterm $partition_pins {
+        set name [[$iterm getInst] getName]
+        dict set arrivals $name [expr {[pin_arrival $name/clk] + $partition_latency}]
+    }
+    return $arrivals
+}
+
+set round 0
+while {1} {
+    estimate_parasitics -placement
+    set top_mean [mean_clock_arrival clk]
+    set latest [tcl::mathfunc::max {*}[dict values [partition_arrivals]]]
+    puts [format "clock: top registers %.1f ps, latest partition registers %.1f ps" $top_mean $latest]
+    if {$top_mean >= $latest - $branch_tolerance} break
+    if {[incr round] > 20} {
+        error "the register tree is still early after 20 delay buffers"
+    }
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal] || [string match clock_branch_* [[$iterm getInst] getName]]} continue
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -net [$tap_net getName] -load_pins $loads -buffer_cell $tree_delay_buffer \
+        -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] -buffer_name clock_tree_delay
+    detailed_placement
+}
+
+foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set count 0
+    while {1} {
+        estimate_parasitics -placement
+        set arrival [dict get [partition_arrivals] $name]
+        if {$arrival >= $top_mean - $branch_tolerance} break
+        if {[incr count] > 20} {
+            error "$name is still early after 20 delay buffers"
+        }
+        lassign [[$block findInst clock_branch_$name] getLocation] x y
+        set branch_input [get_pins clock_branch_$name/A]
+        insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
+            -buffer_cell $branch_delay_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_branch_delay
+        detailed_placement
+    }
+}
+estimate_parasitics -placement
+set top_mean [mean_clock_arrival clk]
+puts [format "clock: top registers at %.1f ps" $top_mean]
+foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    puts [format "clock: %s/clk at %.1f ps, its registers at %.1f ps" $name [pin_arrival $name/clk] \
+        [expr {[pin_arrival $name/clk] + $partition_latency}]]
+}
+
+check_placement -verbose
+global_connect
+report_clock_skew -digits 1 > $out_dir/4_1_cts_skew.rpt
+report_stage 4_1_cts
+write_db $out_dir/4_1_cts.odb.tmp
+file rename -force $out_dir/4_1_cts.odb.tmp $out_dir/4_1_cts.odb
