@@ -632,7 +632,7 @@ module group_switch_tb;
   endtask
 
   task automatic clear_count(int port);
-    ahb_write(ADDR_COUNT + 16'(4 * port), 32'hFFFF_FFFF);
+    ahb_write(ADDR_COUNT + 16'(4 * port), random32());
     invalid_count[port] = 0;
     framing_count[port] = 0;
   endtask
@@ -645,7 +645,7 @@ module group_switch_tb;
       expected[8 + port] = rx_ready[port];
       expected[16 + port] = tx_ready[port];
     end
-    expect_register(ADDR_STATUS, expected, 32'h00FF_FF01, "STATUS");
+    expect_register(ADDR_STATUS, expected, '1, "STATUS");
   endtask
 
   task automatic final_checks();
@@ -752,6 +752,7 @@ module group_switch_tb;
   task automatic reset_in_traffic();
     ahb_request reads [2];
     ahb_request lost_write;
+    ahb_request ignored_reads [2];
     ahb_request first_write;
     ahb_request command;
     send_item eager [PORTS];
@@ -771,6 +772,8 @@ module group_switch_tb;
 
     // Inside reset: a write that must be lost, a full packet and a head held until ready
     lost_write = ahb_post(1'b1, ADDR_STAGE_HI, 32'hDEAD_BEEF);
+    ignored_reads[0] = ahb_post(1'b0, ADDR_ID, '0);
+    ignored_reads[1] = ahb_post(1'b0, 16'h0040, '0);
     for (int port = 0; port < PORTS; port++) begin
       drop_items(port);
       early = send_packet(port, random_below(VCS), random_below(32));
@@ -790,6 +793,15 @@ module group_switch_tb;
     end
     if (!lost_write.done || !lost_write.in_reset) begin
       fail("the write meant to fall inside reset did not");
+    end
+    for (int index = 0; index < 2; index++) begin
+      ahb_wait(ignored_reads[index]);
+      if (!ignored_reads[index].address_in_reset) begin
+        fail("a read meant to fall inside reset did not");
+      end else if (ignored_reads[index].error || ignored_reads[index].read_data !== '0) begin
+        fail($sformatf("read of %h inside reset answered with data %h or an error", ignored_reads[index].address,
+                       ignored_reads[index].read_data));
+      end
     end
 
     // First accepted cycle after release
@@ -848,6 +860,7 @@ module group_switch_tb;
     logic [63:0] readback;
     ahb_request request;
     ahb_request command;
+    ahb_request commands [8];
     longint released;
     int waited;
     int worst_wait;
@@ -898,17 +911,29 @@ module group_switch_tb;
     void'(ahb_post(1'b1, ADDR_STAGE_LO, first));
     expect_register(ADDR_STAGE_LO, first, '1, "STAGE_LO read behind its write");
 
-    // Table write and read back
+    // Table write and read back, with exactly three wait states on a free table
     for (int index = 0; index < 8; index++) begin
       slots[index] = 128 + 15 * index + random_below(15);
       entries[index] = route_entry(random32() % 2 == 0, 8'(random32()), random_below(8), 8'(random32()), random_below(8));
       post_entry(index % 2, slots[index], entries[index]);
+      commands[index] = last_posted;
+    end
+    for (int index = 0; index < 8; index++) begin
+      ahb_wait(commands[index]);
+      if (commands[index].wait_cycles != 3 || commands[index].done_cycle != commands[index].address_cycle + 4) begin
+        fail($sformatf("TABLE_CMD write on a free table took %0d wait states", commands[index].wait_cycles));
+      end
     end
     for (int index = 0; index < 8; index++) begin
       read_entry(index % 2, slots[index], readback);
       if (readback !== entries[index]) begin
         fail($sformatf("entry %0d of table %0d reads %h, expected %h", slots[index], index % 2, readback, entries[index]));
       end
+    end
+    command = ahb_post(1'b1, ADDR_TABLE_CMD, table_command(1'b0, TABLE_EAST, slots[1]));
+    expect_register(ADDR_STAGE_LO, entries[1][31:0], '1, "STAGE_LO behind a TABLE_CMD read");
+    if (command.wait_cycles != 3 || command.done_cycle != command.address_cycle + 4) begin
+      fail($sformatf("TABLE_CMD read on a free table took %0d wait states", command.wait_cycles));
     end
     read_entry(TABLE_WEST, 100, readback);
     if (readback !== '0) begin
@@ -920,11 +945,18 @@ module group_switch_tb;
     end
 
     // Plain registers
-    ahb_write(ADDR_CTRL, 32'h0000_00A5);
-    expect_register(ADDR_CTRL, 32'hA5, 32'hFF, "CTRL");
+    ahb_write(ADDR_CTRL, 32'hFFFF_FFA5);
+    expect_register(ADDR_CTRL, 32'hA5, '1, "CTRL with unlisted bits written");
     ahb_write(ADDR_CTRL, 32'h0);
-    expect_register(ADDR_CTRL, 32'h0, 32'hFF, "CTRL");
+    expect_register(ADDR_CTRL, 32'h0, '1, "CTRL");
     expect_register(ADDR_TABLE_CMD, '0, '1, "TABLE_CMD");
+
+    // Writes to read-only registers are ignored with OKAY
+    ahb_write(ADDR_ID, ~ID_VALUE);
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_status(1'b0);
+    expect_register(ADDR_CTRL, 32'h0, '1, "CTRL after a STATUS write");
     expect_register(ADDR_ERR, '0, '1, "ERR");
     for (int port = 0; port < PORTS; port++) begin
       expect_register(ADDR_COUNT + 16'(4 * port), '0, '1, "COUNT");
@@ -1386,6 +1418,139 @@ module group_switch_tb;
     end
   endfunction
 
+  // The field of ERR or COUNT that a framing event of the port changes
+  function automatic int event_field(logic [15:0] address, int port, logic [31:0] data);
+    return address == ADDR_ERR ? int'(data[port]) : int'(data[31:16]);
+  endfunction
+
+  function automatic void queue_stray(int port, int flits, longint start_cycle);
+    send_item stray;
+    stray = new();
+    stray.kind = ITEM_STRAY;
+    stray.count = flits;
+    stray.start_cycle = start_cycle;
+    queue_item(port, stray);
+  endfunction
+
+  // Reads in consecutive cycles: index of the first one whose field differs from the first read
+  function automatic int first_change(ahb_request polls [16], logic [15:0] address, int port);
+    int changed;
+    changed = -1;
+    for (int index = 1; index < 16; index++) begin
+      if (polls[index].address_cycle != polls[0].address_cycle + index) begin
+        fail($sformatf("polling reads of %h not in consecutive cycles", address));
+      end
+      if (changed < 0 && event_field(address, port, polls[index].read_data) !=
+                         event_field(address, port, polls[0].read_data)) begin
+        changed = index;
+      end else if (changed >= 0 && event_field(address, port, polls[index].read_data) !=
+                                   event_field(address, port, polls[changed].read_data)) begin
+        fail($sformatf("field of %h for port %0d changed twice after one event", address, port));
+      end
+    end
+    return changed;
+  endfunction
+
+  // An ERR or COUNT write that meets a framing event of its port. The delays from the stray
+  // flit and from the write to the register are first measured with reads in every cycle, and
+  // the write is then placed from 2 cycles before to 2 cycles after the event.
+  task automatic write_meets_event(int port, logic [15:0] address);
+    ahb_request polls [16];
+    ahb_request write;
+    logic [31:0] clear_data;
+    longint start;
+    longint flit_start;
+    longint write_start;
+    int changed;
+    int event_delay;
+    int write_delay;
+    int flit_delay;
+    int bus_delay;
+    logic [31:0] data;
+    int value;
+    int expected;
+    string name;
+
+    name = address == ADDR_ERR ? "ERR" : "COUNT";
+    clear_data = address == ADDR_ERR ? 32'h1 << port : random32();
+    if (address == ADDR_ERR && framing_error[port]) begin
+      fail("ERR framing bit set before its latency is measured");
+    end
+
+    // Event to register
+    wait_posted();
+    start = cycle + 10;
+    for (int index = 0; index < 16; index++) begin
+      polls[index] = ahb_post(1'b0, address, '0, 3'd2, 1'b0, start);
+    end
+    queue_stray(port, 1, start + 4);
+    ahb_wait(polls[15]);
+    step(5);
+    changed = first_change(polls, address, port);
+    if (changed < 0 || framing_event_cycle[port] < start ||
+        event_field(address, port, polls[changed].read_data) != event_field(address, port, polls[0].read_data) + 1) begin
+      fail($sformatf("%s of port %0d did not count a stray flit within 16 cycles", name, port));
+      return;
+    end
+    event_delay = int'(polls[changed].address_cycle - framing_event_cycle[port]);
+    flit_delay = int'(framing_event_cycle[port] - (start + 4));
+    bus_delay = int'(polls[0].address_cycle - start);
+
+    // Write to register
+    start = cycle + 10;
+    write = ahb_post(1'b1, address, clear_data, 3'd2, 1'b0, start);
+    for (int index = 0; index < 16; index++) begin
+      polls[index] = ahb_post(1'b0, address, '0, 3'd2, 1'b0, start);
+    end
+    ahb_wait(polls[15]);
+    changed = event_field(address, port, polls[0].read_data) == 0 ? 0 : first_change(polls, address, port);
+    if (changed < 0 || event_field(address, port, polls[changed].read_data) != 0) begin
+      fail($sformatf("%s write did not clear the field of port %0d", name, port));
+      return;
+    end
+    write_delay = int'(polls[changed].address_cycle - write.address_cycle);
+    if (address == ADDR_ERR) begin
+      framing_error[port] = 1'b0;
+    end else begin
+      framing_count[port] = 0;
+      invalid_count[port] = 0;
+    end
+    $display("%s of port %0d: a framing event shows %0d cycles after its flit, a write %0d cycles after its address phase",
+             name, port, event_delay, write_delay);
+
+    for (int offset = -2; offset <= 2; offset++) begin
+      // Two more events first, so that a clear lost to the event shows in COUNT
+      if (address != ADDR_ERR) begin
+        queue_stray(port, 2, cycle + 2);
+        step(20);
+        expect_register(address, framing_count[port] << 16 | invalid_count[port], '1, "COUNT after two stray flits");
+      end
+      wait_posted();
+      flit_start = cycle + 20;
+      write_start = flit_start + flit_delay + event_delay - write_delay - bus_delay + offset;
+      queue_stray(port, 1, flit_start);
+      write = ahb_post(1'b1, address, clear_data, 3'd2, 1'b0, write_start);
+      ahb_wait(write);
+      step(20);
+      if (framing_event_cycle[port] != flit_start + flit_delay || write.address_cycle != write_start + bus_delay) begin
+        fail($sformatf("%s write and framing event of port %0d not placed as planned", name, port));
+      end
+      expected = offset > 0 ? 0 : 1;
+      ahb_read(address, data);
+      value = event_field(address, port, data);
+      if (value != expected) begin
+        fail($sformatf("%s write %0d cycles after a framing event of port %0d left the field at %0d, expected %0d",
+                       name, offset, port, value, expected));
+      end
+      if (address == ADDR_ERR) begin
+        framing_error[port] = 1'(expected);
+      end else begin
+        framing_count[port] = expected;
+        invalid_count[port] = 0;
+      end
+    end
+  endtask
+
   task automatic test_framing();
     int waited;
     int port;
@@ -1415,6 +1580,15 @@ module group_switch_tb;
     expect_register(ADDR_ERR, '0, '1, "ERR after clearing");
     clear_count(port);
     check_counts();
+
+    // Register writes that meet a framing event
+    for (int index = 0; index < 2; index++) begin
+      write_meets_event(port ^ (5 * index), ADDR_ERR);
+      write_meets_event(port ^ (5 * index), ADDR_COUNT + 16'(4 * (port ^ (5 * index))));
+    end
+    check_error_register();
+    check_counts();
+    clear_error_register(32'hFFFF_FFFF);
 
     // No slot of any queue was lost
     fill_all(1'b0, 1'b0);
@@ -1764,6 +1938,21 @@ module group_switch_tb;
       fail("rx_ready of idle port 3 did not fall with tx_ready");
     end
     wait_ready(8'h08, QUIET_CYCLES + 10);
+
+    // Credits while the registered tx_ready is low are ignored, without an overflow error
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_LOW;
+    end
+    step(6);
+    for (int port = 0; port < PORTS; port++) begin
+      extra_credit_vc[port] = random_below(VCS);
+      extra_credits[port] = 3;
+    end
+    step(6);
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_FOLLOW;
+    end
+    wait_ready(8'hFF, 3 * QUIET_CYCLES);
     step(40);
     final_checks();
   endtask

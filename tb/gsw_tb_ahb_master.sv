@@ -58,6 +58,9 @@ module gsw_tb_ahb_master (
         if (ahb_hresp === 1'b1 && (data_phase == null || data_phase.deselect)) begin
           fail("AHB: error response without a transfer in its data phase");
         end
+        if (ahb_hrdata !== '0 && (data_phase == null || data_phase.deselect || data_phase.write)) begin
+          fail($sformatf("AHB: read data %h outside the data phase of a read", ahb_hrdata));
+        end
         error_started = ahb_hresp === 1'b1 && ahb_hready !== 1'b1;
       end else begin
         error_started = 1'b0;
@@ -68,6 +71,13 @@ module gsw_tb_ahb_master (
 
       if (ahb_hready === 1'b1) begin
         if (data_phase != null) begin
+
+          // An address phase sampled in reset, or at the edge that ends it, is ignored
+          if (data_phase.address_in_reset && !data_phase.deselect &&
+              (ahb_hresp !== 1'b0 || (!data_phase.write && ahb_hrdata !== '0))) begin
+            fail($sformatf("AHB: transfer to %h sampled in reset answered with %s", data_phase.address,
+                           ahb_hresp === 1'b0 ? "read data" : "an error"));
+          end
           data_phase.read_data = ahb_hrdata;
           data_phase.error = ahb_hresp === 1'b1;
           data_phase.wait_cycles = wait_cycles;
@@ -84,6 +94,7 @@ module gsw_tb_ahb_master (
         if (data_phase != null) begin
           // The top still holds its registered reset at the first edge after release
           data_phase.in_reset = in_reset || high_edges == 1;
+          data_phase.address_in_reset = low_edges >= 2 || high_edges == 1;
           data_phase.address_cycle = cycle;
         end
         wait_cycles = 0;

@@ -237,6 +237,7 @@ module gsw_tb_link_sender #(
   function automatic void framing_event();
     framing_count[PORT]++;
     framing_error[PORT] = 1'b1;
+    framing_event_cycle[PORT] = cycle;
   endfunction
 
   function automatic void packet_fault();

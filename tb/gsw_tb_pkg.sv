@@ -232,6 +232,7 @@ package gsw_tb_pkg;
   // Expected error and count registers, from the input stage model
   int framing_count [PORTS];
   bit framing_error [PORTS];
+  longint framing_event_cycle [PORTS];
   int invalid_count [PORTS];
   bit invalid_error [PORTS];
   bit overflow_error [PORTS];
@@ -255,6 +256,7 @@ package gsw_tb_pkg;
     bit error = 1'b0;
     bit done = 1'b0;
     bit in_reset = 1'b0;
+    bit address_in_reset = 1'b0;
     longint done_cycle = 0;
     longint address_cycle = 0;
     int wait_cycles = 0;

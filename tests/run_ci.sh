@@ -34,8 +34,8 @@ verdict() {
 }
 
 step lock signoff lock
-step function_top verdict build/ci/signoff_top_function signoff/group_switch.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
-step function_pair verdict build/ci/signoff_pair_function signoff/port_pair.toml --only lock,design
+step function_top verdict build/ci/signoff_top_function signoff/group_switch.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+step function_pair verdict build/ci/signoff_pair_function signoff/port_pair.toml --only lock,design,coverage
 step model_tests python3 -m pytest -q model
 step flow_partition make ci-flow
 step early_pair verdict build/ci/signoff_pair_early signoff/port_pair.toml --early build/port_pair/3_place.odb
