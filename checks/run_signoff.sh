@@ -29,11 +29,16 @@ step() {
 
 # The command's verdict is its last line. Only SIGNOFF PASS passes the step:
 # OPEN means that every miss stands in signoff/pending, which is not signed off.
+# RECORD=1 renews runs/signoff.csv from this run, to be committed with it.
 run_signoff() {
   local config=$1
   local name
   name=$(basename "$config" .toml)
-  signoff run "$config" 2>&1 | tee "$log_dir/signoff_${name}.out"
+  local record=()
+  if [ "${RECORD:-0}" = 1 ]; then
+    record=(--record)
+  fi
+  signoff run "$config" "${record[@]}" 2>&1 | tee "$log_dir/signoff_${name}.out"
   tail -n 1 "$log_dir/signoff_${name}.out" | grep -q '^SIGNOFF PASS'
 }
 
@@ -43,6 +48,15 @@ step signoff_port_pair run_signoff signoff/port_pair.toml
 step signoff_group_switch run_signoff signoff/group_switch.toml
 step floorplan_partition make check-floorplan CHECK_STAGE=6_final
 step floorplan_top make check-floorplan-top CHECK_STAGE=6_final
+step flat_timing make check-flat-timing
+step clock_report make check-clock-report
+step clock_latency make check-clock-latency
+step clock_slew make check-clock-slew
+step scan_shift make check-scan
+step reset_xcheck make check-reset
+step hold_buffer_area make check-hold-area
+step slvt_share make check-slvt
+step ir_drop_sum make check-ir-sum
 
 echo
 for name in "${failures[@]}"; do

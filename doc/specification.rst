@@ -539,6 +539,27 @@ top registers with the route tables would sit at three tree depths. To keep
 them within one spread, the SRAM clock pins are hung on the register tree
 rather than on a separate macro tree.
 
+As built, the partition's tree is made by the tree builder from the clock pin
+(clusters of 12 sinks within 20 um, LVT buffers ``BUFx8`` to ``BUFx16f``).
+The queue SRAMs' clock pins are taken off before the build, and each then
+gets a copy of the nearest ungated leaf buffer, placed beside the pin on the
+leaf's own input net. The partition publishes its mean register arrival from
+``clk``, measured with no driver on the pin, as its clock latency.
+
+At the top, the builder first makes the register tree from the ``clk`` port,
+and the route tables are hung on it in the same way. A trunk of ``BUFx24``
+buffers 60 um apart then runs from the port to a tap at the die centre, and
+the register tree's roots move onto the tap. Each partition clock pin gets a
+``BUFx12f`` branch from the tap. Delay buffers then balance the two sides.
+While the top registers' mean arrival is more than 8 ps under the latest
+partition (branch arrival plus published latency), a ``BUFx12f`` goes between
+the tap and the register tree. Then each partition that is more than 8 ps
+early gets ``BUFx2`` buffers ahead of its branch buffer. Neither side is
+revisited, so the two never chase each other. The partition's timing model
+carries its insertion delay as a clock tree path on ``clk``, which counts
+only once clocks are propagated, so before the tree both levels are timed
+with ideal clocks on equal terms.
+
 .. list-table:: Clock targets at SS (estimate)
    :header-rows: 1
    :widths: 60 40

@@ -72,6 +72,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -153,9 +154,18 @@ judge keep_outs [expr {[llength $macros] > 0 && $intruders == 0 && $macro_halo >
 
 if {$design eq "port_pair"} {
     # Utilization
+    # The specification's 54% holds for the finished partition. A placed
+    # database still lacks the tree and the hold buffers, so it only has to
+    # leave them room.
     set utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]
-    judge utilization [expr {abs($utilization_pct - 54.0) <= 2.0 && $utilization == 0.54}] \
-        [format "%.1f%% of the core, target 54 +- 2, flow setting %.2f" $utilization_pct $utilization]
+    if {[string match *6_final* $database]} {
+        set window {52.5 55.5}
+    } else {
+        set window {47.0 54.0}
+    }
+    judge utilization [expr {$utilization_pct >= [lindex $window 0] && $utilization_pct <= [lindex $window 1] \
+        && $utilization == 0.54}] \
+        [format "%.1f%% of the core, allowed %.1f to %.1f at this stage, flow setting %.2f" $utilization_pct {*}$window $utilization]
 
     # Queue SRAMs
     # Four, each port's pair in the middle band of its own half, lo mirrored

@@ -44,7 +44,6 @@ proc iterm_centre {iterm} {
 
 # Hang each macro clock pin on the nearest ungated leaf of the register tree,
 # so the macros are clocked with the registers around them.
-set clone_distance 15.0
 set clone_count 0
 proc hang_on_register_tree {pins} {
     set leaves [ungated_leaf_buffers]
@@ -63,19 +62,17 @@ proc hang_on_register_tree {pins} {
                 set best_distance $distance
             }
         }
-        # A leaf far from the pin is copied next to the pin, on the same
-        # input net, so the pin keeps the leaf's arrival without its wire.
-        set source $best
-        if {$best_distance > $::clone_distance * 1000} {
-            set name clock_macro_[incr ::clone_count]
-            set source [odb::dbInst_create [ord::get_db_block] [$best getMaster] $name]
-            $source setLocation [expr {round($x)}] [expr {round($y)}]
-            $source setPlacementStatus PLACED
-            [$source findITerm A] connect [[$best findITerm A] getNet]
-            set net [odb::dbNet_create [ord::get_db_block] $name]
-            $net setSigType CLOCK
-            [$source findITerm Y] connect $net
-        }
+        # The leaf is copied next to the pin, on the same input net, so the
+        # pin gets the leaf's arrival without loading the leaf. An SRAM clock
+        # pin on the leaf itself pushed its registers' clock slew to 100 ps.
+        set name clock_macro_[incr ::clone_count]
+        set source [odb::dbInst_create [ord::get_db_block] [$best getMaster] $name]
+        $source setLocation [expr {round($x)}] [expr {round($y)}]
+        $source setPlacementStatus PLACED
+        [$source findITerm A] connect [[$best findITerm A] getNet]
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $net setSigType CLOCK
+        [$source findITerm Y] connect $net
         $iterm connect [[$source findITerm Y] getNet]
         puts [format "clock: %s/%s on %s, leaf %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
             [$source getName] [$best getName] [expr {$best_distance / 1000.0}]]

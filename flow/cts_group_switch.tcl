@@ -91,7 +91,7 @@ foreach iterm $partition_pins {
     [$buffer findITerm Y] connect $branch_net
     $iterm connect $branch_net
 }
-detailed_placement
+detailed_placement {*}$detailed_placement_args
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -135,7 +135,7 @@ while {1} {
     }
     insert_buffer -net [$tap_net getName] -load_pins $loads -buffer_cell $tree_delay_buffer \
         -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] -buffer_name clock_tree_delay
-    detailed_placement
+    detailed_placement {*}$detailed_placement_args
 }
 
 foreach iterm $partition_pins {
@@ -153,7 +153,7 @@ foreach iterm $partition_pins {
         insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
             -buffer_cell $branch_delay_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_branch_delay
-        detailed_placement
+        detailed_placement {*}$detailed_placement_args
     }
 }
 estimate_parasitics -placement

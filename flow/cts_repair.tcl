@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_db $out_dir/4_1_cts.odb
 read_repair_views
 read_constraints
+if {$design eq "group_switch"} {
+    source [file dirname [info script]]/link_nets.tcl
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 report_stage 4_2_before_repair
@@ -17,12 +20,12 @@ report_stage 4_2_before_repair
 # The kit's hold buffers (HB*) are barred with the other xp cells, and are
 # the cheapest delay per area, so hold repair may use them.
 repair_design
-repair_timing -setup -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
 set_dont_use [get_lib_cells */HB*xp67*]
 
-detailed_placement
+detailed_placement {*}$detailed_placement_args
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -41,12 +41,19 @@ proc scan_port_buffer {bterm name} {
     return $inst
 }
 
-# Release a tie net that held an output port low in the RTL
-proc release_tie {net} {
+# Release a tie net that held an output port low in the RTL. One that still
+# ties other pins is renamed if it carries the port's name, since the netlist
+# would otherwise show it as the port.
+proc release_tie {net port_name} {
     if {[llength [$net getBTerms]] > 0} return
     set drivers {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} return
+        if {![$iterm isOutputSignal]} {
+            if {[$net getName] eq $port_name} {
+                $net rename scan_tie_[regsub -all {[^0-9]} $port_name {}]
+            }
+            return
+        }
         lappend drivers [$iterm getInst]
     }
     foreach inst $drivers {
@@ -115,7 +122,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tie_net [$out_bterm getNet]
     if {$tie_net ne "NULL"} {
         $out_bterm disconnect
-        release_tie $tie_net
+        release_tie $tie_net [$out_bterm getName]
     }
     set out_buffer [scan_port_buffer $out_bterm scan_out_buffer_$port]
     [$out_buffer findITerm A] connect $previous

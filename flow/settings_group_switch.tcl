@@ -18,6 +18,9 @@ set tap_distance 25
 set pin_size {0.024 0.192}
 
 # Routing
+# Wire buffers from repair at global route could not be legalized in the
+# crowded strip centre, and slew and capacitance repair cover long nets.
+set route_repair_design_args {-max_wire_length 200}
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -54,4 +57,10 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set tree_delay_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx2_ASAP7_75t_L
 set branch_tolerance 8.0
+set setup_margin 0
 set hold_margin 5
+
+# Legalization after repair
+# Repair can put a buffer over a partition, which lies further than the
+# legalizer's default reach from the nearest free row.
+set detailed_placement_args {-max_displacement {1000 300}}

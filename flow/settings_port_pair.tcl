@@ -2,9 +2,11 @@
 
 # Floorplan
 # Utilization counts cells, taps and macros over the core. The synthesized
-# cell area is scaled by the growth expected up to the end of placement.
+# cell area is scaled by the growth expected up to the routed partition, so
+# the finished partition lands at 54%. The first routed partition grew 16%
+# from synthesis (clock tree, hold and repair buffers).
 set utilization 0.54
-set placed_growth 1.06
+set placed_growth 1.16
 set aspect_ratio [expr {176.0 / 54.0}]
 set width_step 0.432
 set core_margin_x 0.432
@@ -21,6 +23,7 @@ set shared_pin_span 24.0
 set control_pin_span 8.0
 
 # Routing
+set route_repair_design_args {}
 set min_routing_layer M2
 set max_routing_layer M6
 
@@ -28,7 +31,9 @@ set max_routing_layer M6
 set place_density 0.62
 
 # Power grid
-set m5_strap_pitch 5.4
+# The M5 straps stand 2.7 um apart, since at 5.4 um the M1 and M2 rails
+# between them dropped 1.13% of VSS under a clock leaf, over the 1.0% share.
+set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 set sram_strap_pitch 2.16
 set repair_setup_at_placement 1
@@ -44,9 +49,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 20
+# Setup is repaired with 10 ps to spare inside the partition, because the
+# flat timing of a copy reads a few ps worse than the partition alone.
+set setup_margin 10
 set hold_margin 10
 
 # Routing
 set clock_min_routing_layer M2
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_end_iteration 64
+
+# Legalization after repair
+set detailed_placement_args {}

@@ -42,6 +42,8 @@ step early_pair verdict build/ci/signoff_pair_early signoff/port_pair.toml --ear
 step early_top verdict build/ci/signoff_top_early signoff/group_switch.toml --early build/group_switch/1_synth.v
 step floorplan_check make check-floorplan
 step floorplan_check_bad make check-floorplan-bad
+step reset_xcheck make check-reset
+step own_checks_bad make check-misc-bad
 
 echo
 for name in "${failures[@]}"; do

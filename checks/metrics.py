@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Hold-buffer area, SLVT share and summed static IR drop, judged against the specification's limits."""
+
+import argparse
+import hashlib
+import json
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OPENROAD_TIMEOUT_S = 600
+
+# Cells are counted as sign-off counts placed_cells: instances in rows whose
+# master has a signal pin, so fill, decap and taps are left out, and macros too.
+SURVEY = r"""
+source {root}/flow/kit.tcl
+if {{[string match *.def {database}]}} {{
+    read_lef $tech_lef
+    foreach lef [cell_lefs {{LVT RVT SLVT}}] {{
+        read_lef $lef
+    }}
+    read_def {database}
+}} else {{
+    read_db {database}
+}}
+set block [ord::get_db_block]
+set out [open {table} w]
+puts $out "units\t[$block getDbUnitsPerMicron]"
+foreach inst [$block getInsts] {{
+    set master [$inst getMaster]
+    set signals 0
+    foreach mterm [$master getMTerms] {{
+        if {{[$mterm getSigType] ni {{POWER GROUND}}}} {{
+            set signals 1
+            break
+        }}
+    }}
+    puts $out "[$inst getName]\t[$master getName]\t[$master getType]\t$signals\t[$master getWidth]\t[$master getHeight]"
+}}
+close $out
+"""
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def survey(database):
+    """[(instance, master, area in um2)] of the cells of one database."""
+    if not Path(database).is_file():
+        raise CheckFailed(f"{database} is missing")
+    with tempfile.TemporaryDirectory() as folder:
+        table = Path(folder) / "cells.tsv"
+        script = Path(folder) / "survey.tcl"
+        script.write_text(SURVEY.format(root=ROOT, database=Path(database).resolve(), table=table))
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], capture_output=True, text=True,
+                                timeout=OPENROAD_TIMEOUT_S)
+        if result.returncode != 0 or not table.is_file():
+            raise CheckFailed(f"openroad could not read {database}:\n{(result.stdout + result.stderr)[-1500:]}")
+        rows = [line.rstrip("\n").split("\t") for line in open(table)]
+    units = float(rows[0][1])
+    cells = [(name, master, float(width) * float(height) / units ** 2)
+             for name, master, kind, signals, width, height in rows[1:]
+             if kind.startswith("CORE") and signals == "1"]
+    if not cells:
+        raise CheckFailed(f"{database} holds no placed cells")
+    return cells
+
+
+def levels(arguments):
+    """[(name, database, copies)] from --level NAME=DATABASE and --copies NAME=N."""
+    copies = {}
+    for given in arguments.copies:
+        name, count = given.split("=")
+        copies[name] = int(count)
+    found = []
+    for given in arguments.level:
+        name, database = given.split("=", 1)
+        found.append((name, database, copies.pop(name, 1)))
+    if copies:
+        raise CheckFailed(f"--copies names no level: {sorted(copies)}")
+    return found
+
+
+# repair_timing -hold names each buffer that it inserts hold<N> (RepairHold::makeHoldDelay).
+HOLD_BUFFER = re.compile(r"hold\d+")
+
+
+def hold_area(arguments):
+    ok = True
+    total_hold = total_cells = 0.0
+    for name, database, copies in levels(arguments):
+        cells = survey(database)
+        hold = [area for instance, _, area in cells if HOLD_BUFFER.fullmatch(instance)]
+        area = sum(area for _, _, area in cells)
+        share = 100 * sum(hold) / area
+        good = share < arguments.limit
+        ok &= good
+        print(f"{'PASS' if good else 'FAIL'} {name}: {len(hold)} hold buffers, {sum(hold):.2f} of {area:.2f} um2 "
+              f"of cells, {share:.2f}% (under {arguments.limit:g}%)")
+        total_hold += copies * sum(hold)
+        total_cells += copies * area
+    share = 100 * total_hold / total_cells
+    good = share < arguments.limit
+    ok &= good
+    print(f"{'PASS' if good else 'FAIL'} summed: {total_hold:.2f} of {total_cells:.2f} um2, {share:.2f}% "
+          f"(under {arguments.limit:g}%)")
+    return ok
+
+
+def slvt_share(arguments):
+    ok = True
+    total_slvt = total_cells = 0
+    for name, database, copies in levels(arguments):
+        cells = survey(database)
+        slvt = sum(1 for _, master, _ in cells if master.endswith("_ASAP7_75t_SL"))
+        share = 100 * slvt / len(cells)
+        good = share <= arguments.limit
+        ok &= good
+        print(f"{'PASS' if good else 'FAIL'} {name}: {slvt} of {len(cells)} cells are SLVT, {share:.2f}% "
+              f"(at most {arguments.limit:g}%)")
+        total_slvt += copies * slvt
+        total_cells += copies * len(cells)
+    share = 100 * total_slvt / total_cells
+    good = share <= arguments.limit
+    ok &= good
+    print(f"{'PASS' if good else 'FAIL'} flat: {total_slvt} of {total_cells} cells, {share:.2f}% "
+          f"(at most {arguments.limit:g}%)")
+    return ok
+
+
+def rail_drops(report_path):
+    """{supply net: drop in % of the supply} from the ir check of one sign-off report."""
+    if not Path(report_path).is_file():
+        raise CheckFailed(f"{report_path} is missing")
+    try:
+        report = json.load(open(report_path))
+    except json.JSONDecodeError as error:
+        raise CheckFailed(f"{report_path} is not JSON: {error}")
+    for name, digest in report.get("inputs", {}).items():
+        if name.endswith(".odb"):
+            layout = ROOT / name
+            if not layout.is_file():
+                raise CheckFailed(f"{report_path} was made from {name}, which is missing")
+            if hashlib.sha256(layout.read_bytes()).hexdigest() != digest:
+                raise CheckFailed(f"{report_path} is older than {name}: run sign-off again")
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise CheckFailed(f"{report_path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        value = re.match(r"\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) %", item.get("text", ""))
+        if item.get("status") == "error" or not value:
+            raise CheckFailed(f"{report_path}: {name} has no figure ({item.get('text', '')!r})")
+        drops[name[len("drop/"):]] = float(value.group(1))
+    if not drops:
+        raise CheckFailed(f"{report_path}: the ir check gives no drop for any supply net")
+    return drops
+
+
+def ir_sum(arguments):
+    per_level = []
+    for given in arguments.report:
+        name, path = given.split("=", 1)
+        per_level.append((name, rail_drops(path)))
+    rails = sorted({rail for _, drops in per_level for rail in drops})
+    ok = True
+    for rail in rails:
+        parts = []
+        for name, drops in per_level:
+            if rail not in drops:
+                raise CheckFailed(f"{name} gives no drop for {rail}")
+            parts.append(f"{name} {drops[rail]:.3f}%")
+        total = sum(drops[rail] for _, drops in per_level)
+        good = total <= arguments.limit
+        ok &= good
+        print(f"{'PASS' if good else 'FAIL'} {rail}: {' + '.join(parts)} = {total:.3f}% (at most {arguments.limit:g}%)")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="metric", required=True)
+    for metric, limit in (("hold", 10.0), ("slvt", 32.0)):
+        command = commands.add_parser(metric)
+        command.add_argument("--level", action="append", required=True, help="NAME=DATABASE (.odb or .def)")
+        command.add_argument("--copies", action="append", default=[], help="NAME=N instances of a level in the tile")
+        command.add_argument("--limit", type=float, default=limit, help="percent")
+    command = commands.add_parser("ir")
+    command.add_argument("--report", action="append", required=True, help="NAME=report.json of a sign-off run")
+    command.add_argument("--limit", type=float, default=3.0, help="percent of the supply, per rail")
+    arguments = parser.parse_args()
+
+    judge = {"hold": hold_area, "slvt": slvt_share, "ir": ir_sum}[arguments.metric]
+    try:
+        ok = judge(arguments)
+    except (CheckFailed, subprocess.TimeoutExpired, OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        ok = False
+    print(f"metrics {arguments.metric}: {'PASS' if ok else 'FAIL'}")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
