@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 6
+THREADS ?= 8
 PERIOD_PS ?= 1000
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
@@ -163,8 +163,8 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 
 PP_VIEWS := $(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_TT.lib $(PP)/port_pair_FF.lib $(PP)/port_pair_clock_SS.txt
 TOP_CTS_INPUTS := $(TOP)/3_place.odb $(PP_VIEWS) flow/cts_group_switch.tcl flow/clock_sinks.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
-TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
-TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_ROUTE_INPUTS := $(TOP)/5_1_grt.odb $(PP_VIEWS) flow/detail_route.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_FINAL_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
@@ -241,6 +241,12 @@ check-floorplan-bad:
 
 ci:
 	tests/run_ci.sh
+
+# The project's own sign-off scripts, for what the sign-off command does not measure
+CHECKS_BUILD := build/checks
+MISC_OUT := build/checks
+include checks/timing.mk
+include checks/misc.mk
 
 # Both levels to GDS, the sign-off command on each, and the project's own checks
 .PHONY: signoff

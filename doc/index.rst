@@ -8,3 +8,4 @@ Group switch tile
    interface
    integration
    design_review
+   clock_report

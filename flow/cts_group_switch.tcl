@@ -65,7 +65,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     $buffer setLocation [expr {round($x)}] [expr {round($trunk_y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $tap_net
-    set tap_net [odb::dbNet_create $block clock_trunk_$stage]
+    set tap_net [odb::dbNet_create $block clock_trunk_net_$stage]
     $tap_net setSigType CLOCK
     [$buffer findITerm Y] connect $tap_net
 }
@@ -86,7 +86,7 @@ foreach iterm $partition_pins {
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $tap_net
-    set branch_net [odb::dbNet_create $block clock_branch_$name]
+    set branch_net [odb::dbNet_create $block clock_branch_net_$name]
     $branch_net setSigType CLOCK
     [$buffer findITerm Y] connect $branch_net
     $iterm connect $branch_net
