@@ -42,9 +42,19 @@ run_signoff() {
   tail -n 1 "$log_dir/signoff_${name}.out" | grep -q '^SIGNOFF PASS'
 }
 
+# The partition's sign-off runs while the top is built on its views.
 step build_partition make pp-final pp-views
+( passed=0; failed=0; failures=()
+  step signoff_port_pair run_signoff signoff/port_pair.toml > "$log_dir/partition_step.out"
+  echo "$passed $failed ${failures[*]}" > "$log_dir/partition_step.count" ) &
+partition_job=$!
 step build_top make top-final
-step signoff_port_pair run_signoff signoff/port_pair.toml
+wait "$partition_job"
+cat "$log_dir/partition_step.out"
+read -r partition_passed partition_failed partition_failures < "$log_dir/partition_step.count"
+passed=$((passed + partition_passed))
+failed=$((failed + partition_failed))
+failures+=($partition_failures)
 step signoff_group_switch run_signoff signoff/group_switch.toml
 step floorplan_partition make check-floorplan CHECK_STAGE=6_final
 step floorplan_top make check-floorplan-top CHECK_STAGE=6_final

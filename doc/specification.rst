@@ -529,6 +529,45 @@ as follows:
      - NE
      - R180
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit 44e780d on. It last changed in commit 0260195,
+where the configuration port's ``STATUS`` read started sampling ``rx_ready``
+in a register. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it in ``runs/``.
+
+The outlines below are the goals that the flow now builds to. The partition
+core is sized from the synthesized area with 16% of growth, which is what the
+first routed partition grew by (``runs/first_route.rst``), so the routed
+partition fills 54% of its core.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - Partition die (``port_pair``)
+     - 170.208 x 52.920
+     - 9,007
+   * - Partition core
+     - 169.344 x 51.840
+     - 8,779
+   * - Tile die (``group_switch``)
+     - 354.996 x 178.470
+     - 63,356
+   * - Strip between the partition rows
+     - 70.0 high
+     -
+   * - Channel between west and east partitions
+     - 11.952 wide
+     -
+
+The tile is 1.99 times as wide as it is tall. The four partitions take
+36,030 um2, or 57% of the die.
+
 Clock insertion and OCV
 ~~~~~~~~~~~~~~~~~~~~~~~
 

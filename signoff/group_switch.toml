@@ -18,6 +18,12 @@ name = "shift"
 sdc = ["constraints/group_switch.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Inputs that the configuration port does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "AHB-Lite burst and protection signals carry nothing that a slave with single-word registers and no wait-state bursts needs, and htrans[0] only tells SEQ from NONSEQ, which such a slave treats alike"
+
 # Memories, with the project's own models
 [[macro]]
 name = "fakeregfile_128x64"
