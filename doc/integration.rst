@@ -156,7 +156,9 @@ the credit count, as given in :doc:`interface`.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout (``make pp-views
+top-final``). The partition's views lie in ``build/port_pair`` and the
+top's in ``build/group_switch``.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +167,25 @@ The Makefile builds every view from a clean checkout.
    * - View
      - Content
    * - GDS
-     - top-level and flat layout of ``group_switch``
+     - ``6_final.gds`` of the top with the partitions as empty cells,
+       ``6_flat.gds`` of the tile with the partition's layout merged in, and
+       the partition's own ``6_final.gds``
    * - LEF
-     - abstract of ``group_switch`` and of ``port_pair``
+     - ``port_pair.lef``, the partition's abstract
    * - Liberty
-     - timing models of ``group_switch`` and ``port_pair`` at SS and FF
+     - ``port_pair_SS.lib``, ``port_pair_TT.lib`` and ``port_pair_FF.lib``,
+       each written in a session of its own from constraints without drivers;
+       ``port_pair_clock_CORNER.txt`` holds the published clock latency
    * - Netlist
-     - Verilog netlist after routing, with scan stitched
+     - ``6_final.v`` of each level after routing, with scan stitched
+       (``port_pair.v`` for the partition)
    * - SPEF
-     - extracted parasitics per corner
+     - ``6_final.spef`` of each level; the kit has one set of extraction rules,
+       so one file serves every corner
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - ``constraints/group_switch.sdc`` and ``constraints/port_pair.sdc`` for
+       ``func`` and ``shift``, and ``port_pair.sdc`` as written from the routed
+       partition with the reference pins resolved
    * - Clock report
      - insertion and skew per partition, per macro group and for the top
        register group

@@ -4,7 +4,7 @@
 
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq "port_pair"} {
             set_dont_touch [get_nets [$net getName]]

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Setup figures are at SS in ``func``
-with ideal clocks and placement parasitics, in ps. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet. Area is the
-placed standard-cell area without taps and macros.
+One row per run that decided something. Setup figures are at SS in ``func``,
+in ps: with ideal clocks and placement parasitics up to placement, and from
+sign-off's own extraction with the tree for routed runs. Hold is the worst
+hold slack at FF, overflow is the global router's, DRC the detailed router's
+markers. Area is the placed standard-cell area without fill, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +76,28 @@ placed standard-cell area without taps and macros.
      - not run
      - 19,273 / 2,422
      - this table
+   * - route-1
+     - 0260195
+     - ``port_pair``
+     - GDS, sign-off
+     - -15.2
+     - -30.8
+     - 2.7
+     - 0
+     - 0
+     - 21,572 / 3,584 (cells as the size check counts them)
+     - ``first_route.rst``
+   * - route-2
+     - 44e780d
+     - ``port_pair``
+     - GDS, sign-off
+     - -1.0
+     - -1.0
+     - 7.3
+     - 0
+     - 0
+     - 21,572 / 3,590
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
@@ -82,4 +105,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``mutants.rst`` (the bench's mutation score) and ``ci_first.rst`` (the landing checks, failed and passed).
+Other records: ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage) and ``clock_tree.rst`` (tree settings and the top's balancing).
