@@ -20,6 +20,10 @@ set pin_size {0.024 0.192}
 # Routing
 # Wire buffers from repair at global route could not be legalized in the
 # crowded strip centre, and slew and capacitance repair cover long nets.
+# Setup is not repaired again at global route. What remains after the
+# tree is the allocator's request paths, which need logic changes, and
+# their repair took over half an hour there without gain.
+set route_repair_setup 0
 set route_repair_design_args {-max_wire_length 200}
 set min_routing_layer M2
 set max_routing_layer M7

@@ -23,6 +23,7 @@ set shared_pin_span 24.0
 set control_pin_span 8.0
 
 # Routing
+set route_repair_setup 1
 set route_repair_design_args {}
 set min_routing_layer M2
 set max_routing_layer M6
