@@ -87,7 +87,7 @@ markers. Area is the placed standard-cell area without fill, taps and macros.
      - 0
      - 21,572 / 3,584 (cells as the size check counts them)
      - ``first_route.rst``
-   * - route-2
+   * - route-2 (signoff-1)
      - 44e780d
      - ``port_pair``
      - GDS, sign-off
@@ -96,7 +96,18 @@ markers. Area is the placed standard-cell area without fill, taps and macros.
      - 7.3
      - 0
      - 0
-     - 21,572 / 3,590
+     - 25,685 / 3,590
+     - ``signoff.rst``
+   * - signoff-1
+     - e75aa4f
+     - ``group_switch``
+     - global route (detailed route running)
+     - -303.9
+     - -101,040
+     - -12.9
+     - 0
+     - not reached
+     - 20,821 / 2,813
      - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by

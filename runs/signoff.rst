@@ -1,0 +1,121 @@
+First make signoff (signoff-1)
+==============================
+
+``make signoff RECORD=1`` ran at commit e75aa4f and 8 threads, on a build
+folder whose stages were reused by their content hashes: the partition's
+from route-2 and the top's up to its tree. It builds both levels to GDS, runs
+``signoff run`` on each level (the partition while the top is built) and then
+the project's own checks under ``checks/``. The run table holds its rows.
+``runs/signoff.csv`` is written by ``signoff run --record`` in this run and
+holds the partition's figures, against which later runs are compared.
+
+Partition
+---------
+
+The partition passes 25 checks, and two stay open in ``signoff/pending``::
+
+    OPEN  electrical   fail slew/func/SS: 1 pins over; worst
+                       u_port0.g_vc[0].g_adaptive.u_fifo.entry_q[0][6]_reg/SI 0.3262 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.001001 ns (at least 0), u_port0.u_queue.read_slot_q[0]_reg/QN
+                       to u_port0.u_queue.u_store.u_sram_hi/raddr_in[2]; 1 of 8124 endpoints miss
+    SIGNOFF OPEN port_pair (not signed off): 25 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+     - signoff-1
+   * - Setup WNS at SS (ps)
+     - -15.2
+     - -1.0
+   * - Hold WNS at FF (ps)
+     - 2.7
+     - 7.3
+   * - Worst clock-pin slew at TT over 60 ps
+     - 9 pins, 99.5 ps
+     - none
+   * - IR drop, worst rail (limit 1.0%)
+     - 1.13% (VSS)
+     - 0.54%
+   * - Utilization (cells, taps and macros over the core)
+     - 57.6%
+     - 54.3%
+   * - Placed cells
+     - not recorded
+     - 25,685
+   * - Mean register arrival at SS, with the SDC's driver (ps)
+     - not recorded
+     - 233.9
+   * - Register skew / port-register skew (ps)
+     - not recorded
+     - 33.9 / 20.3
+   * - Power at SS (mW, with 2 mW per queue SRAM)
+     - 40.8
+     - 40.8
+
+The partition's own scan check passes (8 chains of 487 to 488 flops, 4,424
+bits compared) and so does the floorplan check on the routed database.
+
+Top
+---
+
+The top was built on the partition's routed views. At landing time its
+detailed route was still running (``make signoff`` continues it), so the
+top's sign-off run, its GDS and the flat checks had not run yet, and none of
+their figures exist. What the top reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (OpenROAD, top alone on the partition's SS model)
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Notes
+   * - placement, ideal clocks
+     - -313.0
+     - -98.3
+     - 1,298 cells swapped to LVT, no gain on the worst paths
+   * - tree built and repaired
+     - -248.3
+     - -79.8
+     - top registers 423.8 ps, partition registers 421.7 to 428.0 ps at SS
+   * - global route
+     - -303.9
+     - -101.0
+     - no overflow, hold -12.9 ps, 20,821 cells, 545 hold buffers
+
+Every one of the 30 worst paths runs from a partition's ``request_port``
+output (mostly ``u_pair_ring_a``, the north-east copy) through 20 to 22
+cells of the allocator into its counters, grant registers or room bits::
+
+    -248.3    22     u_pair_ring_a/request_port[7]   u_allocator.g_output[1].g_region[0].count_q[0]_reg/D
+    -246.1    22     u_pair_ring_a/request_port[7]   room_two[1]_reg/D
+
+The request leaves the partition 230 ps after its clock (the model's arc at
+SS). Three buffers then carry it about 150 um to the allocator, which costs
+about 200 ps, and the allocation logic takes about 700 ps after repair. The
+plan gave the top about 700 ps for all of it. The placement picture shows why
+the wire is long: the top's cells crowd west of the strip's centre, while
+the north-east partition's request pins lie at its east end. The fixes
+belong to the next work: keep the allocator at the die centre with a region,
+and let each partition send requests already filtered by the room and
+readiness bits that the top broadcasts to it, which takes the first levels
+of the allocation into the partition's cycle. Both change the design and
+will be reviewed first.
+
+The worst hold at global route is at the link outputs that pass straight
+from a partition pin to a top port (``term0_tx_data[108]``, -12.9 ps). The
+partition launches them on its own tree, whose earliest registers come
+before the top's mean, and the port's minimum output delay is 0 against the
+top's mean.
+
+Run by hand on the routed partition and the top at global route (not the
+final top), ``checks/metrics.py`` gave::
+
+    PASS port_pair: 1217 hold buffers, 124.21 of 3589.70 um2 of cells, 3.46% (under 10%)
+    PASS group_switch: 545 hold buffers, 55.62 of 2812.77 um2 of cells, 1.98% (under 10%)
+    PASS summed: 552.45 of 17171.57 um2, 3.22% (under 10%)
+    PASS flat: 0 of 123561 cells, 0.00% (at most 32%)
+
+These stand until the final top exists.
