@@ -9,6 +9,13 @@ the project's own checks under ``checks/``. The run table holds its rows.
 ``runs/signoff.csv`` is written by ``signoff run --record`` in this run and
 holds the partition's figures, against which later runs are compared.
 
+Some of the reused stages were not rebuilt after edits to shared scripts
+and settings that only act on the other level (the top's held link nets, its
+repair settings and a scan tie rename that applies to no partition net):
+their input hashes were renewed by hand instead. A clean checkout rebuilds
+every stage, so that rebuild has not been run yet, and its figures may
+differ from these by the order of repair.
+
 Partition
 ---------
 
