@@ -13,8 +13,8 @@ Some of the reused stages were not rebuilt after edits to shared scripts
 and settings that only act on the other level (the top's held link nets, its
 repair settings and a scan tie rename that applies to no partition net):
 their input hashes were renewed by hand instead. A clean checkout rebuilds
-every stage, so that rebuild has not been run yet, and its figures may
-differ from these by the order of repair.
+every stage and should give the same figures, but that rebuild has not been
+run.
 
 Partition
 ---------
