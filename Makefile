@@ -136,7 +136,7 @@ pp-views: $(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_TT.lib $(PP
 TOP_SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/scan_map.v flow/kit.tcl
 TOP_FLOOR_INPUTS := $(TOP)/1_synth.v flow/scan_connect.tcl $(PP)/port_pair.lef $(PP)/port_pair_SS.lib flow/floorplan_group_switch.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_PDN_INPUTS := $(TOP)/2_1_floorplan.odb flow/pdn_group_switch.tcl flow/settings_group_switch.tcl $(SESSION)
-TOP_PLACE_INPUTS := $(TOP)/2_2_pdn.odb flow/scan_stitch.tcl $(PP)/port_pair_SS.lib flow/place.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_PLACE_INPUTS := $(TOP)/2_2_pdn.odb flow/scan_stitch.tcl flow/link_nets.tcl $(PP)/port_pair_SS.lib flow/place.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
 $(TOP)/1_synth.hash: FORCE
 	@$(call stamp,$@,$(TOP_SYNTH_INPUTS),group_switch $(PERIOD_PS))

@@ -70,7 +70,7 @@ proc hang_on_register_tree {pins} {
         $source setLocation [expr {round($x)}] [expr {round($y)}]
         $source setPlacementStatus PLACED
         [$source findITerm A] connect [[$best findITerm A] getNet]
-        set net [odb::dbNet_create [ord::get_db_block] $name]
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
         $net setSigType CLOCK
         [$source findITerm Y] connect $net
         $iterm connect [[$source findITerm Y] getNet]

@@ -11,6 +11,9 @@ read_repair_views
 read_constraints
 if {$design eq "group_switch"} {
     source [file dirname [info script]]/link_nets.tcl
+    foreach name [dict keys [partition_link_nets]] {
+        set_dont_touch [get_nets $name]
+    }
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement

@@ -15,17 +15,6 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose
 global_connect
 
-# Net names
-# Verilog keeps nets and instances in one name space, and the copies of
-# clock leaves for the SRAM pins share their net's name, so such a net
-# takes a suffix before the netlist is written.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-    }
-}
-
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $out_dir/6_final.odb.tmp
 write_def $out_dir/6_final.def

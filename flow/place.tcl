@@ -13,20 +13,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # logic (the rx_ready status bits), it is released again for repair.
 set shared_link_nets {}
 if {$design eq "group_switch"} {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![regexp {^(term|local_|global)} [$bterm getName]]} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set partition_pins 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq "port_pair"} {
-                incr partition_pins
-            }
-        }
-        if {$partition_pins == 0} continue
-        set_dont_touch [get_nets [$net getName]]
-        if {[llength [$net getITerms]] > $partition_pins} {
-            lappend shared_link_nets [$net getName]
+    source [file dirname [info script]]/link_nets.tcl
+    dict for {name partition_pins} [partition_link_nets] {
+        set_dont_touch [get_nets $name]
+        if {[llength [[[ord::get_db_block] findNet $name] getITerms]] > $partition_pins} {
+            lappend shared_link_nets $name
         }
     }
 }

@@ -17,14 +17,7 @@ set macro_halo 1.296
 set tap_distance 25
 set pin_size {0.024 0.192}
 
-# Routing
-# Wire buffers from repair at global route could not be legalized in the
-# crowded strip centre, and slew and capacitance repair cover long nets.
-# Setup is not repaired again at global route. What remains after the
-# tree is the allocator's request paths, which need logic changes, and
-# their repair took over half an hour there without gain.
-set route_repair_setup 0
-set route_repair_design_args {-max_wire_length 200}
+# Routing layers
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -47,6 +40,13 @@ set scan_chain_ports {32 33 34 35}
 set clock_min_routing_layer M2
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_end_iteration 64
+# Wire buffers from repair at global route could not be legalized in the
+# crowded strip centre, and slew and capacitance repair cover long nets.
+set route_repair_design_args {-max_wire_length 200}
+# Setup is not repaired again at global route. What remains after the
+# tree is the allocator's request paths, which need logic changes, and
+# their repair took over half an hour there without gain.
+set route_repair_setup 0
 
 # Clock tree
 # The register tree is built from the clk port and then moved onto the

@@ -22,9 +22,7 @@ set pin_edge_gap 1.0
 set shared_pin_span 24.0
 set control_pin_span 8.0
 
-# Routing
-set route_repair_setup 1
-set route_repair_design_args {}
+# Routing layers
 set min_routing_layer M2
 set max_routing_layer M6
 
@@ -50,8 +48,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 20
-# Setup is repaired with 10 ps to spare inside the partition, because the
-# flat timing of a copy reads a few ps worse than the partition alone.
+# Setup is repaired with 10 ps to spare inside the partition, as room for
+# the flat timing of each copy, which can differ from the partition alone.
 set setup_margin 10
 set hold_margin 10
 
@@ -59,6 +57,8 @@ set hold_margin 10
 set clock_min_routing_layer M2
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_end_iteration 64
+set route_repair_design_args {}
+set route_repair_setup 1
 
 # Legalization after repair
 set detailed_placement_args {}
