@@ -401,7 +401,8 @@ equal count, one chain a stripe, and each stripe is walked from north to
 south in bands of 2.16 um, west to east and back. Every scan port gets a
 buffer of its own. ``SDFHx1`` has only ``QN``, so the data inverts at every
 stage of a chain. The chain order is written to ``scan_chains.txt`` in each
-level's build folder, and a copy of each is kept in ``runs/``.
+level's build folder. The copies in ``runs/scan_chains_port_pair.txt`` and
+``runs/scan_chains_group_switch.txt`` come from run signoff-1.
 
 Floorplan and clocking
 ----------------------

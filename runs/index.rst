@@ -101,7 +101,7 @@ markers. Area is the placed standard-cell area without fill, taps and macros.
    * - signoff-1
      - e75aa4f
      - ``group_switch``
-     - global route (detailed route running)
+     - global route (detailed route stopped)
      - -303.9
      - -101,040
      - -12.9

@@ -67,10 +67,12 @@ bits compared) and so does the floorplan check on the routed database.
 Top
 ---
 
-The top was built on the partition's routed views. At landing time its
-detailed route was still running (``make signoff`` continues it), so the
-top's sign-off run, its GDS and the flat checks had not run yet, and none of
-their figures exist. What the top reached:
+The top was built on the partition's routed views. Its detailed route was
+still in its third iteration (2,775 markers) when the run was stopped at the
+end of the session, so the top's sign-off run, its GDS and the flat checks
+did not run, and none of their figures exist. The next ``make signoff``
+redoes every stage, since the flow changed after this run (commit 84a7f70).
+What the top reached:
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +128,35 @@ final top), ``checks/metrics.py`` gave::
     PASS flat: 0 of 123561 cells, 0.00% (at most 32%)
 
 These stand until the final top exists.
+
+Runs that stopped
+-----------------
+
+Four runs on the way stopped with an error. Each decided a change in the
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Tool line
+     - Cause and fix
+   * - first fill of route-1
+     - ``[ERROR DPL-0050] No fillers found for LVTN.``
+     - Repair had swapped cells to LVT, and only RVT fillers were listed.
+       The fill now lists both flavours.
+   * - partition placement for route-2
+     - ``Error: place.tcl, 83 Ambiguous command name "ge"``
+     - ``flow/place.tcl`` was edited while OpenROAD was reading it. No fix in
+       the flow; the stage was run again untouched.
+   * - top global route (early model)
+     - ``[INFO DPL-0035]  wire11869`` ``[ERROR DPL-0036] Detailed placement failed.``
+     - ``repair_design`` put a wire buffer in the crowded strip centre, and
+       its own legalization found no site within reach. Global-route repair
+       at the top now runs with ``-max_wire_length 200``, and the top's
+       legalization after repair reaches 1000 by 300 um.
+   * - first top build of signoff-1
+     - ``[ERROR ODB-0372] Attempt to disconnect iterm place10510/VSS of dont_touch net VSS``
+     - The pass that holds the link nets also held ``VDD`` and ``VSS``. It now
+       takes only the link ports.
