@@ -24,12 +24,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_strap_
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions
 # Their supply pins are the M6 straps, joined from the M7 straps above.
 define_pdn_grid -name partition -macro -cells port_pair -grid_over_boundary
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Route tables
 define_pdn_grid -name table -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo] -grid_over_boundary
