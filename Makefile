@@ -35,8 +35,9 @@ openroad = cd $(CURDIR) && $(5) DESIGN=$(2) OUT_DIR=$(1) SDC_FILE=constraints/$(
 # $(call gds,DEF,GDS,TOP_CELL,MORE_GDS,LEVEL_DIR,MORE_LEFS,MORE_EMPTY_CELLS)
 # The SRAMs have no layout in the kit and stay empty cells.
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
-KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
 gds = klayout -zz -r flow/gds.py -rd def=$(1) -rd out=$(basename $(2)).tmp.gds -rd top=$(3) \
 	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(6)" \
 	-rd gds="$(KIT_GDS) $(4)" -rd allow_empty='^(fake.*$(7))$$' > $(5)/$(notdir $(2)).log 2>&1 \
@@ -255,7 +256,7 @@ signoff:
 
 # Layout pictures in doc/images, rendered by KLayout from the placed databases
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 .PHONY: pictures
 pictures: $(PP)/3_place.odb $(TOP)/3_place.odb $(PP)/port_pair.lef
 	mkdir -p build/picture doc/images

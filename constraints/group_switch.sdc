@@ -79,12 +79,16 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # Reset and scan
 # They enter at mid-west beside the configuration port, from the die's
-# reset synchronizer and test controller on clk, so they get its budget.
-# rst_n goes into a single register.
-set control_inputs [get_ports {rst_n scan_en scan_in*}]
+# reset synchronizer and test controller on clk. rst_n goes into a single
+# register. The scan data ports keep 100 ps less than the configuration
+# port, because the partitions' scan pins lie at the die centre, about
+# 180 um away.
+set control_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 500 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_input_delay {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The flow leaves scan_en free (see above), which would time its paths at

@@ -59,13 +59,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Links
-# Any of the four placements must fit, so the global budget binds.
+# Any of the four placements must fit, so the global budget binds. The
+# -min of -20 ps leaves hold margin for the top's part of the tree, which
+# the partition cannot see (constraints README).
 set link_inputs [get_ports {port*_rx_valid port*_rx_vc* port*_rx_head port*_rx_tail port*_rx_data* port*_tx_credit port*_tx_credit_vc* port*_tx_ready}]
 set link_outputs [get_ports {port*_rx_credit port*_rx_credit_vc* port*_rx_ready port*_tx_valid port*_tx_vc* port*_tx_head port*_tx_tail port*_tx_data*}]
 set_input_delay {*}$outside -max 580 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min -20 $link_inputs
 set_output_delay {*}$outside -max 580 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -min -20 $link_outputs
 
 # Route-table read data
 set table_inputs [get_ports lookup_entry*]
@@ -82,7 +84,7 @@ set lookup_outputs [get_ports {lookup_valid* lookup_dest*}]
 set_output_delay {*}$outside -max 450 $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 set request_outputs [get_ports {request_valid* request_drop* request_port* request_vc*}]
-set_output_delay {*}$outside -max 700 $request_outputs
+set_output_delay {*}$outside -max 800 $request_outputs
 set_output_delay {*}$outside -min 0 $request_outputs
 
 # Into top registers
@@ -94,7 +96,7 @@ set_output_delay {*}$outside -min 0 $top_register_outputs
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 600 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The flow leaves scan_en free (see above), which would time its paths at

@@ -447,6 +447,15 @@ registers below and the crossbar registers above. The clock pin is on the
 north edge at the east corner. After mirroring, the four partition clock
 pins meet near the die centre.
 
+The allocator's pins of both ports (requests, grants, credits, ready and
+events) and the broadcast room and ready bits sit at the same east corner,
+in a 24 um span beside the clock pin, so that they too meet at the die
+centre, where the allocator is placed. The first top placement, with the
+requests spread along each partition's edge, missed setup by 313 ps on
+request paths that crossed up to 170 um of the strip. The route-table
+read data stays at the middle of the north edge, and each port's lookup
+pins and crossbar bits follow in its own half.
+
 Strip height
 ~~~~~~~~~~~~
 

@@ -77,9 +77,9 @@ foreach port {0 1} {
 # Rows are cut a halo away from every macro when the taps go in.
 
 # Pins
-# Link pins on the south edge (port 0 west, port 1 east), crossbar-facing
-# pins on the north edge, shared pins at the middle of the north edge and
-# the clock, reset, straps and scan at its east end. The order within a
+# Link pins on the south edge (port 0 west, port 1 east), crossbar and
+# route-table pins on the north edge, table read data at its middle, and
+# the allocator pins, clock, reset, straps and scan at its east end. The order within a
 # group follows the bit order, so the top can place its pins opposite.
 proc bus_bits {name} {
     set bits {}
@@ -109,6 +109,7 @@ proc place_pin_row {names edge x_start x_end} {
 }
 
 set half_width [expr {$die_width / 2}]
+set allocator {}
 foreach port {0 1} {
     set link {}
     foreach signal {rx_valid rx_vc rx_head rx_tail rx_data tx_credit tx_credit_vc tx_ready rx_credit rx_credit_vc rx_ready tx_valid tx_vc tx_head tx_tail tx_data} {
@@ -121,28 +122,37 @@ foreach port {0 1} {
     for {set bit 0} {$bit < 8} {incr bit} {
         lappend crossbar lookup_dest\[[expr {8 * $port + $bit}]\]
     }
-    for {set vc 0} {$vc < 4} {incr vc} {
-        set index [expr {4 * $port + $vc}]
-        lappend crossbar request_valid\[$index\] request_drop\[$index\]
-        for {set bit 0} {$bit < 3} {incr bit} { lappend crossbar request_port\[[expr {3 * $index + $bit}]\] }
-        for {set bit 0} {$bit < 2} {incr bit} { lappend crossbar request_vc\[[expr {2 * $index + $bit}]\] }
-    }
-    lappend crossbar grant_valid\[$port\] grant_vc\[[expr {2 * $port}]\] grant_vc\[[expr {2 * $port + 1}]\]
-    lappend crossbar credit_valid\[$port\] credit_vc\[[expr {2 * $port}]\] credit_vc\[[expr {2 * $port + 1}]\]
-    lappend crossbar downstream_ready\[$port\] port_enable\[$port\]
-    lappend crossbar event_framing\[$port\] event_invalid\[$port\] event_overflow\[$port\]
     for {set bit 0} {$bit < 133} {incr bit} {
         lappend crossbar xbar_in\[[expr {133 * $port + $bit}]\] xbar_out\[[expr {133 * $port + $bit}]\]
     }
     if {$port == 0} {
         place_pin_row $crossbar north $pin_edge_gap [expr {$half_width - $shared_pin_span / 2}]
     } else {
-        place_pin_row $crossbar north [expr {$half_width + $shared_pin_span / 2}] [expr {$die_width - $control_pin_span}]
+        place_pin_row $crossbar north [expr {$half_width + $shared_pin_span / 2}] \
+            [expr {$die_width - $control_pin_span - $allocator_pin_span}]
     }
+
+    for {set vc 0} {$vc < 4} {incr vc} {
+        set index [expr {4 * $port + $vc}]
+        lappend allocator request_valid\[$index\] request_drop\[$index\]
+        for {set bit 0} {$bit < 3} {incr bit} { lappend allocator request_port\[[expr {3 * $index + $bit}]\] }
+        for {set bit 0} {$bit < 2} {incr bit} { lappend allocator request_vc\[[expr {2 * $index + $bit}]\] }
+    }
+    lappend allocator grant_valid\[$port\] grant_vc\[[expr {2 * $port}]\] grant_vc\[[expr {2 * $port + 1}]\]
+    lappend allocator credit_valid\[$port\] credit_vc\[[expr {2 * $port}]\] credit_vc\[[expr {2 * $port + 1}]\]
+    lappend allocator downstream_ready\[$port\] port_enable\[$port\]
+    lappend allocator event_framing\[$port\] event_invalid\[$port\] event_overflow\[$port\]
 }
 
-set shared [concat [bus_bits room_one*] [bus_bits room_two*] [bus_bits output_ready*] [bus_bits lookup_entry*]]
-place_pin_row $shared north [expr {$half_width - $shared_pin_span / 2}] [expr {$half_width + $shared_pin_span / 2}]
+# Allocator pins
+# Both ports' requests, grants and credits, and the room and ready bits,
+# sit at the east end beside the clock pin. That corner lies at the die's
+# centre in all four placements, where the top keeps its allocator.
+set allocator [concat $allocator [bus_bits room_one*] [bus_bits room_two*] [bus_bits output_ready*]]
+place_pin_row $allocator north [expr {$die_width - $control_pin_span - $allocator_pin_span}] \
+    [expr {$die_width - $control_pin_span}]
+place_pin_row [bus_bits lookup_entry*] north [expr {$half_width - $shared_pin_span / 2}] \
+    [expr {$half_width + $shared_pin_span / 2}]
 set control [concat rst_n [bus_bits strap_pair*] scan_en [bus_bits scan_in*] [bus_bits scan_out*]]
 place_pin_row $control north [expr {$die_width - $control_pin_span}] [expr {$die_width - 2 * $pin_edge_gap}]
 place_pin_row clk north [expr {$die_width - 2 * $pin_edge_gap}] [expr {$die_width - $pin_edge_gap}]

@@ -5,9 +5,14 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
 # Threshold flavours
-# Logic maps to LVT and RVT. SLVT is kept out because the specification
-# caps it at 32% of the cells, and repair may add it later where it pays.
+# Partition logic maps to LVT and RVT. The top also takes SLVT, because its
+# allocator closes grant, decrement and compare in one cycle. The top is
+# about a sixth of the tile's cells, so the tile stays under the
+# specification's 32% SLVT cap even if every top cell were SLVT.
 set logic_flavours {LVT RVT}
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) eq "group_switch"} {
+    set logic_flavours {SLVT LVT RVT}
+}
 set flop_flavour RVT
 
 # Cells that synthesis and repair must not pick

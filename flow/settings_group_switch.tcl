@@ -43,10 +43,7 @@ set route_end_iteration 64
 # Wire buffers from repair at global route could not be legalized in the
 # crowded strip centre, and slew and capacitance repair cover long nets.
 set route_repair_design_args {-max_wire_length 200}
-# Setup is not repaired again at global route. What remains after the
-# tree is the allocator's request paths, which need logic changes, and
-# their repair took over half an hour there without gain.
-set route_repair_setup 0
+set route_repair_setup 1
 
 # Clock tree
 # The register tree is built from the clk port and then moved onto the

@@ -21,6 +21,7 @@ set pin_size {0.024 0.192}
 set pin_edge_gap 1.0
 set shared_pin_span 24.0
 set control_pin_span 8.0
+set allocator_pin_span 24.0
 
 # Routing layers
 set min_routing_layer M2

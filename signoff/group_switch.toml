@@ -53,8 +53,8 @@ input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # The same link and configuration budgets hold in scan shift
 [[timing.port]]

@@ -42,13 +42,13 @@ model = ["sim/fakeram_256x64.sv"]
 # One hardened block serves all four places, so each budget is the worst of them.
 [[timing.port]]
 name = "port0_*"
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+input_ns = [-0.020, 0.580]
+output_ns = [-0.020, 0.580]
 
 [[timing.port]]
 name = "port1_*"
-input_ns = [0.0, 0.580]
-output_ns = [0.0, 0.580]
+input_ns = [-0.020, 0.580]
+output_ns = [-0.020, 0.580]
 
 [[timing.port]]
 name = "lookup_entry*"
@@ -61,12 +61,12 @@ output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "request_*"
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "*"
