@@ -42,10 +42,38 @@ if {[llength $partition_pins] != 4 || [llength $table_pins] != 2} {
 }
 
 # Register tree, built from the port
+# It spans the strip from one route table to the other, and without a
+# buffer every 40 um its longest nets gave 130 ps of clock slew.
+set clock_buffer_distance 40
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
+    -distance_between_buffers $clock_buffer_distance
 hang_on_register_tree $table_pins
+
+# A route table lies up to 100 um from the nearest leaf. Its copy of the
+# leaf moves halfway to that leaf, which splits the long wire between the
+# net that feeds the leaves and the copy's own net. Left at the table, the
+# copy loaded the feeding net with all of it, and the registers on that net
+# reached 130 ps of clock slew at SS. Moved to the leaf, the table's own
+# clock pin reached 148 ps.
+foreach inst [$block getInsts] {
+    if {![string match clock_macro_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [$iterm getInst]
+            set nearest_distance $distance
+        }
+    }
+    lassign [$nearest getLocation] leaf_x leaf_y
+    $inst setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
+    puts [format "clock: %s moved %.1f um towards %s" [$inst getName] [expr {$nearest_distance / 2.0 / $dbu}] [$nearest getName]]
+}
 
 # Trunk from the port to the tap at the centre
 set port_net [[$block findBTerm clk] getNet]
