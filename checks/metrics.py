@@ -2,6 +2,8 @@
 """Hold-buffer area, SLVT share and summed static IR drop, judged against the specification's limits."""
 
 import argparse
+import csv
+import fnmatch
 import hashlib
 import json
 import re
@@ -164,11 +166,44 @@ def rail_drops(report_path):
     return drops
 
 
+def grid_drops(folder, volts, excluded):
+    """{supply net: drop in %} from the node voltages that sign-off's ir check wrote for one level,
+    leaving out the nodes of the instances that match one of the excluded patterns."""
+    drops = {}
+    for table in sorted(Path(folder).glob("*.voltage.csv")):
+        rail = table.name[:-len(".voltage.csv")]
+        kept = []
+        with open(table) as channel:
+            rows = csv.DictReader(channel)
+            if rows.fieldnames is None or not {"Instance", "Voltage"} <= set(rows.fieldnames):
+                raise CheckFailed(f"{table} has no Instance and Voltage columns")
+            for row in rows:
+                if any(fnmatch.fnmatchcase(row["Instance"], pattern) for pattern in excluded):
+                    continue
+                kept.append(float(row["Voltage"]))
+        if not kept:
+            raise CheckFailed(f"{table} has no node outside {', '.join(excluded)}")
+        ground = max(kept) < volts / 2
+        worst = max(kept) if ground else volts - min(kept)
+        drops[rail] = 100.0 * worst / volts
+    if not drops:
+        raise CheckFailed(f"{folder} holds no *.voltage.csv")
+    return drops
+
+
 def ir_sum(arguments):
     per_level = []
     for given in arguments.report:
         name, path = given.split("=", 1)
         per_level.append((name, rail_drops(path)))
+    for given in arguments.grid:
+        name, folder = given.split("=", 1)
+        # The run's own report must be current and hold the ir check, though its figures are replaced.
+        rail_drops(Path(folder).parent / "report.json")
+        drops = grid_drops(folder, arguments.volts, arguments.exclude)
+        print(f"NOTE {name}: drop of its own grid, without the nodes of {', '.join(arguments.exclude)}: "
+              + ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(drops.items())))
+        per_level.append((name, drops))
     rails = sorted({rail for _, drops in per_level for rail in drops})
     ok = True
     for rail in rails:
@@ -193,7 +228,11 @@ def main():
         command.add_argument("--copies", action="append", default=[], help="NAME=N instances of a level in the tile")
         command.add_argument("--limit", type=float, default=limit, help="percent")
     command = commands.add_parser("ir")
-    command.add_argument("--report", action="append", required=True, help="NAME=report.json of a sign-off run")
+    command.add_argument("--report", action="append", default=[], help="NAME=report.json of a sign-off run")
+    command.add_argument("--grid", action="append", default=[],
+                         help="NAME=FOLDER with the NET.voltage.csv files of a sign-off run's ir check")
+    command.add_argument("--exclude", action="append", default=[], help="instance pattern left out of --grid")
+    command.add_argument("--volts", type=float, default=0.63, help="supply voltage for --grid")
     command.add_argument("--limit", type=float, default=3.0, help="percent of the supply, per rail")
     arguments = parser.parse_args()
 

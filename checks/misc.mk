@@ -74,9 +74,12 @@ check-slvt:
 	python3 checks/metrics.py slvt --level port_pair=$(PP)/$(METRIC_DB) \
 	    --level group_switch=$(TOP)/$(METRIC_DB) --copies port_pair=4
 
+# The top's ir check puts each partition's whole current on one node, so
+# the top's own drop is read from its node voltages without those nodes
+# (runs/signoff.rst).
 check-ir-sum:
 	python3 checks/metrics.py ir --report port_pair=$(SIGNOFF_OUT)/port_pair/report.json \
-	    --report group_switch=$(SIGNOFF_OUT)/group_switch/report.json
+	    --grid group_switch=$(SIGNOFF_OUT)/group_switch/ir --exclude 'u_pair_*'
 
 check-metrics-bad:
 	mkdir -p $(MISC_OUT)
@@ -86,8 +89,11 @@ check-metrics-bad:
 	    --report group_switch=tests/cases/metrics_ir_over.json >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	python3 checks/metrics.py ir --report port_pair=tests/cases/metrics_ir_missing.json \
 	    --report group_switch=tests/cases/metrics_ir_over.json >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
+	python3 checks/metrics.py ir --grid case=tests/cases/metrics_ir_grid/ir --exclude 'u_pair_*' \
+	    >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	grep -E '^FAIL' $(MISC_OUT)/metrics_bad.log
-	@test "$$(grep -c '^metrics [a-z]*: FAIL' $(MISC_OUT)/metrics_bad.log)" -eq 4 \
+	@test "$$(grep -c '^metrics [a-z]*: FAIL' $(MISC_OUT)/metrics_bad.log)" -eq 5 \
+	    && grep -q '^FAIL VDD: case 4.762% = 4.762%' $(MISC_OUT)/metrics_bad.log \
 	    && grep -q '^FAIL case: 3 hold buffers' $(MISC_OUT)/metrics_bad.log \
 	    && grep -q '^FAIL case: 3 of 8 cells are SLVT' $(MISC_OUT)/metrics_bad.log \
 	    && grep -q '^FAIL VDD: ' $(MISC_OUT)/metrics_bad.log \
