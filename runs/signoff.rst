@@ -1,5 +1,102 @@
+Sign-off runs
+=============
+
+Clean rebuild (signoff-2)
+-------------------------
+
+``make signoff RECORD=1`` ran on a fresh clone of commit 2fd9cbc with an
+empty build folder, at 8 threads, in 214 minutes: partition to views in 48,
+top to GDS in 89 (58 of them in detailed route, 19 GB), the top's sign-off
+run in 54 while the partition's ran beside the top build, then the own
+checks. It reached GDS at both levels and ran the command and every own
+script. The partition repeated signoff-1 exactly (same stage figures, same
+two misses). The command's lock check read N/A in the clone, because it
+compares against a lock that only the main checkout can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Step
+     - Result
+     - Figure or cause
+   * - ``signoff run`` port_pair
+     - OPEN
+     - 24 passed; setup -1.0 ps and one SI pin at 326 ps, both pending
+   * - ``signoff run`` group_switch
+     - FAIL
+     - 20 passed; failed: structure, equiv, rtl, slack, clocks, electrical,
+       ir (details below)
+   * - floorplan checks, both levels
+     - PASS
+     - on 6_final
+   * - flat timing (sta, both netlists and SPEFs)
+     - FAIL
+     - setup -262.9 ps SS; hold -28.4 ps SS and -75.4 ps FF (229 endpoints);
+       one driver without parasitics (``scan_out[32]``)
+   * - clock report, latency match, clock slew
+     - FAIL
+     - no figures: the same unannotated driver stops each session's figures
+   * - scan shift
+     - FAIL
+     - partition chains pass; top chain 32 differs after 39 of 65 shifts
+   * - reset four-state check
+     - PASS
+     - no control output X or Z in 300 cycles after reset
+   * - hold-buffer area, SLVT share
+     - PASS
+     - 3.22% summed over the tile; 0 SLVT cells
+   * - IR drop summed over the levels
+     - FAIL
+     - 0.54% + 4.26% (VSS) from the reports; see below
+
+The top's failures and their causes:
+
+* ``structure``, ``equiv``, scan chain 32 and the flat sessions' missing
+  parasitics have one cause. The RTL ties the scan outputs low, and once the
+  floorplan removed the mapping buffers they shared the tie net of the strap
+  pins that are tied low, which kept the name ``scan_out[32]``. The stitched
+  chain then drove the port while the netlist also showed the tie on it
+  (``TIELOx1 _32842_ (.L(scan_out[32]))``). The top floorplan now takes the
+  tied scan outputs off that net and renames it (commit ed4c73f).
+* ``rtl``: 278 of 1,806 registers differ from the RTL. The allocator's
+  unpacked arrays written per element in generate loops (``fit_one_q``,
+  ``input_hold_q``, ``output_hold_q``, ``input_1_q``, ``input_2_q``,
+  ``select_hold_q``) come out of synthesis as ``input_hold_q[0][10]_reg``
+  against the RTL's ``input_hold_q[3][1]``, so 236 registers find no
+  partner, and so does each round-robin's ``priority_mask_q``. The ``equiv``
+  check between the synthesized and the final netlist passes these
+  registers. Not fixed yet.
+* ``slack``: setup -273.5 ps on the request paths (fixed since, see
+  ``request_paths.rst``), output setup at ``ahb_hrdata`` -253 ps, and hold
+  at ``ahb_hready`` into ``u_regs.read_q_reg`` -57 ps at FF. That register's
+  leaf buffer is 100 ps later than the mean at FF.
+* ``clocks``: port skew 79 ps at SS (limit 50) at the east route table's
+  registers, and clock slew 144 ps at TT (limit 60) at two crossbar
+  registers. The east table's copy of its leaf buffer sat at the table, 80 um
+  from the leaf, and loaded the net that feeds the leaves. The tree now has
+  a buffer every 40 um and the copies sit halfway (commit 0315816); at the
+  tree, with placement parasitics, that brought the worst register clock
+  slew from 132 to 83 ps and the spread from 62 to 47 ps at SS.
+* ``electrical``: 91 pins over the 320 ps slew limit (worst 433 ps, not
+  analyzed yet), and
+  ``port_buffers`` for the 2,192 link ports, which are wired straight to
+  partition pins whose buffers are inside the partition. The command checks
+  for a buffer at the top's level only, so this item stays open with a
+  ``tool:`` reason in ``signoff/pending``.
+* ``ir``: 4.30% (VDD), 4.26% (VSS) against the top's 2%. The node voltages
+  (``ir/VDD.voltage.csv``) show the cause. Each partition appears as one
+  node that carries its whole 65 mA, and only those four nodes are below
+  0.627 V. Every other node of the top is within 0.46% (VDD) and 0.47% (VSS).
+  The own IR sum now reads the top's drop from those voltages without the
+  partitions' nodes, which gives 0.42% + 0.46% (VDD) and 0.54% + 0.47% (VSS)
+  on this run, and the command's figure stays open with a ``tool:`` reason.
+
+Two runs on the way decided changes: ``pins-1`` and ``pins-2``
+(``request_paths.rst``).
+
 First make signoff (signoff-1)
-==============================
+------------------------------
 
 ``make signoff RECORD=1`` ran at commit e75aa4f and 8 threads, on a build
 folder whose stages were reused by their content hashes: the partition's
@@ -17,7 +114,7 @@ every stage and should give the same figures, but that rebuild has not been
 run.
 
 Partition
----------
+~~~~~~~~~
 
 The partition passes 25 checks, and two stay open in ``signoff/pending``::
 
@@ -65,7 +162,7 @@ The partition's own scan check passes (8 chains of 487 to 488 flops, 4,424
 bits compared) and so does the floorplan check on the routed database.
 
 Top
----
+~~~
 
 The top was built on the partition's routed views. Its detailed route was
 still in its third iteration (2,775 markers) when the run was stopped at the
@@ -130,7 +227,7 @@ final top), ``checks/metrics.py`` gave::
 These stand until the final top exists.
 
 Runs that stopped
------------------
+~~~~~~~~~~~~~~~~~
 
 Four runs on the way stopped with an error. Each decided a change in the
 flow.
