@@ -6,6 +6,8 @@ in ps: with ideal clocks and placement parasitics up to placement, and from
 sign-off's own extraction with the tree for routed runs. Hold is the worst
 hold slack at FF, overflow is the global router's, DRC the detailed router's
 markers. Area is the placed standard-cell area without fill, taps and macros.
+TNS is in ps. Runs that stopped at the tree give OpenROAD's figures after
+the tree and its repair.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,50 @@ markers. Area is the placed standard-cell area without fill, taps and macros.
      - not reached
      - 20,821 / 2,813
      - ``signoff.rst``
+   * - signoff-2
+     - 2fd9cbc
+     - ``port_pair``
+     - GDS, sign-off OPEN
+     - -1.0
+     - -1.0
+     - 7.3
+     - 0
+     - 0
+     - 25,685 / 3,590
+     - ``signoff.rst``
+   * - signoff-2
+     - 2fd9cbc
+     - ``group_switch``
+     - GDS, sign-off FAIL
+     - -273.5
+     - -85,007
+     - -57.1
+     - 0
+     - 0
+     - 20,821 / 2,813
+     - ``signoff.rst``
+   * - pins-1
+     - a1ecb29 (partition part)
+     - ``group_switch``
+     - tree, on early views
+     - -101.1
+     - -14,565
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``request_paths.rst``
+   * - pins-2
+     - a1ecb29
+     - ``group_switch``
+     - tree, on early views
+     - -4.6
+     - -6.7
+     - not run
+     - not run
+     - not run
+     - 20,542 cells
+     - ``request_paths.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline

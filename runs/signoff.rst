@@ -78,8 +78,11 @@ The top's failures and their causes:
   a buffer every 40 um and the copies sit halfway (commit 0315816); at the
   tree, with placement parasitics, that brought the worst register clock
   slew from 132 to 83 ps and the spread from 62 to 47 ps at SS.
-* ``electrical``: 91 pins over the 320 ps slew limit (worst 433 ps, not
-  analyzed yet), and
+* ``electrical``: 91 pins over the 320 ps slew limit (worst 433 ps). The
+  worst are crossbar outputs, an ``INVx1`` or ``BUFx2`` after a
+  ``u_crossbar.flit_out`` register driving 90 to 180 um of wire to a
+  partition's ``xbar_out`` pin, which repair at global route left alone
+  because its estimate stayed under the limit. Not fixed yet. Also
   ``port_buffers`` for the 2,192 link ports, which are wired straight to
   partition pins whose buffers are inside the partition. The command checks
   for a buffer at the top's level only, so this item stays open with a
