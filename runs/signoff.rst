@@ -59,14 +59,19 @@ The top's failures and their causes:
   chain then drove the port while the netlist also showed the tie on it
   (``TIELOx1 _32842_ (.L(scan_out[32]))``). The top floorplan now takes the
   tied scan outputs off that net and renames it (commit ed4c73f).
-* ``rtl``: 278 of 1,806 registers differ from the RTL. The allocator's
-  unpacked arrays written per element in generate loops (``fit_one_q``,
-  ``input_hold_q``, ``output_hold_q``, ``input_1_q``, ``input_2_q``,
-  ``select_hold_q``) come out of synthesis as ``input_hold_q[0][10]_reg``
-  against the RTL's ``input_hold_q[3][1]``, so 236 registers find no
-  partner, and so does each round-robin's ``priority_mask_q``. The ``equiv``
-  check between the synthesized and the final netlist passes these
-  registers. Not fixed yet.
+* ``rtl``: 278 of 1,806 registers differ from the RTL. Synthesis widens the
+  allocator's arrays that are written per element in generate loops
+  (``memory_share`` and ``opt_mem_widen`` pack four words into one), so
+  ``input_hold_q[3][1]`` comes out as ``input_hold_q[0][10]_reg``, and
+  ``opt -purge`` names each round-robin mask register after its alias
+  ``beaten_by``. The check then falls back to an optimised reading of the
+  RTL, which widens the same way, but only if every point is proved, and
+  the four strap inputs on the tie net above stopped that. A trial outside
+  the flow (``proc`` and ``memory -nordff -nowiden`` ahead of ``synth``, and
+  the register outputs' names kept through ``opt -purge``) passed the check
+  on the synthesized netlists of both levels by name alone, for 60 more top
+  cells and 199 more partition cells. It changes both levels' netlists, so
+  it waits for the next full rebuild.
 * ``slack``: setup -273.5 ps on the request paths (fixed since, see
   ``request_paths.rst``), output setup at ``ahb_hrdata`` -253 ps, and hold
   at ``ahb_hready`` into ``u_regs.read_q_reg`` -57 ps at FF. That register's
