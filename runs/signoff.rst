@@ -103,6 +103,45 @@ The top's failures and their causes:
 Two runs on the way decided changes: ``pins-1`` and ``pins-2``
 (``request_paths.rst``).
 
+Routing ECO trial (eco-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A routing ECO stage between detailed route and fill was tried outside the
+flow on signoff-2's routed partition, with the partition SDC of that commit,
+at 4 threads. It extracts the routed database, repairs slew, setup and hold
+at SS and FF, legalizes only the new and resized cells, frees the wires of
+the nets whose pins changed and routes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS
+     - -1.0 ps
+     - +12.4 ps
+   * - Hold at FF
+     - +7.3 ps
+     - +8.1 ps
+   * - Slew over 320 ps
+     - 1 pin
+     - 0
+   * - Router markers
+     - 0
+     - 18 (6 M1, 12 M2 spacing)
+
+Eight buffers were added and one cell changed flavour, but the stage is not
+in the flow yet, for three reasons. ``extract_parasitics`` rewrites every
+wire and drops the router's patches, so the stage has to set the wires
+aside during extraction. The router's first route stopped with
+``[ERROR DRT-1231] Pin u_port0.g_vc\[2\].g_adaptive.u_fifo.entry_q\[1\]\[5\]_reg/SI
+does not have access point`` on a net that was not touched, and only a
+second route with that net freed finished. And the 18 markers remaining
+lie between untouched clock nets (the tree's roots, which carry a wider
+spacing rule) and the supply rails, where the first detailed route reported
+none. Each route covers the whole partition, 75 minutes in all here.
+
 First make signoff (signoff-1)
 ------------------------------
 
