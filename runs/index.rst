@@ -155,6 +155,17 @@ the tree and its repair.
      - not run
      - 20,542 cells
      - ``request_paths.rst``
+   * - eco-1
+     - 2fd9cbc, outside the flow
+     - ``port_pair``
+     - routing ECO, 18 markers left
+     - 12.4
+     - 0.0
+     - 8.1
+     - not run
+     - 18
+     - 25,693 cells
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
