@@ -10,8 +10,15 @@ read_constraints
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break the
-# spacing to wires that are already there.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires that are already there. The placer needs fillers of
+# every threshold flavour that the level uses.
+set fillers {}
+foreach flavour {RVT LVT SLVT} {
+    if {$flavour ni $logic_flavours} continue
+    set tag [flavour_tag $flavour]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
