@@ -1,6 +1,67 @@
 Sign-off runs
 =============
 
+Allocator pins at the centre (signoff-3)
+----------------------------------------
+
+``make signoff RECORD=1`` started on a fresh clone of commit a1ecb29 with
+an empty build folder, at 8 threads. The partition was built from scratch
+on that commit. Later commits that change only top-level scripts were
+pulled into the clone before the top reached the stage they act on: the
+tied scan outputs (ed4c73f) before the top's floorplan, and the tree
+(0315816, run from 6a044dc) by stopping the run at the top's tree and
+starting ``make signoff`` again, which reused every partition stage and the
+top's first stages by their hashes. The top's final stage then stopped::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+The fill listed only RVT and LVT fillers, and the top now has SLVT cells.
+It now takes the fillers of each flavour that the level uses (be9cca7).
+The third start re-ran the partition's final stage, whose views came out
+byte-identical, so the top went on from its routed database. The own checks
+ran on be9cca7.
+
+The partition passes 25 checks and is OPEN on two small misses, both in
+``signoff/pending``: setup -1.5 ps (2 endpoints inside the queue) and hold
+-2.9 ps at FF at one link input, under the new -20 ps hold budget of the
+link ports. The scan net whose slew was over in signoff-2 now meets it.
+Utilization is 54.6%, IR drop 0.52% (VSS), port-register skew 22.9 ps at
+SS and clock slew 49.4 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, OpenROAD on the partition's SS view
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - signoff-2 WNS (ps)
+   * - placement, ideal clocks
+     - -4.5
+     - -0.06
+     - -313.0
+   * - tree built and repaired
+     - -4.5
+     - -0.005
+     - -248.3
+   * - global route, before repair
+     - -120.5
+     - -8.5
+     - -303.9
+   * - global route, repaired
+     - -55.3
+     - -4.3
+     - -303.9
+   * - final, extracted
+     - -53.3
+     - -0.93
+     - -273.5
+
+The top's detailed route took 69 minutes and ended with no marker. The
+worst paths left in the final stage are AHB-Lite write data into the
+staging register (``ahb_hwdata[21]`` to ``command_data[21]_reg``, 5
+cells, -53.3 ps) and the allocator's own loop from a room register through
+the input arbiter (``fit_two_q`` to ``beaten_by``, 22 cells, -50.3 ps).
+
 Clean rebuild (signoff-2)
 -------------------------
 
