@@ -62,6 +62,49 @@ staging register (``ahb_hwdata[21]`` to ``command_data[21]_reg``, 5
 cells, -53.3 ps) and the allocator's own loop from a room register through
 the input arbiter (``fit_two_q`` to ``beaten_by``, 22 cells, -50.3 ps).
 
+The own checks that read both levels flat gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Result
+     - Figure
+   * - flat timing, setup
+     - FAIL
+     - -50.3 ps at SS, 112 endpoints (``fit_two_q`` to ``beaten_by`` in the
+       allocator, then ``u_regs.word_q`` to ``ahb_hrdata``); FF meets
+   * - flat timing, hold
+     - FAIL
+     - -28.8 ps at SS, -69.4 ps at FF on 100 endpoints, all AHB-Lite inputs
+       into ``u_regs`` and ``ahb_hresp_reg``
+   * - clock insertion, at most 595 ps
+     - PASS
+     - latest sink 544.5 ps at SS (``u_rt_east``), 388.9 ps at FF
+   * - clock skew, at most 100 ps
+     - FAIL
+     - 135.0 ps at SS, 118.2 ps at FF
+   * - latency match, within 20 ps
+     - PASS
+     - every copy +2.3 ps at SS and +0.7 ps at FF
+   * - clock-pin slew, 80 ps from the SDC
+     - FAIL
+     - 122.4 ps at SS at the input of a buffer below a crossbar clock gate
+   * - scan shift
+     - PASS
+     - all 36 chains of 487 to 504 flops, 20,484 bits compared
+
+Both the skew and the AHB-Lite misses come from one cause. The top's
+registers sit at 494.5 ps mean at SS flat, 65 ps after the partitions'
+registers (427 to 432 ps), while the tree stage balanced them to within
+8 ps on placement estimates (440.6 ps against 437 to 444 ps). The routed
+tree of the top is that much slower than its estimate, so the AHB-Lite
+registers, which count their port budgets from the flat mean, capture late
+(hold) and launch late (``ahb_hrdata`` setup). The next tree must be
+balanced on routed parasitics, or its estimate set to the layers that the
+router gives the tree.
+
 Clean rebuild (signoff-2)
 -------------------------
 
