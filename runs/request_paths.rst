@@ -79,7 +79,7 @@ of them SLVT, with almost no wire left in it::
      1    0.6   20.5   49.7 1373.0 v _28635_/Y (OA211x2_ASAP7_75t_R)
                                  -0.4   slack (VIOLATED)
 
- The worst path left is an AHB-Lite input into the
+The worst path left is an AHB-Lite input into the
 register read mux (-4.6 ps), then request paths within a picosecond of zero.
 The top has 2,205 SLVT cells of 20,542 after the tree (10.7%), which is 1.8%
 of the tile's cells.
