@@ -62,6 +62,21 @@ staging register (``ahb_hwdata[21]`` to ``command_data[21]_reg``, 5
 cells, -53.3 ps) and the allocator's own loop from a room register through
 the input arbiter (``fit_two_q`` to ``beaten_by``, 22 cells, -50.3 ps).
 
+The top's own sign-off run (on the partition's views, not flat) passed
+``structure``, ``equiv`` and ``rtl`` now that the scan tie is gone, and
+port skew now that the route tables' leaf copies sit halfway. It left:
+
+* ``slack``: setup -65.4 ps at SS on 60 endpoints, all AHB-Lite write data
+  into the staging register, and hold -23.0 ps at FF on 5 AHB-Lite inputs.
+* ``electrical``: 37 pins over the 320 ps slew limit (91 in signoff-2),
+  worst 400 ps, all crossbar outputs to ``xbar_out`` pins, and the
+  ``port_buffers`` item under its ``tool:`` row.
+* ``clocks``: one register clock pin at 69.5 ps at TT (limit 60),
+  ``u_crossbar.g_output[2].valid_q_reg``, which the tree builder hung on an
+  upper net of the register tree.
+* ``ir``: 4.31% (VDD) and 4.27% (VSS) at the four partition nodes, under
+  the ``tool:`` rows.
+
 The own checks that read both levels flat gave:
 
 .. list-table::
