@@ -166,6 +166,28 @@ the tree and its repair.
      - 18
      - 25,693 cells
      - ``signoff.rst``
+   * - signoff-3
+     - a1ecb29
+     - ``port_pair``
+     - GDS, sign-off OPEN
+     - -1.5
+     - -1.8
+     - -2.9
+     - 0
+     - 0
+     - 25,977 / 3,623
+     - ``signoff.rst``
+   * - signoff-3
+     - a1ecb29 to be9cca7 (top stages)
+     - ``group_switch``
+     - GDS, sign-off run
+     - -65.4
+     - -1,366
+     - -23.0
+     - 0
+     - 0
+     - 20,699 / 2,776
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
