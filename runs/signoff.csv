@@ -2,19 +2,30 @@ name,figure,value
 group_switch,bench_head_latency_cycles,11
 group_switch,bench_permutation_throughput,1
 group_switch,bench_uniform_throughput,0.8024
-group_switch,synth_cells,18670
+group_switch,cell_area_um2,2775.99
+group_switch,core_area_um2,62132.3
+group_switch,die_area_um2,63356.1
+group_switch,excepted_endpoints,0
+group_switch,exceptions,1
+group_switch,hold_slack_ns,-0.022971
+group_switch,period_ns,1
+group_switch,power_mw,183.741
+group_switch,setup_slack_ns,-0.065402
+group_switch,synth_cells,18667
+group_switch,timed_endpoints,15526
+group_switch,wire_length_um,511119
 port_pair,bench_head_latency_cycles,11
 port_pair,bench_permutation_throughput,1
 port_pair,bench_uniform_throughput,0.8024
-port_pair,cell_area_um2,3589.7
+port_pair,cell_area_um2,3622.53
 port_pair,core_area_um2,8778.79
 port_pair,die_area_um2,9007.41
 port_pair,excepted_endpoints,0
 port_pair,exceptions,1
-port_pair,hold_slack_ns,0.007255
+port_pair,hold_slack_ns,-0.002879
 port_pair,period_ns,1
-port_pair,power_mw,40.839
-port_pair,setup_slack_ns,-0.001001
+port_pair,power_mw,40.9273
+port_pair,setup_slack_ns,-0.001468
 port_pair,synth_cells,26604
 port_pair,timed_endpoints,17520
-port_pair,wire_length_um,173549
+port_pair,wire_length_um,176823
