@@ -62,7 +62,11 @@ staging register (``ahb_hwdata[21]`` to ``command_data[21]_reg``, 5
 cells, -53.3 ps) and the allocator's own loop from a room register through
 the input arbiter (``fit_two_q`` to ``beaten_by``, 22 cells, -50.3 ps).
 
-The top's own sign-off run (on the partition's views, not flat) passed
+The last start took 48 minutes and ended with ``signoff: 10 passed, 5
+failed``. The top's sign-off run said ``SIGNOFF FAIL`` (23 passed), because
+its slack, clocks and electrical misses had no rows yet. They are listed in
+``signoff/pending`` now. The top's own sign-off run (on the partition's
+views, not flat) passed
 ``structure``, ``equiv`` and ``rtl`` now that the scan tie is gone, and
 port skew now that the route tables' leaf copies sit halfway. It left:
 
@@ -109,6 +113,16 @@ The own checks that read both levels flat gave:
    * - scan shift
      - PASS
      - all 36 chains of 487 to 504 flops, 20,484 bits compared
+   * - reset four-state check
+     - PASS
+     - no control output X or Z in 300 cycles after reset
+   * - hold-buffer area, SLVT share
+     - PASS
+     - 3.86% summed; 2,127 SLVT cells, 1.71% of the tile
+   * - IR drop summed over the levels
+     - PASS
+     - 0.48% + 0.46% (VDD), 0.52% + 0.47% (VSS), the top's part read from
+       its node voltages without the partitions' nodes
 
 Both the skew and the AHB-Lite misses come from one cause. The top's
 registers sit at 494.5 ps mean at SS flat, 65 ps after the partitions'
