@@ -20,45 +20,6 @@ source [file dirname [info script]]/scan_connect.tcl
 # between west and east.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Scan outputs
-# The RTL ties them low. With the mapping buffers removed they share one
-# tie net with the strap pins that are tied low, and that net keeps a scan
-# port's name, under which the final netlist would show the port driven by
-# the tie as well as by its chain. The ports leave the net here, and the
-# net is renamed or, with nothing left on it but the tie cell, removed.
-proc tie_driven {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-foreach bterm [$block getBTerms] {
-    if {![string match {scan_out*} [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || ![tie_driven $net]} continue
-    $bterm disconnect
-    if {[llength [$net getBTerms]] > 0} continue
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads > 0} {
-        if {[string match {scan_out*} [$net getName]]} {
-            $net rename scan_tie_low
-        }
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $net
-}
 set partition_master [[ord::get_db] findMaster port_pair]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]

@@ -42,15 +42,16 @@ proc scan_port_buffer {bterm name} {
 }
 
 # Release a tie net that held an output port low in the RTL. One that still
-# ties other pins is renamed if it carries the port's name, since the netlist
-# would otherwise show it as the port.
+# ties other pins is renamed if it carries a scan port's name, since the
+# netlist would otherwise show it as that port. Several tied ports can share
+# the net, which then keeps the name of whichever port it was first.
 proc release_tie {net port_name} {
     if {[llength [$net getBTerms]] > 0} return
     set drivers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
-            if {[$net getName] eq $port_name} {
-                $net rename scan_tie_[regsub -all {[^0-9]} $port_name {}]
+            if {[string match {scan_out*} [$net getName]]} {
+                $net rename scan_tie_[regsub -all {[^0-9]} [$net getName] {}]
             }
             return
         }

@@ -190,8 +190,13 @@ The top's failures and their causes:
   floorplan removed the mapping buffers they shared the tie net of the strap
   pins that are tied low, which kept the name ``scan_out[32]``. The stitched
   chain then drove the port while the netlist also showed the tie on it
-  (``TIELOx1 _32842_ (.L(scan_out[32]))``). The top floorplan now takes the
-  tied scan outputs off that net and renames it (commit ed4c73f).
+  (``TIELOx1 _32842_ (.L(scan_out[32]))``). The stitch's own tie release
+  renamed such a net only when it carried the name of the last port taken
+  off it. signoff-3 ran with a workaround in the top floorplan (commit
+  ed4c73f). The release now renames a tie net that carries any scan port's
+  name and the workaround is gone; a top placement with it gave
+  ``TIELOx1 _32836_ (.L(scan_tie_32))`` and ``assign scan_out[32] =
+  scan_chain_32_out``, and the partition's chains came out as in signoff-3.
 * ``rtl``: 278 of 1,806 registers differ from the RTL. Synthesis widens the
   allocator's arrays that are written per element in generate loops
   (``memory_share`` and ``opt_mem_widen`` pack four words into one), so
