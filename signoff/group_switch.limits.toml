@@ -81,3 +81,9 @@ min = 0.7
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 11
+
+# Tile outline at RTL freeze: two rows of partitions at 54% utilization,
+# the 70 um strip and the 12 um channel (354.996 x 178.470 um)
+[[goal]]
+figure = "die_area_um2"
+max = 63600

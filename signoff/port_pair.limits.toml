@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Partition outline at RTL freeze, sized for 54% utilization on M1 to M6
+# (170.208 x 52.920 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9060
