@@ -142,6 +142,47 @@ entering escape packet needs the whole region free and always leaves room for
 one packet behind it. That free packet is the bubble that keeps the escape
 ring moving.
 
+Entry pause
+~~~~~~~~~~~
+
+The bubble rule alone lets an entering packet starve. When continuing packets
+keep arriving for the same out VC, each packet's worth of freed room (5 flits)
+is taken by the next continuing packet, and the region never shows the 10 free
+flits that the entering packet waits for. The allocator therefore pauses
+continuing traffic into a region once an entering packet has waited too long.
+
+For each ring output (``local_a0``, ``local_a1``, ``local_b0``, ``local_b1``)
+and each of its three regions, the allocator keeps an entry wait counter and a
+pause bit:
+
+* The counter counts the cycles in which a free input holds a valid entering
+  request for that output and region while the region's 10-flit room flag is
+  low. In any other cycle outside a pause it returns to 0.
+* When the counter reaches 32 (``ENTRY_WAIT_LIMIT``), the pause begins. While
+  it lasts, a continuing request for that output and region is not eligible,
+  even when the region has room, so the next 10 free flits go to an entering
+  packet.
+* The pause ends, and the counter restarts from 0, at the first of: no
+  entering request for the output and region is valid any more, the output's
+  downstream drops ``P_tx_ready``, or 64 cycles (``ENTRY_PAUSE_LIMIT``) have
+  passed since it began.
+
+For example, ``term0`` VC1 waits to enter ring A on ``local_a0`` behind a
+stream of ``local_a1`` VC1 packets that continue on ``local_a0``. After 32
+cycles without 10 free flits in the VC1 region, the continuing stream is held.
+The downstream tile drains the two packets that it holds in about 25 cycles
+(two packets and the credit return), the region shows 10 free flits, and the
+``term0`` packet is granted. The continuing stream then resumes.
+
+A pause cannot deadlock a ring, because it ends within 64 cycles whatever the
+ring does, and between pauses the bubble rule alone decides, with at least
+32 unpaused cycles each time. If every tile of a ring pauses at once, the ring
+loses at most those 64 cycles. The pause state is held in registers and
+reaches the continuing-room flag through its next-state logic, so grant,
+decrement and bubble compare still close in one cycle and that loop gains no
+gate. The pause is not visible at the tile's ports or registers, apart from the
+order of grants that it changes.
+
 Route entries and route selection
 ---------------------------------
 
@@ -850,10 +891,5 @@ protocol:
 Open items
 ----------
 
-A packet waiting to enter a ring can starve behind continuing traffic. An
-entering packet needs 10 free flits, but when continuing packets keep
-arriving, each freed packet's worth of room (5 flits) is taken by the next
-continuing packet, and the count never reaches 10. Nothing deadlocks, but the
-entering packet can wait without bound. The design has no age-based pause of
-continuing traffic yet. The ring model has a starvation watch on one terminal
-input, and it is where a fix will be checked before any RTL change.
+None in the function of the tile. Entering packets were able to starve behind
+continuing traffic before the entry pause was added (see the bubble rule).
