@@ -24,12 +24,26 @@ if {$design eq "group_switch"} {
 yosys read_slang {*}$slang_args {*}$rtl_files
 yosys hierarchy -check -top $design
 
+# Arrays
+# read_slang turns unpacked arrays into memories. They are mapped to
+# registers here with -nowiden, because memory_share in synth would merge the
+# words of an array that generate blocks write one by one into wide words and
+# number the registers by those. Registers are kept out of the read ports,
+# because memory mapping would rebuild them as copies under generated names.
+yosys proc
+yosys memory -nordff -nowiden
+
 # Generic logic
 # ABC is left to the end so that it maps once, for delay, into real cells.
-# Registers are kept out of the memories' read ports, because memory mapping
-# would rebuild them as copies under generated names.
 yosys synth -top $design -flatten -noabc -nordff
+
+# The purge keeps one name for each net. The nets that registers drive are
+# marked for it, because it would otherwise keep the first name in
+# alphabetical order, which can be an alias that exists only after
+# optimisation (beaten_by for priority_mask_q in the round-robin arbiter).
+yosys setattr -set register_output 1 t:\$_*DFF* %co:+\[Q\] w:* %i
 yosys opt -purge
+yosys setattr -unset register_output w:*
 
 # Registers
 # Cells are named after the register bit that they hold before mapping,
