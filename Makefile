@@ -80,7 +80,8 @@ PP_CTS_INPUTS := $(PP)/3_place.odb flow/cts_port_pair.tcl flow/clock_sinks.tcl f
 PP_REPAIR_INPUTS := $(PP)/4_1_cts.odb flow/cts_repair.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_GRT_INPUTS := $(PP)/4_cts.odb flow/global_route.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_ROUTE_INPUTS := $(PP)/5_1_grt.odb flow/detail_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
-PP_FINAL_INPUTS := $(PP)/5_2_route.odb flow/final.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_ECO_INPUTS := $(PP)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_FINAL_INPUTS := $(PP)/5_3_eco.odb flow/final.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_VIEW_INPUTS := $(PP)/6_final.odb $(PP)/6_final.spef $(PP)/6_final.v flow/views.tcl $(SESSION) constraints/port_pair.sdc
 
 $(PP)/4_1_cts.hash: $(PP)/3_place.odb FORCE
@@ -103,7 +104,13 @@ $(PP)/5_2_route.hash: $(PP)/5_1_grt.odb FORCE
 $(PP)/5_2_route.odb: $(PP)/5_2_route.hash
 	$(call openroad,$(PP),port_pair,flow/detail_route.tcl,5_2_route)
 
-$(PP)/6_final.hash: $(PP)/5_2_route.odb FORCE
+$(PP)/5_3_eco.hash: $(PP)/5_2_route.odb FORCE
+	@$(call stamp,$@,$(PP_ECO_INPUTS),$(THREADS))
+$(PP)/5_3_eco.odb: $(PP)/5_3_eco.hash
+	$(call openroad,$(PP),port_pair,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(PP)/5_2_route.odb EXTRACT_SPEF=$(PP)/5_3_before_eco.spef)
+	$(call openroad,$(PP),port_pair,flow/eco.tcl,5_3_eco)
+
+$(PP)/6_final.hash: $(PP)/5_3_eco.odb FORCE
 	@$(call stamp,$@,$(PP_FINAL_INPUTS),$(THREADS))
 $(PP)/6_final.odb $(PP)/6_final.def $(PP)/6_final.v $(PP)/6_final.spef &: $(PP)/6_final.hash
 	$(call openroad,$(PP),port_pair,flow/final.tcl,6_final)
@@ -122,7 +129,7 @@ $(PP)/port_pair_TT.lib $(PP)/port_pair_clock_TT.txt &: $(PP)/views.hash
 $(PP)/port_pair_FF.lib $(PP)/port_pair_clock_FF.txt &: $(PP)/views.hash
 	$(call openroad,$(PP),port_pair,flow/views.tcl,views_FF,CORNER=FF)
 
-.PHONY: pp-synth pp-floorplan pp-pdn pp-place pp-cts pp-route pp-final pp-views
+.PHONY: pp-synth pp-floorplan pp-pdn pp-place pp-cts pp-grt pp-route pp-eco pp-final pp-views
 pp-synth: $(PP)/1_synth.v
 pp-floorplan: $(PP)/2_1_floorplan.odb
 pp-pdn: $(PP)/2_2_pdn.odb
@@ -130,6 +137,7 @@ pp-place: $(PP)/3_place.odb
 pp-cts: $(PP)/4_cts.odb
 pp-grt: $(PP)/5_1_grt.odb
 pp-route: $(PP)/5_2_route.odb
+pp-eco: $(PP)/5_3_eco.odb
 pp-final: $(PP)/6_final.odb $(PP)/6_final.gds
 pp-views: $(PP)/port_pair.lef $(PP)/port_pair_SS.lib $(PP)/port_pair_TT.lib $(PP)/port_pair_FF.lib
 
@@ -167,7 +175,8 @@ TOP_CTS_INPUTS := $(TOP)/3_place.odb $(PP_VIEWS) flow/cts_group_switch.tcl flow/
 TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_ROUTE_INPUTS := $(TOP)/5_1_grt.odb $(PP_VIEWS) flow/detail_route.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
-TOP_FINAL_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_ECO_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/extract.tcl flow/eco.tcl flow/link_nets.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_FINAL_INPUTS := $(TOP)/5_3_eco.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
 $(TOP)/4_1_cts.hash: $(TOP)/3_place.odb $(PP_VIEWS) FORCE
 	@$(call stamp,$@,$(TOP_CTS_INPUTS),$(THREADS))
@@ -189,7 +198,13 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call openroad,$(TOP),group_switch,flow/detail_route.tcl,5_2_route)
 
-$(TOP)/6_final.hash: $(TOP)/5_2_route.odb FORCE
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
+	@$(call stamp,$@,$(TOP_ECO_INPUTS),$(THREADS))
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
+	$(call openroad,$(TOP),group_switch,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(TOP)/5_2_route.odb EXTRACT_SPEF=$(TOP)/5_3_before_eco.spef)
+	$(call openroad,$(TOP),group_switch,flow/eco.tcl,5_3_eco)
+
+$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_INPUTS),$(THREADS))
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.hash
 	$(call openroad,$(TOP),group_switch,flow/final.tcl,6_final)
@@ -200,7 +215,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(PP)/port_pair.lef flow/gds.py
 $(TOP)/6_flat.gds: $(TOP)/6_final.def $(PP)/port_pair.lef $(PP)/6_final.gds flow/gds.py
 	$(call gds,$(TOP)/6_final.def,$@,group_switch,$(PP)/6_final.gds,$(TOP),$(CURDIR)/$(PP)/port_pair.lef)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
@@ -208,6 +223,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_flat.gds
 
 # Checks on the placed partition

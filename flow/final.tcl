@@ -4,7 +4,7 @@ source [file dirname [info script]]/openroad.tcl
 source [file dirname [info script]]/settings_$design.tcl
 
 set ::clock_tree_built 1
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 read_repair_views
 read_constraints
 

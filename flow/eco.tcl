@@ -1,0 +1,212 @@
+# Timing and electrical ECO on the routed level, on extracted parasitics
+
+source [file dirname [info script]]/openroad.tcl
+source [file dirname [info script]]/settings_$design.tcl
+
+set ::clock_tree_built 1
+read_db $out_dir/5_2_route.odb
+read_repair_views
+read_constraints
+if {$design eq "group_switch"} {
+    source [file dirname [info script]]/link_nets.tcl
+    foreach name [dict keys [partition_link_nets]] {
+        set_dont_touch [get_nets $name]
+    }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# Parasitics from the extraction session that ran before this one
+# The kit has one set of extraction rules, so both corners read one SPEF.
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/5_3_before_eco.spef
+}
+report_stage 5_3_before_eco
+set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+puts "5_3_before_eco: $before"
+set violations [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
+    [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}]
+if {!$violations} {
+    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+    puts "5_3_eco: nothing violates, 5_3_eco.odb is a copy of 5_2_route.odb"
+    return
+}
+
+proc cell_placements {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Repair
+# Slew and capacitance first, since repair at global route judged long nets
+# on estimated wires, then setup and hold with the level's margins.
+set old_cells [cell_placements $block]
+set old_pins [net_pins $block]
+global_route -start_incremental
+repair_design {*}$route_repair_design_args
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
+set_dont_use [get_lib_cells */HB*xp67*]
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name]} continue
+    if {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement {*}$detailed_placement_args
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells and nets
+set new_cells [cell_placements $block]
+set changed_cells {}
+dict for {name placement} $new_cells {
+    if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne $placement} {
+        dict set changed_cells $name 1
+    }
+}
+set removed_cells 0
+foreach name [dict keys $old_cells] {
+    if {![dict exists $new_cells $name]} {
+        incr removed_cells
+    }
+}
+set added_cells [expr {[dict size $new_cells] - [dict size $old_cells] + $removed_cells}]
+puts "5_3_eco: [dict size $changed_cells] cells new, resized or moved ($added_cells added, $removed_cells removed)"
+
+if {[dict size $changed_cells] == 0 && $removed_cells == 0} {
+    global_route -end_incremental
+    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+    puts "5_3_eco: repair changed no cell, 5_3_eco.odb is a copy of 5_2_route.odb"
+    return
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $old_pins $name]}]
+    if {!$changed} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            lappend pins $cell/[[$iterm getMTerm] getName]
+            if {[dict exists $changed_cells $cell]} {
+                set changed 1
+            }
+        }
+        if {[lsort $pins] ne [dict get $old_pins $name]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "5_3_eco: wires of $rerouted nets removed for rerouting"
+global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+
+# Route
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that repair did not touch, and it can leave spacing markers
+# on untouched nets beside the new cells. In either case the nets that it
+# names lose their wires, get new guides and are routed again, twice at most.
+proc named_nets {block text pattern} {
+    set nets {}
+    foreach {match name} [regexp -all -inline $pattern $text] {
+        set slash [string last / $name]
+        if {[string match net:* $match]} {
+            set net [$block findNet $name]
+        } elseif {$slash < 0} {
+            set term [$block findBTerm $name]
+            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        } else {
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    return $nets
+}
+
+global_connect
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $out_dir/5_3_eco_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
+            -drc_report_iter_step 5 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed && $message ne "DRT-1231"} {
+        error $message
+    }
+    if {$failed} {
+        set nets [named_nets $block $log {Pin (\S+) does not have access point}]
+    } else {
+        if {![file exists $out_dir/5_3_eco_drc.rpt]} {
+            error "detailed_route wrote no 5_3_eco_drc.rpt"
+        }
+        set report [open $out_dir/5_3_eco_drc.rpt]
+        set markers [read $report]
+        close $report
+        if {[regexp -all -line {^violation type:} $markers] == 0} break
+        set nets [named_nets $block $markers {net:(\S+)}]
+    }
+    if {$attempt == 3 || [dict size $nets] == 0} {
+        error "detailed_route left [expr {$failed ? {DRT-1231} : {DRC markers}}] that rerouting cannot clear (attempt $attempt)"
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        puts "5_3_eco: $name is routed afresh (attempt $attempt)"
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+}
+unset log
+check_antennas -report_file $out_dir/5_3_antennas.rpt
+report_design_area
+puts "5_3_eco: [expr {[clock seconds] - $start_time}] s from the routed database to the routed ECO"
+
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+write_db $out_dir/5_3_eco.odb.tmp
+file rename -force $out_dir/5_3_eco.odb.tmp $out_dir/5_3_eco.odb
