@@ -152,36 +152,64 @@ flits that the entering packet waits for. The allocator therefore pauses
 continuing traffic into a region once an entering packet has waited too long.
 
 For each ring output (``local_a0``, ``local_a1``, ``local_b0``, ``local_b1``)
-and each of its three regions, the allocator keeps an entry wait counter and a
-pause bit:
+and each of its three regions, the allocator keeps an entry wait counter, an
+idle counter, a pause bit and a pause timer. A request is waiting to enter the
+region when it is valid, is not a drain, goes to that output on a VC of that
+region, is entering by the bubble rule, and the region's 10-flit room flag is
+low. Whether its input is free or busy does not matter.
 
-* The counter counts the cycles in which a free input holds a valid entering
-  request for that output and region while the region's 10-flit room flag is
-  low. In any other cycle outside a pause it returns to 0.
-* When the counter reaches 32 (``ENTRY_WAIT_LIMIT``), the pause begins. While
-  it lasts, a continuing request for that output and region is not eligible,
-  even when the region has room, so the next 10 free flits go to an entering
-  packet.
-* The pause ends, and the counter restarts from 0, at the first of: no
-  entering request for the output and region is valid any more, the output's
-  downstream drops ``P_tx_ready``, or 64 cycles (``ENTRY_PAUSE_LIMIT``) have
-  passed since it began.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event, at a clock edge
+     - Effect
+   * - a request of any input was waiting to enter in the cycle
+     - the wait counter counts up and the idle counter returns to 0
+   * - no request was waiting to enter, 8 cycles in a row (``ENTRY_IDLE_LIMIT``)
+     - the wait counter returns to 0 and a pause ends
+   * - the wait counter reaches 32 (``ENTRY_WAIT_LIMIT``)
+     - the pause begins and its timer starts from 0
+   * - during a pause, a credit for the region is counted
+     - the pause timer returns to 0
+   * - during a pause, 64 cycles (``ENTRY_PAUSE_LIMIT``) pass without such a credit
+     - the pause ends and the wait counter restarts at 24, so the next pause
+       can begin after 8 more waiting cycles
+   * - the output's registered ready is low
+     - every counter and the pause of that output return to 0
+
+While a pause lasts, a continuing request for that output and region is not
+eligible, even when the region has room, so the next 10 free flits go to an
+entering packet. Drains are never paused and never counted. Reset clears all
+counters and pause bits. A port disabled in ``CTRL`` raises no requests, so
+its waiting ends through the idle counter.
 
 For example, ``term0`` VC1 waits to enter ring A on ``local_a0`` behind a
 stream of ``local_a1`` VC1 packets that continue on ``local_a0``. After 32
-cycles without 10 free flits in the VC1 region, the continuing stream is held.
-The downstream tile drains the two packets that it holds in about 25 cycles
-(two packets and the credit return), the region shows 10 free flits, and the
-``term0`` packet is granted. The continuing stream then resumes.
+waiting cycles the continuing stream is held. The downstream tile drains the
+two packets that it holds in about 25 cycles (two packets and the credit
+return), the region shows 10 free flits, and the ``term0`` packet is granted.
+Its request then disappears, and 8 cycles later the pause ends and the
+continuing stream resumes. A downstream that drains slowly keeps the pause
+alive with each credit, however slow, until the 10 flits are free.
 
-A pause cannot deadlock a ring, because it ends within 64 cycles whatever the
-ring does, and between pauses the bubble rule alone decides, with at least
-32 unpaused cycles each time. If every tile of a ring pauses at once, the ring
-loses at most those 64 cycles. The pause state is held in registers and
-reaches the continuing-room flag through its next-state logic, so grant,
-decrement and bubble compare still close in one cycle and that loop gains no
-gate. The pause is not visible at the tile's ports or registers, apart from the
-order of grants that it changes.
+The idle counter is there for adaptive packets. A VC0 head whose candidates
+alternate between a shared pool and an escape region requests each of them
+only in some cycles, and without it each gap would clear the other region's
+wait counter. With it, both regions keep counting and both can pause.
+
+A pause cannot deadlock a ring. It ends once 64 cycles pass without a credit
+for its region, which is what a region that can no longer drain looks like,
+and the continuing traffic then gets at least 8 cycles before the next pause.
+If every tile of a ring holds one continuing packet in each region and has an
+entering packet waiting, every tile pauses, nothing drains, and after 64
+cycles every tile forwards one continuing packet. The ring then moves one hop
+in about every 72 cycles until continuing packets leave it, which is slow but
+never stops. The pause state is held in registers and reaches the
+continuing-room flag through its next-state logic, so grant, decrement and
+bubble compare still close in one cycle and that loop gains no gate. The
+pause is not visible at the tile's ports or registers, apart from the order
+of grants that it changes.
 
 Route entries and route selection
 ---------------------------------
