@@ -51,6 +51,50 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -distance_between_buffers $clock_buffer_distance
 hang_on_register_tree $table_pins
 
+# Registers on upper nets
+# The builder can leave a register on a net that also feeds buffers of the
+# next level, where it sees that net's long wire and slew (69.5 ps at TT on
+# a crossbar valid register in signoff-3). Each such register moves to the
+# nearest sibling leaf, a buffer on the same net that drives registers.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend registers $iterm
+        } elseif {[string match BUF* $master] && ![string match clkload* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $inst
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "clock: %s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
+            [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    }
+}
+
 # A route table lies up to 100 um from the nearest leaf. Its copy of the
 # leaf moves halfway to that leaf, which splits the long wire between the
 # net that feeds the leaves and the copy's own net. Left at the table, the

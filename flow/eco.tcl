@@ -61,11 +61,12 @@ proc net_pins {block} {
 
 # Repair
 # Slew and capacitance first, since repair at global route judged long nets
-# on estimated wires, then setup and hold with the level's margins.
+# on estimated wires, then setup and hold with the level's margins. The
+# small margins cover the change that rerouting the repaired nets brings.
 set old_cells [cell_placements $block]
 set old_pins [net_pins $block]
 global_route -start_incremental
-repair_design {*}$route_repair_design_args
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]

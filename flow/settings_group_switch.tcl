@@ -37,12 +37,19 @@ set utilization_limit 0.70
 set scan_chain_ports {32 33 34 35}
 
 # Routing
-set clock_min_routing_layer M2
+# Clock nets route on M4 and above, where the tree's estimate (M5) holds.
+# Left free down to M2, the router ran the register tree's upper nets on
+# M2 and M3, and extraction put the top registers 57 ps later than the
+# estimate that the tree was balanced on (signoff-3).
+set clock_min_routing_layer M4
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_end_iteration 64
 # Wire buffers from repair at global route could not be legalized in the
 # crowded strip centre, and slew and capacitance repair cover long nets.
-set route_repair_design_args {-max_wire_length 200}
+# The crossbar's outputs run 90 to 180 um in a dense bus, whose coupling the
+# routed estimate leaves out: they read up to 340 ps there and 470 ps
+# extracted. A slew margin of 25% buffers or upsizes them at global route.
+set route_repair_design_args {-max_wire_length 200 -slew_margin 25}
 set route_repair_setup 1
 
 # Clock tree
