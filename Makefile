@@ -282,3 +282,9 @@ pictures: $(PP)/3_place.odb $(TOP)/3_place.odb $(PP)/port_pair.lef
 		-rd lefs="$(PICTURE_LEFS)" -rd width=900
 	klayout -zz -r flow/picture.py -rd def=build/picture/group_switch_place.def -rd out=doc/images/group_switch_place.png \
 		-rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(PP)/port_pair.lef" -rd width=900
+
+# Clock nets of the routed top, placement estimate against extraction
+$(TOP)/clock_estimate.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/clock_estimate.tcl
+	$(call openroad,$(TOP),group_switch,flow/clock_estimate.tcl,clock_estimate,ESTIMATE_DB=$(TOP)/6_final.odb ESTIMATE_SPEF=$(TOP)/6_final_SS.spef ESTIMATE_REPORT=$@)
+clock-estimate: $(TOP)/clock_estimate.txt
+.PHONY: clock-estimate
