@@ -270,18 +270,18 @@ include checks/misc.mk
 signoff:
 	checks/run_signoff.sh
 
-# Layout pictures in doc/images, rendered by KLayout from the placed databases
+# Layout pictures in doc/images, rendered by KLayout from the routed levels
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 .PHONY: pictures
-pictures: $(PP)/3_place.odb $(TOP)/3_place.odb $(PP)/port_pair.lef
-	mkdir -p build/picture doc/images
-	DATABASE=$(PP)/3_place.odb DEF_FILE=build/picture/port_pair_place.def openroad -no_init -exit flow/write_def.tcl > build/picture/port_pair.log 2>&1
-	DATABASE=$(TOP)/3_place.odb DEF_FILE=build/picture/group_switch_place.def openroad -no_init -exit flow/write_def.tcl > build/picture/group_switch.log 2>&1
-	klayout -zz -r flow/picture.py -rd def=build/picture/port_pair_place.def -rd out=doc/images/port_pair_place.png \
-		-rd lefs="$(PICTURE_LEFS)" -rd width=900
-	klayout -zz -r flow/picture.py -rd def=build/picture/group_switch_place.def -rd out=doc/images/group_switch_place.png \
-		-rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(PP)/port_pair.lef" -rd width=900
+pictures: $(PP)/6_final.def $(TOP)/6_final.def $(PP)/port_pair.lef
+	mkdir -p doc/images
+	klayout -zz -r flow/picture.py -rd def=$(PP)/6_final.def -rd out=doc/images/port_pair_routed.png \
+		-rd lefs="$(PICTURE_LEFS)" -rd width=900 -rd outlines=0
+	klayout -zz -r flow/picture.py -rd def=$(TOP)/6_final.def -rd out=doc/images/group_switch_routed.png \
+		-rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(PP)/port_pair.lef" -rd width=900 -rd outlines=0
+	klayout -zz -r flow/picture.py -rd def=$(TOP)/6_final.def -rd out=doc/images/group_switch_small.png \
+		-rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(PP)/port_pair.lef" -rd width=480 -rd outlines=0
 
 # Clock nets of the routed top, placement estimate against extraction
 $(TOP)/clock_estimate.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/clock_estimate.tcl

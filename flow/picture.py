@@ -5,6 +5,8 @@ def_file = globals()["def"]
 out_file = out
 lef_files = lefs.split()
 width = int(globals().get("width", "1200"))
+# Cell outlines hide the wires of a routed level at this scale
+outlines = globals().get("outlines", "1") == "1"
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
@@ -32,7 +34,7 @@ while not layer.at_end():
         props.fill_color = colours[key]
         props.frame_color = colours[key]
         props.dither_pattern = 1 if key == "OUTLINE" else 5
-        props.visible = True
+        props.visible = outlines or key != "OUTLINE"
     view.set_layer_properties(layer, props)
     layer.next()
 
