@@ -141,11 +141,11 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
        keep taking each freed 5, so the entering packet can wait without
        bound.
      - Serious
-     - Open. The design has no age-based pause of continuing traffic yet. It
-       is listed in ``signoff/pending`` (``ring_entry_starvation``), and a fix
-       will be checked in the ring model first.
-     - ``ring`` model, configuration ``ring_starvation``, which finds the
-       unbounded wait
+     - The entry pause: after 32 cycles of waiting, continuing grants into
+       that region stop until an entering packet is granted, or until 64
+       cycles pass without a credit for the region. The rule and its
+       reasons are in the specification's bubble rule.
+     - ``ring`` model, configuration ``ring_starvation``; ``starvation``
    * - R18
      - The 370 ps insertion target does not match neighbours near 595 ps, and
        link ports have no skew budget, so links between tiles see the
@@ -169,3 +169,64 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
        fifth position are dropped without credit up to the next head, so
        exactly five credits return per packet.
      - ``framing``
+
+The entry pause was read once more, against the requirements and the
+changed specification only, by a reader who tried to break it. R21 to R26
+are the findings, each worked cycle by cycle on the first version of the
+rule, and the specification now carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - ``term0`` VC1 waits to enter ``local_a0`` while ``term0`` VC0 sends
+       back to back to ``global0``. The input is busy four cycles in five,
+       and a wait counter that counted only for a free input returned to 0
+       each time, so no pause began.
+     - Serious
+     - A request counts as waiting whether its input is free or busy.
+     - ``starvation``
+   * - R22
+     - The downstream returns a burst of 5 credits every 80 cycles. A pause
+       of at most 64 cycles gains 5 flits and never 10, so the entering
+       packet is never granted.
+     - Serious
+     - The pause timer restarts at each credit for the region and the pause
+       ends only after 64 cycles without one. After such an end the next
+       pause can begin after 8 more waiting cycles.
+     - ``ring`` model (pause ends only when no move is left)
+   * - R23
+     - A VC0 head at ``term0`` alternates its request between the shared
+       pool of ``local_b0`` and the VC1 region of ``local_a0``. Each change
+       cleared the other region's counter, so neither reached 32.
+     - Serious
+     - An idle counter. The wait counter returns to 0 only after 8 cycles in
+       a row with no waiting request, so both regions keep counting.
+     - reasoning only; no bench case alternates candidates this way
+   * - R24
+     - Adaptive requests for a shared pool exist only when its room flag was
+       high, so without R23's fix the pool counters could never pass 1.
+     - Minor
+     - Settled by R23's idle counter.
+     - reasoning only
+   * - R25
+     - Every tile of a ring holds one continuing packet per region and an
+       entering packet. All tiles pause, nothing drains, and the first text
+       claimed the ring lost at most 64 cycles, while pauses recur.
+     - Minor
+     - The specification states the real case, one hop in about every 72
+       cycles until the continuing packets leave the ring.
+     - ``ring`` model
+   * - R26
+     - The rule left open whether a busy input's request counts, the effect
+       of a ready drop, reset values, disable and drains, and the edges on
+       which counters start and end.
+     - Minor
+     - Each is stated in the specification's table of events.
+     - ``starvation``, ``reset``
