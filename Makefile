@@ -264,6 +264,7 @@ CHECKS_BUILD := build/checks
 MISC_OUT := build/checks
 include checks/timing.mk
 include checks/misc.mk
+include flow/handoff.mk
 
 # Both levels to GDS, the sign-off command on each, and the project's own checks
 .PHONY: signoff

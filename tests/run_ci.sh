@@ -45,6 +45,7 @@ step floorplan_check_bad make check-floorplan-bad
 step reset_xcheck make check-reset
 step own_checks_bad make check-misc-bad
 step flat_checks_bad make check-flat-bad
+step abstract_check_bad make check-abstract-bad
 
 echo
 for name in "${failures[@]}"; do
