@@ -113,3 +113,37 @@ check-flat-missing-bad:
 
 check-flat-annotation-bad:
 	@$(call expect_fail,annotation,check-flat-timing,^FAIL SS_func: [0-9]+ drivers with loads lack parasitics,FLAT_PP_SPEF=tests/cases/flat_unannotated_pair.spef)
+
+# Timing model against flat
+# The worst crossing paths of the top on the partition's Liberty, and the
+# same paths flat, at each corner. A comparison for the integration notes,
+# not a check.
+MODEL := $(CHECKS_BUILD)/model
+MODEL_CORNERS ?= SS FF
+MODEL_PP_LIB ?= $(PP)/port_pair_CORNER.lib
+MODEL_REPORT ?= $(MODEL)/model_compare.rst
+RUN ?= local
+
+model_environment = OUT_DIR=$(MODEL)/$(1)_$(2) SIDE=$(1) CORNER=$(2) THREADS=$(FLAT_THREADS) FLAVOURS="$(FLAT_FLAVOURS)" \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) SDC_FILE=$(FLAT_SDC) \
+	PP_LIB=$(subst CORNER,$(2),$(MODEL_PP_LIB)) PP_NETLIST=$(FLAT_PP_NETLIST) \
+	PP_SPEF=$(subst CORNER,$(2),$(FLAT_PP_SPEF)) PATH_FILE=$(MODEL)/views_$(2)/paths.txt
+
+define model_sessions
+$(MODEL)/views_$(1)/paths.txt: $(FLAT_TOP_NETLIST) $(subst CORNER,$(1),$(FLAT_TOP_SPEF) $(MODEL_PP_LIB)) $(FLAT_SDC) checks/model_compare.tcl
+	mkdir -p $$(@D)
+	$(call model_environment,views,$(1)) sta -no_init -exit checks/model_compare.tcl > $$(@D)/session.log 2>&1 \
+	|| { grep -E '^(FAIL|Error)' $$(@D)/session.log; exit 1; }
+	@tail -n 1 $$(@D)/session.log
+
+$(MODEL)/flat_$(1)/compare.txt: $(MODEL)/views_$(1)/paths.txt $(FLAT_PP_NETLIST) $(subst CORNER,$(1),$(FLAT_PP_SPEF))
+	mkdir -p $$(@D)
+	$(call model_environment,flat,$(1)) sta -no_init -exit checks/model_compare.tcl > $$(@D)/session.log 2>&1 \
+	|| { grep -E '^(FAIL|Error)' $$(@D)/session.log; exit 1; }
+	@tail -n 1 $$(@D)/session.log
+endef
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_sessions,$(corner))))
+
+.PHONY: model-compare
+model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL)/flat_$(corner)/compare.txt)
+	tclsh checks/model_compare.tcl $(MODEL) $(RUN) $(MODEL_REPORT) $(MODEL_CORNERS)
