@@ -149,6 +149,18 @@ proc write_generated {file title text} {
     file rename -force $file.new $file
 }
 
+# Figures for other generators, beside the report: one line a row, then
+# the result and an end line
+proc write_summary {file lines} {
+    set channel [open $file.new w]
+    puts $channel "# Written by checks/clock_report.tcl"
+    puts $channel [join $lines \n]
+    puts $channel "result [expr {$::failures ? "FAIL" : "PASS"}]"
+    puts $channel end
+    close $channel
+    file rename -force $file.new $file
+}
+
 # Simple reStructuredText table from a header row and data rows
 proc rst_table {header rows} {
     set widths {}
@@ -223,6 +235,7 @@ if {![llength $sessions]} {
 
 # Insertion and skew
 if {$check eq "insertion"} {
+    set summary {}
     set rows {}
     set results {}
     set sources {}
@@ -301,6 +314,8 @@ if {$check eq "insertion"} {
             set high [tcl::mathfunc::max {*}$times]
             lappend rows [list $group $corner [llength $times] [format %.1f $low] \
                 [format %.1f [mean $times]] [format %.1f $high] [format %.1f [expr {$high - $low}]]]
+            lappend summary [format "group %s %d %.1f %.1f %.1f %.1f %s" $corner [llength $times] $low \
+                [mean $times] $high [expr {$high - $low}] $group]
         }
         if {![dict exists $groups "all sinks"]} continue
 
@@ -321,6 +336,8 @@ if {$check eq "insertion"} {
             fail [format "%s: skew %.1f ps over %.0f ps, from %.1f ps at %s to %.1f ps at %s" \
                 $session $skew $skew_limit_ps $earliest $earliest_name $latest $latest_name]
         }
+        lappend summary [format "latest %s %.1f %s" $corner $latest $latest_name]
+        lappend summary [format "earliest %s %.1f %s" $corner $earliest $earliest_name]
         set text [format "At %s the latest sink is %s at %.1f ps and the earliest %s at %.1f ps, a skew of %.1f ps." \
             $corner "``$latest_name``" $latest "``$earliest_name``" $earliest $skew]
         if {[dict exists $groups "port registers"]} {
@@ -331,9 +348,13 @@ if {$check eq "insertion"} {
             }
             append text [format " The %d port registers lie within %.1f ps of the mean of all sinks (target %.0f ps, not judged here)." \
                 [llength [dict get $groups "port registers"]] $spread $port_register_target_ps]
+            lappend summary [format "port_registers %s %d %.1f" $corner [llength [dict get $groups "port registers"]] $spread]
         }
         lappend results [wrap $text]
         lappend sources [wrap "- $session: [join [dict get $data inputs] {, }]" "  "]
+        foreach input [dict get $data inputs] {
+            lappend summary "input $session [string map {`` {}} $input]"
+        }
     }
 
     set text "Arrival of the rising clock edge at every flop and SRAM clock pin, timed flat\n"
@@ -346,6 +367,8 @@ if {$check eq "insertion"} {
     append text "Inputs:\n\n[join $sources \n]\n\n"
     append text "Result: [expr {$failures ? "FAIL" : "PASS"}]\n"
     write_generated $report "Clock insertion and skew" $text
+    lappend summary [format "limit insertion %.1f" $insertion_limit_ps] [format "limit skew %.1f" $skew_limit_ps]
+    write_summary [file rootname $report].txt $summary
     puts [rst_table {Group Corner Pins "Min ps" "Mean ps" "Max ps" "Skew ps"} $rows]
     puts "report written to $report"
     finish insertion
@@ -357,6 +380,7 @@ if {$check eq "insertion"} {
 # that input as the partition alone has it. With Elmore wire delays the two
 # parts add up exactly.
 if {$check eq "latency"} {
+    set summary {}
     set rows {}
     set sources {}
     foreach session $sessions {
@@ -442,6 +466,8 @@ if {$check eq "latency"} {
             }
             lappend rows [list $copy $corner [format %.1f $pin_time] [format %.1f $flat] \
                 [format %.1f $value] [format %+.1f $difference] [format %.1f $alone_mean]]
+            lappend summary [format "copy %s %s %.1f %.1f %.1f %.1f %.1f" $corner $copy $pin_time $flat \
+                $value $difference $alone_mean]
         }
     }
 
@@ -457,6 +483,8 @@ if {$check eq "latency"} {
     append text "\n\nInputs:\n\n[join $sources \n]\n\n"
     append text "Result: [expr {$failures ? "FAIL" : "PASS"}]\n"
     write_generated $report "Partition clock latency" $text
+    lappend summary [format "limit match %.1f" $latency_match_ps]
+    write_summary [file rootname $report].txt $summary
     puts [rst_table $header $rows]
     puts "report written to $report"
     finish latency

@@ -137,3 +137,35 @@ check-abstract-bad:
 		&& grep -q '^FAIL u_pair_global overlaps u_pair_ring_a' $(ABSTRACT)/bad.log \
 		&& grep -q '^FAIL u_pair_ring_b is placed R0' $(ABSTRACT)/bad.log \
 		&& echo "bad abstract rejected as expected"
+
+# Clock report page
+# doc/clock_report.rst and its picture are generated from the flat clock
+# sessions and the routed top. CLOCK_FLAT and CLOCK_TOP may name another
+# build's folders, which are then only read.
+CLOCK_FLAT ?= $(FLAT)
+CLOCK_TOP ?= $(TOP)
+CLOCK_PUBLISHED ?= $(FLAT_PUBLISHED)
+CLOCK_DOC := $(CHECKS_BUILD)/clock_doc
+CLOCK_PICTURE := doc/images/group_switch_clock_tree.png
+
+$(CLOCK_PICTURE): $(CLOCK_TOP)/6_final.odb $(HANDOFF_PP)/port_pair.lef flow/clock_tree_def.tcl flow/picture.py
+	mkdir -p build/picture $(@D)
+	DATABASE=$< DEF_FILE=build/picture/group_switch_clock_tree.def openroad -no_init -exit flow/clock_tree_def.tcl \
+		> build/picture/clock_tree.log 2>&1 || { tail -n 20 build/picture/clock_tree.log; exit 1; }
+	@tail -n 1 build/picture/clock_tree.log
+	klayout -zz -r flow/picture.py -rd def=build/picture/group_switch_clock_tree.def -rd out=$@ -rd mode=tree \
+		-rd lefs="$(PICTURE_LEFS) $(abspath $(HANDOFF_PP)/port_pair.lef)" -rd width=900 > build/picture/clock_tree_png.log 2>&1 \
+		|| { tail -n 20 build/picture/clock_tree_png.log; exit 1; }
+
+# The checks write their tables even when they fail, which the skew does
+# today, so their exit status is not used here. The generator fails on a
+# missing or unfinished summary instead.
+.PHONY: clock-report-doc
+clock-report-doc: $(foreach session,SS_func FF_func SS_partition FF_partition,$(CLOCK_FLAT)/$(session)/session.log) $(CLOCK_PICTURE)
+	mkdir -p $(CLOCK_DOC)
+	rm -f $(CLOCK_DOC)/clock_report.txt $(CLOCK_DOC)/clock_latency.txt
+	tclsh checks/clock_report.tcl insertion $(CLOCK_FLAT) $(CLOCK_DOC)/clock_report.rst SS_func FF_func > $(CLOCK_DOC)/insertion.log || true
+	tclsh checks/clock_report.tcl latency $(CLOCK_FLAT) $(CLOCK_PUBLISHED) $(CLOCK_DOC)/clock_latency.rst SS_func FF_func \
+		> $(CLOCK_DOC)/latency.log || true
+	python3 checks/clock_report_doc.py --insertion $(CLOCK_DOC)/clock_report.txt --latency $(CLOCK_DOC)/clock_latency.txt \
+		--run $(RUN) --picture $(CLOCK_PICTURE) --out doc/clock_report.rst

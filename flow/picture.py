@@ -1,4 +1,6 @@
 # Layout picture of a placed or routed level (klayout -zz -r flow/picture.py -rd def=... -rd out=... -rd lefs="a b c")
+# With -rd mode=tree the DEF holds only the clock tree (flow/clock_tree_def.tcl),
+# and its wires are drawn wide over faint outlines.
 import pya
 
 def_file = globals()["def"]
@@ -7,12 +9,17 @@ lef_files = lefs.split()
 width = int(globals().get("width", "1200"))
 # Cell outlines hide the wires of a routed level at this scale
 outlines = globals().get("outlines", "1") == "1"
+tree = globals().get("mode", "layout") == "tree"
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
+if tree:
+    options.lefdef_config.produce_pins = False
+    options.lefdef_config.produce_lef_pins = False
+    options.lefdef_config.produce_obstructions = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
@@ -35,6 +42,9 @@ while not layer.at_end():
         props.frame_color = colours[key]
         props.dither_pattern = 1 if key == "OUTLINE" else 5
         props.visible = outlines or key != "OUTLINE"
+        if tree:
+            props.width = 1 if key == "OUTLINE" else 3
+            props.dither_pattern = 1 if key == "OUTLINE" else 0
     view.set_layer_properties(layer, props)
     layer.next()
 
