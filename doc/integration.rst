@@ -1,131 +1,377 @@
 Integration notes
 =================
 
-The group switch tile is a hard block of about 368 x 182 um (an estimate until
-the outline is fixed at RTL freeze) that uses the ASAP7 layers up to M7. It
-has one clock, a synchronous reset, eight link ports on the north and south
-edges and an AHB-Lite configuration port at mid-west. These notes give what
-the fabric die must provide and what it can rely on. The signals and
-registers are specified in :doc:`interface`.
+The group switch tile is a hard block of 354.996 x 178.470 um in the ASAP7
+kit. It routes on M2 to M7 and publishes its supplies on M7, with nothing
+above M7. It has one clock, a synchronous reset, eight link ports on the
+north and south edges, and an AHB-Lite configuration port and the scan ports
+at mid-west. These notes give what the fabric die must provide and what it
+can rely on. The signals and registers are specified in :doc:`interface`.
+
+Every figure here is from run signoff-3 (``runs/signoff.rst``), which is not
+signed off. The release run replaces them. A figure marked *estimate* rests
+on the partition's abstract or on the SRAMs' typical-only models.
+
+Outline and pins
+----------------
+
+The four ``port_pair`` copies sit in two rows against the north and south
+edges, 1.296 um in, with a 70 um strip between the rows for the crossbar,
+the allocator and the two route tables, and a 12 um channel between west
+and east (``doc/images/group_switch_place.png``). Each link port is placed
+on the die edge exactly opposite the partition pin that it is wired to, so
+its pins follow the partition's own order. In ``u_pair_term`` and ``u_pair_global`` each port's pins run from
+west to east as ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``,
+``rx_data[0:127]``, ``tx_credit``, ``tx_credit_vc``, ``tx_ready``,
+``rx_credit``, ``rx_credit_vc``, ``rx_ready``, ``tx_valid``, ``tx_vc``,
+``tx_head``, ``tx_tail`` and ``tx_data[0:127]``, and the mirrored
+``u_pair_ring_a`` and ``u_pair_ring_b`` run from east to west. The top's
+routed DEF gives every position.
+
+.. list-table:: Pins by edge (x from the west edge, y from the south edge, um)
+   :header-rows: 1
+   :widths: 12 30 10 28 20
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+     - Pitch
+   * - North
+     - ``global0_*`` (274)
+     - M5
+     - x 2.460 to 85.260
+     - 0.288 at least
+   * - North
+     - ``global1_*`` (274)
+     - M5
+     - x 87.564 to 170.364
+     - 0.288 at least
+   * - North
+     - ``local_a1_*`` (274)
+     - M5
+     - x 184.620 to 267.420
+     - 0.288 at least
+   * - North
+     - ``local_a0_*`` (274)
+     - M5
+     - x 269.724 to 352.524
+     - 0.288 at least
+   * - South
+     - ``term0_*``, ``term1_*``, ``local_b1_*``, ``local_b0_*`` (274 each)
+     - M5
+     - the same x spans as the north edge, in that order
+     - 0.288 at least
+   * - West
+     - ``clk``
+     - M4
+     - y 64.476
+     -
+   * - West
+     - ``ahb_*`` (97)
+     - M4
+     - y 64.764 to 92.412
+     - 0.288
+   * - West
+     - ``rst_n``
+     - M4
+     - y 92.700
+     -
+   * - West
+     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - M4
+     - y 92.988 to 113.724
+     - 0.288
+   * - Top
+     - ``VDD``, ``VSS``
+     - M7
+     - 33 straps each, north to south over the whole die
+     - 10.8 each net
+
+Link pins are 0.024 x 0.192 um on M5 at the die edge, and the west pins
+0.192 x 0.024 um on M4.
 
 Clock
 -----
 
-``clk`` enters at mid-west and runs at 1.0 GHz in ``func`` and 100 MHz in
-``shift``. Inside the tile every flop and SRAM clock pin is at most 595 ps from
-the ``clk`` pin at SS, with at most 100 ps of skew. Our target is 370 ps +-
-40 ps for every sink, so the tile's mean insertion is well below the 595 ps at
-which the neighbouring tiles and PHY adapters sit.
+``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. It enters at
+mid-west, runs along a trunk to a tap at the die centre and from there to the
+four partition clock pins and the top's own tree. The figures below are the
+flat arrival of the rising edge at each sink from the ``clk`` pin, with
+extracted parasitics (``doc/clock_report.rst``).
 
-The link ports carry no skew budget, so the die must align the mean clock
-arrival at our sinks with the mean arrival at the neighbours' sinks. The
-tile publishes its mean insertion from its ``clk`` pin in the clock report.
-The die's tree then delivers ``clk`` to our pin later than to the neighbours'
-pins by the difference. For example, if the neighbours' mean sink arrival is
-595 ps after a common die point and our mean insertion is 370 ps, our pin
-must see the clock 225 ps after that point.
-
-.. list-table::
+.. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 11 11 11 11 11 11
 
-   * - Item
-     - Value
-   * - Mean insertion from ``clk`` at SS
-     - target 370 ps, measured figure from the clock report (see ``runs/``)
-   * - Spread of all sinks
-     - target +- 40 ps
-   * - Port registers
-     - within 25 ps of the mean
-   * - Published partition latency against flat
-     - within 20 ps
+   * - Group
+     - SS mean
+     - SS max
+     - SS skew
+     - FF mean
+     - FF max
+     - FF skew
+   * - Registers of each partition copy
+     - 427.0 to 431.7
+     - 454.6
+     - 40.5
+     - 285.0 to 287.0
+     - 307.8
+     - 35.2
+   * - Queue SRAMs of each copy (*estimate*)
+     - 439.4 to 444.1
+     - 455.7
+     - 17.3
+     - 294.3 to 296.2
+     - 309.7
+     - 20.2
+   * - Top registers
+     - 494.5
+     - 523.9
+     - 57.2
+     - 343.8
+     - 374.0
+     - 53.8
+   * - Route tables (*estimate*)
+     - 535.8
+     - 544.5
+     - 17.4
+     - 380.9
+     - 388.9
+     - 16.1
+   * - All 17,646 sinks (*estimate* for max and skew)
+     - 436.8
+     - 544.5
+     - 135.0
+     - 292.6
+     - 388.9
+     - 118.2
 
-Power
------
+Every sink is within the specification's 595 ps, but the skew over all sinks
+is over its 100 ps at both corners, because the top's registers arrive about
+65 ps and the route tables about 105 ps after the partitions' registers
+(``signoff/pending``).
 
-The supply nets are ``VDD`` and ``VSS``. The tile publishes them on M7
-straps that run north and south across the whole tile and route nothing above
-M7. We assume that the die's M8 grid runs east and west at a pitch of 50 um
-and lands on every M7 strap it crosses, which gives three or four landing rows
-over the tile. Those landing points are the sources of our IR-drop analysis.
-If the die's pitch is coarser, the tile's drop must be checked again.
+The link ports carry no skew budget against the neighbours, so the die must
+align our mean sink arrival with theirs. The port budgets below count from
+the register nearest our mean, 436.8 ps at SS. With the neighbouring tiles
+and PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
+``clk`` to our pin 595 - 436.8 = 158.2 ps later than to the neighbours' clock
+pins. At FF our mean is 292.6 ps, and the die's offset there must equal the
+neighbours' FF mean less 292.6 ps. The link registers sit in the partitions,
+whose registers are 5 to 10 ps before our mean at SS, and the AHB-Lite
+registers in the top, whose registers are about 58 ps after it.
 
-The static IR-drop limit of 3% per rail at SS (18.9 mV at 0.63 V) covers the
-tile from the landing points down, shared as 2.0% for the top and 1.0% inside
-each partition. The die's drop up to the landing points is not part of it.
-The analysis counts 2 mW for each of the 16 queue SRAMs and 3 mW for each of
-the two route-table SRAMs, 38 mW in all, plus the logic power from the
-``workload`` run.
-
-Pins and sides
---------------
-
-Each partition puts its link pins on the die edge next to it. Within a
-partition the pins of its two ports lie in its west and east halves, and the
-mirrored instances put them in the order below, from west to east.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Edge
-     - West half of the die
-     - East half of the die
-   * - North
-     - ``global0_``, ``global1_`` (``u_pair_global``)
-     - ``local_a1_``, ``local_a0_`` (``u_pair_ring_a``)
-   * - South
-     - ``term0_``, ``term1_`` (``u_pair_term``)
-     - ``local_b1_``, ``local_b0_`` (``u_pair_ring_b``)
-   * - West, middle
-     - ``clk``, ``rst_n``, ``ahb_*``, ``scan_*``
-     -
+Note that ``group_switch_func.sdc`` in the hand-off is written on the
+partition's timing model, which has no registers of its own. Its reference
+register is therefore the one nearest the mean of the top's registers
+(494.5 ps at SS), 58 ps after the flat mean. A die that times the tile on
+the views must move the budgets' reference to the flat mean.
 
 Port budgets
 ------------
 
-The budgets below are external delays at SS against the tile's mean clock
-arrival, with a minimum of 0 ps. The die may use the whole budget outside the
-tile, because every link input and output is registered at the tile's edge
-with only a port buffer between pin and flop. Inputs are driven by the
-equivalent of ``BUFx4_ASAP7_75t_R`` and outputs see a 10 fF load.
+The budgets are external delays at SS against our mean clock arrival: an
+input delay is the time the outside takes up to our pin, an output delay the
+time it needs after our pin. Every minimum is 0 ps. The SDCs in
+``build/handoff`` hold them per mode with the reference register resolved.
+Every link input and output is registered at the partition's edge with only
+a port buffer between pin and flop. Inputs are driven by the equivalent of
+``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 26 12 16 46
 
    * - Ports
      - Budget
-     - Mode
+     - Modes
+     - Assumed of the neighbour
    * - ``term0_*``, ``term1_*``
      - 400 ps
      - ``func``
+     - the terminal adapter launches from and captures into registers at
+       the same mean clock arrival as ours
    * - ``local_*``
      - 450 ps
      - ``func``
+     - another group switch tile on the ring, with at most two register
+       stages in each direction of the link
    * - ``global0_*``, ``global1_*``
      - 550 ps
      - ``func``
+     - a PHY adapter, registered at its edge
    * - ``ahb_*``
      - 500 ps
      - ``func``
-   * - ``rst_n``
+     - an AHB-Lite master on ``clk``, with ``ahb_hready`` from the die's
+       own interconnect
+   * - ``rst_n``, ``scan_en``
      - 500 ps
      - ``func`` and ``shift``
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - 500 ps
+     - the die's reset synchronizer and test controller on ``clk`` at
+       mid-west
+   * - ``scan_in``, ``scan_out``
+     - 400 ps
      - ``func`` and ``shift``
+     - as above, with 100 ps less because the partitions' scan pins lie at
+       the die centre, about 180 um from the pins
+
+The minimum of 0 ps assumes that no neighbour's data reaches our pin before
+our mean clock edge, and that the neighbour holds for itself against our
+outputs, which change no earlier than that edge.
+
+The top's own sign-off ran on the partition's timing model (*estimate*) and
+missed AHB-Lite setup by 65.4 ps at SS and hold by 23.0 ps at FF. Timed flat,
+the worst setup is -50.3 ps, in the allocator's own loop and then at
+``ahb_hrdata``, and the worst hold -69.4 ps at FF, at the AHB-Lite inputs into
+``u_regs``, whose registers arrive late (see above). The link ports' own
+slack was not looked at separately in this run.
+
+Timing views against flat
+-------------------------
+
+The die will time the tile on the partition's Liberty and the top's netlist.
+``runs/model_compare_signoff-3.rst`` times the top's worst crossing paths on
+those views and again flat (``make model-compare``), at SS and FF. On setup
+the model is pessimistic by 5 to 37 ps on the paths out of the partitions
+(requests and events), but optimistic by 26 to 43 ps on the route-table read
+data into the partitions' ``lookup_entry`` pins. On hold it is optimistic
+on every path compared, by 5 to 10 ps into the partitions and by 25 to
+48 ps out of them. The ``lookup_dest`` path into the west table's address
+has +30.5 ps at FF on the views and -17.1 ps flat. Paths between the
+partitions and the route tables must therefore be timed flat, with the
+partition's netlist and SPEF from the hand-off.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS`` at 0.63 V at SS. We assume that the
+die's M8 grid runs east and west at a pitch of 50 um and lands on every M7
+strap it crosses, which gives three or four landing rows over the tile. Those
+landing points are the sources of our IR-drop analysis. If the die's pitch is
+coarser, the tile's drop must be checked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Tile power at SS on the ``workload`` run (*estimate*)
+     - 183.7 mW: four partitions at 40.9 mW each (30.1 mW of it in the queue
+       SRAMs), the route tables 11.7 mW, the top's own cells 8.4 mW
+   * - Current per rail (*estimate*)
+     - 292 mA, 65 mA into each partition's M6 pins
+   * - Static IR-drop limit per rail at SS
+     - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
+   * - Drop inside a partition
+     - 0.48% (VDD), 0.52% (VSS)
+   * - Drop of the top's own grid (*estimate*)
+     - 0.46% (VDD), 0.47% (VSS)
+   * - Summed
+     - 0.94% (VDD), 1.00% (VSS)
+
+The top's figure is read from the node voltages of the sign-off command's
+analysis without the four partition nodes, because the command puts each
+partition's whole current on one node (4.31% there). The die's drop up to the
+landing points is not part of the 3%.
 
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. It must be low for at least
-8 consecutive cycles and meet its 500 ps budget. It may be asserted for one
-tile alone while its neighbours run. The tile then loses the packets held in
-it and in flight to it, and its neighbours recover on their own through the
-ready rules below. After reset the tile clears its route tables for 256
-cycles and keeps every ``P_rx_ready`` low until software has loaded the tables
-and set the port's ``CTRL`` bit.
+``rst_n`` is active low and synchronous to ``clk``. It must be low for at
+least 8 consecutive cycles and meet its 500 ps budget. It is registered once
+in the top and once more in each partition, so the partitions leave reset one
+cycle after the top. It may be asserted for one tile alone while its
+neighbours run: the tile then loses the packets held in it and in flight to
+it, and its neighbours recover through the ready rules below.
+
+Let edge R be the first rising edge that samples ``rst_n`` high. The AHB-Lite
+port accepts an access in the first cycle after reset (edge R + 1). The tile
+clears its route tables for 256 cycles and keeps every ``P_rx_ready`` low
+until the tables are loaded and the port's ``CTRL`` bit is set, so a link
+port accepts its first flit no earlier than about 258 cycles after edge R.
+
+Configuration
+-------------
+
+The AHB-Lite slave takes 32-bit word accesses. Unmapped addresses (``0x01C``,
+``0x040`` and above), misaligned addresses and other sizes get the two-cycle
+ERROR response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Address
+     - Register
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4753_0100
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ``[7:0]`` port enable
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - ``[0]`` table clear busy, ``[15:8]`` ``P_rx_ready``, ``[23:16]``
+       ``P_tx_ready`` as the allocator sees it
+   * - 0x00C
+     - ``ERR``
+     - RW1C
+     - sticky framing, invalid route, input overflow and credit overflow
+       bits, one byte each
+   * - 0x010, 0x014
+     - ``STAGE_LO``, ``STAGE_HI``
+     - RW
+     - 64-bit staging register for route entries
+   * - 0x018
+     - ``TABLE_CMD``
+     - WO
+     - ``[7:0]`` index, ``[8]`` table (west, east), ``[9]`` write
+   * - 0x020 + 4p
+     - ``COUNT[p]``
+     - RO, a write clears
+     - invalid-route packets and framing events of port p
+
+A ``TABLE_CMD`` write holds ``ahb_hreadyout`` low for at least 3 wait states.
+Inputs 0, 1, 6 and 7 look up ``u_rt_west`` and inputs 2 to 5 ``u_rt_east``.
+
+Scan
+----
+
+Every register is on one of 36 chains, shifted at 100 MHz with ``scan_en``
+at 1. Partition copy p (``u_pair_term``, ``u_pair_ring_a``,
+``u_pair_ring_b``, ``u_pair_global`` for p = 0 to 3) has its chains on
+``scan_in[8p+j]`` to ``scan_out[8p+j]``, and the top's own four chains are
+bits 32 to 35. ``SDFHx1`` has only ``QN``, so the data inverts at every
+stage, and a chain of odd length delivers its input inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops
+     - Order file
+   * - j = 0, 1, 3, 4, 6 of each copy
+     - 487
+     - ``scan_chains_port_pair.txt``
+   * - j = 2, 5, 7 of each copy
+     - 488
+     - ``scan_chains_port_pair.txt``
+   * - 32 to 35
+     - 504
+     - ``scan_chains_group_switch.txt``
+
+The order files go out in ``build/handoff`` with the netlists they belong
+to. ``runs/scan_chains_*.txt`` are the copies from run signoff-1, with the
+same lengths but an older order.
 
 Link rules for a neighbour
 --------------------------
@@ -156,36 +402,73 @@ the credit count, as given in :doc:`interface`.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (``make pp-views
-top-final``). The partition's views lie in ``build/port_pair`` and the
-top's in ``build/group_switch``.
+``make handoff`` builds every view from the routed databases into
+``build/handoff`` and writes ``MANIFEST.txt`` with each file's size, SHA-256
+and source, the run name and the commit (``flow/README.rst``). It also runs
+the abstract check (``make check-abstract``) on the LEF that goes out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - ``6_final.gds`` of the top with the partitions as empty cells,
-       ``6_flat.gds`` of the tile with the partition's layout merged in, and
-       the partition's own ``6_final.gds``
-   * - LEF
-     - ``port_pair.lef``, the partition's abstract
-   * - Liberty
-     - ``port_pair_SS.lib``, ``port_pair_TT.lib`` and ``port_pair_FF.lib``,
-       each written in a session of its own from constraints without drivers;
-       ``port_pair_clock_CORNER.txt`` holds the published clock latency
-   * - Netlist
-     - ``6_final.v`` of each level after routing, with scan stitched
-       (``port_pair.v`` for the partition)
-   * - SPEF
-     - ``6_final.spef`` of each level; the kit has one set of extraction rules,
-       so one file serves every corner
-   * - SDC
-     - ``constraints/group_switch.sdc`` and ``constraints/port_pair.sdc`` for
-       ``func`` and ``shift``, and ``port_pair.sdc`` as written from the routed
-       partition with the reference pins resolved
-   * - Clock report
-     - insertion and skew per partition, per macro group and for the top
-       register group
+   * - ``port_pair.lef``
+     - the partition's abstract, pins on M5 and M6, obstructions on M1 to M6
+   * - ``port_pair_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the partition's timing model, one session a corner, from constraints
+       without drivers; ``port_pair_clock_CORNER.txt`` holds its published
+       clock latency (207.2 ps at SS, 141.0 ps at FF)
+   * - ``port_pair.v``, ``group_switch.v``
+     - the routed netlists with scan stitched
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the sign-off command's extraction of each level; the kit has one set
+       of extraction rules, so the three corners hold the same figures
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each level and mode as sign-off reads them
+   * - ``port_pair.gds``, ``group_switch.gds``, ``group_switch_flat.gds``
+     - the partition, the top with the partitions as empty cells, and the
+       tile with the partition's layout merged in; the SRAMs stay empty
+       cells, since the kit has no layout for them
+   * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
+     - the chain order of each level
+
+Open items
+----------
+
+These are open in signoff-3 and listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Figure
+     - Cause
+   * - Flat skew over all sinks
+     - 135.0 ps at SS, 118.2 ps at FF (100 ps)
+     - the top's routed tree is 65 ps later than the estimate that it was
+       balanced on
+   * - AHB-Lite setup and hold
+     - -65.4 and -23.0 ps on the views, -50.3 and -69.4 ps flat
+     - the same late top tree
+   * - Route-table address hold at FF, flat
+     - -17.1 ps from ``lookup_dest`` (``runs/model_compare_signoff-3.rst``),
+       within the flat hold item
+     - the route tables' clock is about 95 ps after the partitions' at FF;
+       the views show +30.5 ps
+   * - Clock-pin slew
+     - 122.4 ps at SS (80 ps), 69.5 ps at TT at one top register (60 ps)
+     - a buffer below a crossbar clock gate, and a register on an upper
+       net of the top's tree
+   * - Crossbar output slew
+     - 37 pins up to 400 ps (320 ps)
+     - 90 to 180 um wires to the partitions' ``xbar_out`` pins
+   * - Partition setup and hold
+     - -1.5 ps at SS, -2.9 ps at FF
+     - two queue endpoints and one link input, for an ECO on the routed
+       partition
+   * - Ring-entry starvation
+     -
+     - a packet entering a ring can wait without bound; no fix in this
+       version
