@@ -259,8 +259,10 @@ coarser, the tile's drop must be checked again.
    * - Item
      - Value
    * - Tile power at SS on the ``workload`` run (*estimate*)
-     - 183.7 mW: four partitions at 40.9 mW each (30.1 mW of it in the queue
-       SRAMs), the route tables 11.7 mW, the top's own cells 8.4 mW
+     - 183.7 mW: four partitions at 40.9 mW each, the route tables 11.7 mW
+       and the top's own cells 8.4 mW, as the sign-off command's power
+       analysis counts them (30.1 mW of each partition is its four queue
+       SRAMs)
    * - Current per rail (*estimate*)
      - 292 mA, 65 mA into each partition's M6 pins
    * - Static IR-drop limit per rail at SS
