@@ -435,6 +435,13 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
+Read back from ``build/handoff`` alone (``make handoff-readback``), the
+views give the sign-off figures of both levels in ``func``. In ``shift``
+OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
+a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
+(as ``checks/flat_timing.tcl`` does), or the registers behind them go
+untimed.
+
 Open items
 ----------
 

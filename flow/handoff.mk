@@ -169,3 +169,16 @@ clock-report-doc: $(foreach session,SS_func FF_func SS_partition FF_partition,$(
 		> $(CLOCK_DOC)/latency.log || true
 	python3 checks/clock_report_doc.py --insertion $(CLOCK_DOC)/clock_report.txt --latency $(CLOCK_DOC)/clock_latency.txt \
 		--run $(RUN) --picture $(CLOCK_PICTURE) --out doc/clock_report.rst
+
+# Read-back of the hand-off
+# Times each level and mode at SS from build/handoff alone (netlist, SPEF,
+# SDC and the partition's Liberty), to be set beside the sign-off figures.
+# It reports and judges nothing.
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF)/MANIFEST.txt
+	for level in port_pair group_switch; do for mode in $(HANDOFF_MODES); do \
+		HANDOFF_DIR=$(HANDOFF) LEVEL=$$level MODE=$$mode sta -no_init -exit flow/handoff_readback.tcl \
+			> $(HANDOFF)/logs/readback_$${level}_$$mode.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF)/logs/readback_$${level}_$$mode.log; exit 1; }; \
+		tail -n 1 $(HANDOFF)/logs/readback_$${level}_$$mode.log; \
+	done; done

@@ -53,6 +53,43 @@ case as expected, with nine FAIL lines. The four SDCs came out with the
 same digests as in the run before, once ``handoff_sdc.tcl`` dropped the
 date that ``write_sdc`` puts in the header.
 
+``make handoff-readback`` then timed each level and mode at SS from
+``build/handoff`` alone, with the partition's Liberty under the top. In
+``func`` it gives the sign-off command's figures exactly. In ``shift`` it
+does not, because OpenSTA passes no clock through a clock gate whose ``SE``
+is held at 1, so the registers behind the gates go untimed in a plain
+read-back (``checks/flat_timing.tcl`` releases ``SE`` on the gates for the
+same reason).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup, read-back (ps)
+     - Setup, sign-off (ps)
+     - Hold, read-back (ps)
+     - Hold, sign-off (ps)
+   * - ``port_pair`` ``func``
+     - -1.5
+     - -1.5
+     - 26.7
+     - 26.7
+   * - ``port_pair`` ``shift``
+     - 8998.5
+     - 8998.5
+     - 25.5
+     - 26.7
+   * - ``group_switch`` ``func``
+     - -65.4
+     - -65.4
+     - 17.7
+     - 17.7
+   * - ``group_switch`` ``shift``
+     - 8949.7
+     - 8934.6
+     - 29.4
+     - 17.7
+
 ``make model-compare`` and ``make clock-report-doc`` ran on the same build
 folder with ``RUN=signoff-3`` and wrote ``model_compare_signoff-3.rst`` and
 ``doc/clock_report.rst``. The clock page's figures equal
@@ -60,6 +97,6 @@ folder with ``RUN=signoff-3`` and wrote ``model_compare_signoff-3.rst`` and
 
 Not run: ``make handoff`` from a clean checkout, which ``make -n handoff``
 shows to start at synthesis of both levels. The flow-extraction branch of
-the SPEF copy ran by hand on one file only. The hand-off SDCs were not read
-back by a sign-off or flat session, and the hand-off views were not given to
-a die-level run.
+the SPEF copy ran by hand on one file only. The hand-off views were not given to a
+die-level run, and the shift read-back was not repeated with the gates
+released.
