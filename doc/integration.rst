@@ -437,10 +437,11 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
 
 Read back from ``build/handoff`` alone (``make handoff-readback``), the
 views give the sign-off figures of both levels in ``func``. In ``shift``
-OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
-a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
-(as ``checks/flat_timing.tcl`` does), or the registers behind them go
-untimed.
+they differ from the sign-off figures by 1.2 to 15.1 ps
+(``runs/handoff_signoff-3.rst``). OpenSTA passes no clock through a clock
+gate whose ``SE`` is held at 1, so a die that times ``shift`` must hold
+``SE`` at 0 on the tile's clock gates (as ``checks/flat_timing.tcl`` does),
+or the registers behind them go untimed.
 
 Open items
 ----------

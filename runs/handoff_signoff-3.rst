@@ -56,10 +56,13 @@ date that ``write_sdc`` puts in the header.
 ``make handoff-readback`` then timed each level and mode at SS from
 ``build/handoff`` alone, with the partition's Liberty under the top. In
 ``func`` it gives the sign-off command's figures exactly. In ``shift`` it
-does not, because OpenSTA passes no clock through a clock gate whose ``SE``
-is held at 1, so the registers behind the gates go untimed in a plain
-read-back (``checks/flat_timing.tcl`` releases ``SE`` on the gates for the
-same reason).
+differs by 1.2 to 15.1 ps. One known cause is that OpenSTA passes no clock
+through a clock gate whose ``SE`` is held at 1, so the registers behind the
+gates go untimed in a plain read-back (``checks/flat_timing.tcl`` releases
+``SE`` on the gates for that reason). The partition's hold, which comes out
+worse in the read-back, is not explained by that alone, and the difference
+was not traced further. The command gives the same hold in ``shift`` as in
+``func`` at both levels.
 
 .. list-table::
    :header-rows: 1
