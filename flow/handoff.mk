@@ -10,9 +10,10 @@ ABSTRACT := $(CHECKS_BUILD)/abstract
 HANDOFF_PP ?= $(PP)
 HANDOFF_TOP ?= $(TOP)
 SIGNOFF_OUT ?= build/signoff
+RUN ?= local
+
 # COMMIT names the commit that built the stage outputs, which is this
 # checkout's unless HANDOFF_PP and HANDOFF_TOP point at another build.
-RUN ?= local
 COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_COMMIT = $(shell git describe --always --dirty)
 
