@@ -70,6 +70,25 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
+
+# Hold repair can stop short of a few endpoints (RSZ-0064), such as a link
+# input register clocked 29 ps after the mean in signoff-3 with 195 ps of
+# setup slack. Each endpoint still under 0 gets a hold buffer in front of its
+# pin, in up to four rounds.
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+for {set round 1} {$round <= 4} {incr round} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        lappend endpoints [get_property $path_end endpoint]
+    }
+    if {[llength $endpoints] == 0} break
+    foreach pin $endpoints {
+        set name [get_full_name $pin]
+        puts "5_3_eco: hold buffer in front of $name (round $round)"
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+            -buffer_cell [get_name $hold_cell] -buffer_name eco_hold
+    }
+}
 set_dont_use [get_lib_cells */HB*xp67*]
 
 # Legalize the new and resized cells only
@@ -113,11 +132,17 @@ if {[dict size $changed_cells] == 0 && $removed_cells == 0} {
     return
 }
 
+# Repair itself drops the wires of the nets that it changes, so those count
+# as unrouted here, and the rest lose their wires if their pins moved.
 set rerouted 0
+set unrouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL"} {
+        incr unrouted
+        continue
+    }
     set name [$net getName]
     set changed [expr {![dict exists $old_pins $name]}]
     if {!$changed} {
@@ -138,7 +163,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "5_3_eco: wires of $rerouted nets removed for rerouting"
+puts "5_3_eco: $unrouted nets without wires after repair, wires of $rerouted more removed for rerouting"
 global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
 
 # Route
