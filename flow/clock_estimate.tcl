@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/openroad.tcl
 
+set ::clock_tree_built 1
 read_db $::env(ESTIMATE_DB)
 read_timing_views
 read_constraints
@@ -36,7 +37,12 @@ proc clock_net_delays {} {
 
 estimate_parasitics -placement
 set estimate [clock_net_delays]
-read_spef $::env(ESTIMATE_SPEF)
+# A global-routed database can be judged before extraction exists
+if {$::env(ESTIMATE_SPEF) eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(ESTIMATE_SPEF)
+}
 set extracted [clock_net_delays]
 
 set channel [open $::env(ESTIMATE_REPORT) w]
