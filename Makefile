@@ -175,7 +175,7 @@ TOP_CTS_INPUTS := $(TOP)/3_place.odb $(PP_VIEWS) flow/cts_group_switch.tcl flow/
 TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_ROUTE_INPUTS := $(TOP)/5_1_grt.odb $(PP_VIEWS) flow/detail_route.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
-TOP_ECO_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/extract.tcl flow/eco.tcl flow/link_nets.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_ECO_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/extract.tcl flow/eco.tcl flow/eco_clock_group_switch.tcl flow/link_nets.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_FINAL_INPUTS := $(TOP)/5_3_eco.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
 $(TOP)/4_1_cts.hash: $(TOP)/3_place.odb $(PP_VIEWS) FORCE

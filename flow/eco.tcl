@@ -32,11 +32,6 @@ set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -mi
 puts "5_3_before_eco: $before"
 set violations [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
     [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}]
-if {!$violations} {
-    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
-    puts "5_3_eco: nothing violates, 5_3_eco.odb is a copy of 5_2_route.odb"
-    return
-}
 
 proc cell_placements {block} {
     set cells {}
@@ -59,13 +54,27 @@ proc net_pins {block} {
     return $pins
 }
 
+set old_cells [cell_placements $block]
+set old_pins [net_pins $block]
+global_route -start_incremental
+
+# At the top, the partitions' branches are first balanced against the top's
+# registers on the extracted tree
+set clock_cells 0
+if {$design eq "group_switch"} {
+    source [file dirname [info script]]/eco_clock_group_switch.tcl
+}
+if {!$violations && $clock_cells == 0} {
+    global_route -end_incremental
+    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+    puts "5_3_eco: nothing violates, 5_3_eco.odb is a copy of 5_2_route.odb"
+    return
+}
+
 # Repair
 # Slew and capacitance first, since repair at global route judged long nets
 # on estimated wires, then setup and hold with the level's margins. The
 # small margins cover the change that rerouting the repaired nets brings.
-set old_cells [cell_placements $block]
-set old_pins [net_pins $block]
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]

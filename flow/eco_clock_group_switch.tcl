@@ -1,0 +1,76 @@
+# Partition branches balanced against the top's registers on the extracted tree
+#
+# Sourced by eco.tcl at the top, with the routed database, both corners and
+# the extracted parasitics loaded and incremental global routing started.
+# The tree stage balanced on placement estimates, which were 50 to 60 ps
+# early for the top's register tree at global route. Here each partition's
+# registers (its clock pin plus the published latency) are brought to the
+# top registers' mean at SS, with delay buffers ahead of the branch buffer
+# when the partition is early, or ahead of the register tree when it is late.
+
+set balance_tolerance 4.0
+set branch_delay_cell [get_name [lindex [get_lib_cells */$branch_delay_buffer] 0]]
+set tree_delay_cell [get_name [lindex [get_lib_cells */$tree_delay_buffer] 0]]
+set dbu [$block getDbUnitsPerMicron]
+
+set channel [open [file dirname $::env(PARTITION_LIB)]/port_pair_clock_SS.txt]
+if {![regexp {clock_latency_ps\s+([-0-9.]+)} [read $channel] -> partition_latency]} {
+    error "no clock_latency_ps in the partition's clock file"
+}
+close $channel
+
+proc partition_register_arrival {name} {
+    global partition_latency
+    return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $partition_latency}]
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "port_pair"} {
+        lappend partitions [$inst getName]
+    }
+}
+if {[llength $partitions] != 4} {
+    error "expected 4 partitions, found [llength $partitions]"
+}
+
+# The latest partition sets the floor for the register tree
+set top_mean [mean_clock_arrival clk SS]
+set latest [tcl::mathfunc::max {*}[lmap name $partitions {partition_register_arrival $name}]]
+puts [format "5_3_eco clock: top registers %.1f ps, latest partition registers %.1f ps" $top_mean $latest]
+set tap_net [[[$block findInst clock_branch_[lindex $partitions 0]] findITerm A] getNet]
+for {set count 0} {$top_mean < $latest - $balance_tolerance} {incr count} {
+    if {$count == 10} {
+        error "the register tree is still early after 10 delay buffers"
+    }
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal] || [string match clock_branch_* $cell]} continue
+        lappend loads [get_pins $cell/[[$iterm getMTerm] getName]]
+    }
+    lassign [[[$tap_net getFirstOutput] getInst] getLocation] x y
+    insert_buffer -net [$tap_net getName] -load_pins $loads -buffer_cell $tree_delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_clock_tree
+    incr clock_cells
+    set top_mean [mean_clock_arrival clk SS]
+    puts [format "5_3_eco clock: register tree delayed, top registers at %.1f ps" $top_mean]
+}
+
+# Each early partition gets delay buffers ahead of its branch buffer
+foreach name $partitions {
+    for {set count 0} {[partition_register_arrival $name] < $top_mean - $balance_tolerance} {incr count} {
+        if {$count == 20} {
+            error "$name is still early after 20 delay buffers"
+        }
+        set branch_input [get_pins clock_branch_$name/A]
+        lassign [[$block findInst clock_branch_$name] getLocation] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
+            -buffer_cell $branch_delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_clock_branch
+        incr clock_cells
+    }
+    puts [format "5_3_eco clock: %s registers at %.1f ps, top registers at %.1f ps" $name \
+        [partition_register_arrival $name] $top_mean]
+}
+puts "5_3_eco clock: $clock_cells delay buffers added"
