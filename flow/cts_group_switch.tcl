@@ -148,6 +148,35 @@ foreach iterm $tree_roots {
     $iterm connect $tap_net
 }
 
+# A repeater that the builder put on the wire from the port to the tree's
+# root now hangs behind the tap, up to 100 um off the way (wire11065 at x 73
+# um, between a tap at 177 um and a root at 139 um, in one trial). Each such
+# repeater is removed and its loads move onto the tap.
+while {1} {
+    set repeater ""
+    foreach iterm [$tap_net getITerms] {
+        if {![$iterm isOutputSignal] && [string match wire* [[$iterm getInst] getName]]} {
+            set repeater [$iterm getInst]
+            break
+        }
+    }
+    if {$repeater eq ""} break
+    set repeater_net [[$repeater findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$repeater_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    puts "clock: repeater [$repeater getName] removed, [llength $loads] loads on the tap"
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+}
+
 # Branches
 set branch_master [[ord::get_db] findMaster $branch_buffer]
 foreach iterm $partition_pins {
