@@ -79,15 +79,17 @@ check ring_global ring pass USE_GLOBAL=true WATCH=0 LOCAL_TRAFFIC=false
 check ring_reset ring pass TILES=2 USE_RESET=true WATCH=0
 check ring_reset_escape ring pass USE_RESET=true WATCH=0 ADAPTIVE=false
 check allocator allocator pass
+check ring_starvation ring pass STARVE_CHECK=true WATCH=0
+check ring_starvation_late ring pass STARVE_CHECK=true WATCH=0 PAUSE_AFTER=3 STARVE_PASSES=8
 
-# Known open case and order of adaptive packets
-check ring_starvation ring "entering packet starves behind continuing traffic" STARVE_CHECK=true WATCH=0
+# Order of adaptive packets
 check ring_adaptive_order ring "packet overtook an earlier packet of its flow" WATCH=2
 
 # Each design rule removed in turn must give a counterexample
 check ring_no_bubble ring "deadlock" WATCH=0 BUBBLE_RULE=false
 check ring_no_quiet ring "counter never exceeds free room" TILES=2 USE_RESET=true WATCH=0 QUIET_RULE=false
 check ring_short_reset ring "counter never exceeds free room" TILES=2 USE_RESET=true WATCH=0 RESET_LENGTH_RULE=false
+check ring_no_entry_pause ring "entering packet starves behind continuing traffic" STARVE_CHECK=true WATCH=0 ENTRY_PAUSE=false
 check allocator_quiet_6 allocator "counter never exceeds the free room downstream" QUIET=6
 
 echo "$passed passed, $failed failed"

@@ -25,11 +25,14 @@ const
   LOCAL_TRAFFIC: true;
   WATCH: 1;
   STARVE_CHECK: false;
+  STARVE_PASSES: 4;
+  PAUSE_AFTER: 1;
 
   -- Design rules that can be switched off to see the checks fail
   BUBBLE_RULE: true;
   QUIET_RULE: true;
   RESET_LENGTH_RULE: true;
+  ENTRY_PAUSE: true;
 
 type
   tile_t: 0..TILES-1;
@@ -73,14 +76,11 @@ var
   waiting: terminal_t;
   in_reset: boolean;
   watch: 0..2;
+  waited: 0..STARVE_PASSES;
 
-  saved_ring: array[tile_t] of port_t;
-  saved_glob: port_t;
-  saved_waiting: terminal_t;
-  snapped: boolean;
-  progressed: boolean;
-  entering_enabled: boolean;
-  popped: array[tile_t] of array[vc_t] of boolean;
+  -- Entry pause of tile STILE on the VC1 region of its ring output
+  pause: boolean;
+  passes: 0..PAUSE_AFTER;
 
 -- Regions and room
 
@@ -274,18 +274,74 @@ begin
   return can_send(ring[n], 0, need(false)) | can_send(ring[n], 1, need(false));
 end;
 
-procedure note_pop(t: tile_t; v: vc_t);
+-- Counts restart whenever the waiting packet has room, since the
+-- round-robin arbiters then give it its turn.
+procedure observe();
 begin
-  if STARVE_CHECK & snapped then
-    popped[t][v] := true;
+  if entering_can_move() then
+    waited := 0;
+  endif;
+  if waiting.full & !pause & can_send(ring[next_tile(STILE)], 1, need(false)) then
+    passes := 0;
   endif;
 end;
 
-procedure observe();
+-- Entry pause
+-- A waiting packet at tile STILE always waits on VC1, because an adaptive
+-- packet falls back to VC1 while the shared pool lacks room. The pause holds
+-- continuing VC1 packets of tile STILE once PAUSE_AFTER of them have passed.
+
+function paused(t: tile_t; v: vc_t): boolean;
 begin
-  if STARVE_CHECK & snapped & entering_can_move() then
-    entering_enabled := true;
+  return ENTRY_PAUSE & pause & t = STILE & v = 1;
+end;
+
+procedure count_pass(t: tile_t; v: vc_t);
+begin
+  if STARVE_CHECK & waiting.full & t = STILE & v = 1 then
+    if waited = STARVE_PASSES then
+      error "entering packet starves behind continuing traffic";
+    endif;
+    waited := waited + 1;
   endif;
+  if ENTRY_PAUSE & waiting.full & t = STILE & v = 1 then
+    if passes < PAUSE_AFTER then
+      passes := passes + 1;
+    endif;
+    if passes = PAUSE_AFTER then
+      pause := true;
+    endif;
+  endif;
+end;
+
+procedure end_pause();
+begin
+  pause := false;
+  passes := 0;
+end;
+
+-- The 64-cycle limit is modelled as: the pause may end whenever no packet
+-- of the VC1 region that it protects can leave, because a region that can
+-- drain reaches two packets of room well within the limit.
+function downstream_stuck(): boolean;
+var
+  n: tile_t;
+begin
+  n := next_tile(STILE);
+  if ring[n].credits[0] > 0 then
+    return false;
+  endif;
+  if ring[n].queue[1].count = 0 then
+    return true;
+  endif;
+  switch target(ring[n].queue[1].slot[0], n)
+  case 0:
+    return false;
+  case 1:
+    return paused(n, 1) | !can_send(ring[next_tile(n)], 1, need(true));
+  else
+    return !(USE_GLOBAL & can_send(glob, 3, 1));
+  endswitch;
 end;
 
 startstate
@@ -325,17 +381,9 @@ begin
   undefine waiting.packet;
   in_reset := false;
   watch := 0;
-  undefine saved_ring;
-  undefine saved_glob;
-  undefine saved_waiting;
-  snapped := false;
-  progressed := false;
-  entering_enabled := false;
-  for t: tile_t do
-    for v: vc_t do
-      popped[t][v] := false;
-    end;
-  end;
+  waited := 0;
+  pause := false;
+  passes := 0;
 end;
 
 -- Ring input heads
@@ -348,24 +396,20 @@ ruleset t: tile_t; v: vc_t do
   begin
     deliver(ring[t].queue[v].slot[0]);
     take_head(ring[t], v);
-    note_pop(t, v);
     observe();
   end;
 
   rule "ring head continues on its VC"
     ring[t].queue[v].count > 0 & target(ring[t].queue[v].slot[0], t) = 1 &
-    can_send(ring[next_tile(t)], v, need(true))
+    can_send(ring[next_tile(t)], v, need(true)) & !paused(t, v)
   ==>
   var
     k: packet_t;
   begin
     k := ring[t].queue[v].slot[0];
     take_head(ring[t], v);
-    note_pop(t, v);
     send(ring[next_tile(t)], v, k);
-    if t = STILE then
-      progressed := true;
-    endif;
+    count_pass(t, v);
     check_room(ring[next_tile(t)]);
     observe();
   end;
@@ -381,11 +425,7 @@ ruleset t: tile_t; v: vc_t do
   begin
     k := ring[t].queue[v].slot[0];
     take_head(ring[t], v);
-    note_pop(t, v);
     send(ring[next_tile(t)], v + 1, k);
-    if t = STILE then
-      progressed := true;
-    endif;
     check_room(ring[next_tile(t)]);
     observe();
   end;
@@ -500,26 +540,18 @@ ruleset w: 0..1 do
     waiting.full := false;
     undefine waiting.escape;
     undefine waiting.packet;
+    waited := 0;
+    end_pause();
     observe();
   end;
 
 end;
 
-rule "snapshot while a terminal packet waits"
-  STARVE_CHECK & !snapped & waiting.full
+rule "entry pause ends"
+  pause & (!ring[next_tile(STILE)].seen | downstream_stuck())
 ==>
 begin
-  saved_ring := ring;
-  saved_glob := glob;
-  saved_waiting := waiting;
-  snapped := true;
-  for t: tile_t do
-    for v: vc_t do
-      popped[t][v] := false;
-    end;
-  end;
-  progressed := false;
-  entering_enabled := entering_can_move();
+  end_pause();
 end;
 
 -- Links with reset: packets forward, credits and ready back
@@ -638,12 +670,3 @@ invariant "counter never exceeds free room"
       ring[t].counter[r] + ring[t].credits[r] + used(ring[t], r) +
       (ring[t].wire_full & region(ring[t].wire_vc) = r ? 1 : 0) <= size(r)
   end end;
-
--- A loop back to the snapshot in which continuing traffic passed, every
--- queue that holds a packet moved, and the waiting packet never had room.
-invariant "entering packet starves behind continuing traffic"
-  !(STARVE_CHECK & snapped & progressed & !entering_enabled &
-    ring = saved_ring & glob = saved_glob & waiting = saved_waiting &
-    forall t: tile_t do forall v: vc_t do
-      ring[t].queue[v].count > 0 -> popped[t][v]
-    end end);
