@@ -15,6 +15,7 @@
     "rtl/gsw_port_slice.sv",
     "rtl/port_pair.sv",
     "rtl/gsw_round_robin.sv",
+    "rtl/gsw_round_robin_late.sv",
     "rtl/gsw_route_store.sv",
     "rtl/gsw_route_table.sv",
     "rtl/gsw_allocator.sv",

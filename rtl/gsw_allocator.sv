@@ -3,6 +3,8 @@
 // and ready and its counter for the out VC holds the room the bubble rule asks), and every output
 // then picks, round robin, one of the inputs that chose it. Grant, counter decrement and the new
 // room flags are all registered at the same edge, so the next cycle's compare sees the new count.
+// On a ring output, an entering request that has waited too long pauses the continuing requests
+// into its region, through the registered room flag for one packet.
 module gsw_allocator
   import gsw_pkg::*;
 (
@@ -27,6 +29,8 @@ module gsw_allocator
 
   localparam int REQUESTS = NUM_PORTS * NUM_VCS;
   localparam logic [2:0] HOLD_CYCLES = 3'(PACKET_FLITS - 1);
+  localparam int ENTRY_WAIT_LIMIT = 32;
+  localparam int ENTRY_PAUSE_LIMIT = 64;
 
   function automatic logic [PORT_W-1:0] port_index(input logic [NUM_PORTS-1:0] one_hot);
     port_index = '0;
@@ -62,9 +66,15 @@ module gsw_allocator
 
   // Request qualification
   logic [REQUESTS-1:0]  eligible;
+  logic [REQUESTS-1:0]  entering;
   logic [REQUESTS-1:0]  escape_one_vc;
   logic [REQUESTS-1:0]  escape_three_vc;
   logic [NUM_PORTS-1:0] port_hit [REQUESTS];
+  logic [2:0]           region_hit [REQUESTS];
+
+  // Registered grants, which also move the round-robin pointers
+  logic [NUM_PORTS-1:0] granted_1_q;
+  logic [PORT_W-1:0]    input_1_q [NUM_PORTS];
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input
     for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
@@ -91,8 +101,10 @@ module gsw_allocator
       end
 
       assign eligible[R] = request_valid[R] & input_free_q[i] & (request_drop[R] | room);
+      assign entering[R] = request_valid[R] & two;
       assign escape_one_vc[R] = out_vc == 2'd1;
       assign escape_three_vc[R] = out_vc == 2'd3;
+      assign region_hit[R] = {escape_three_vc[R], escape_one_vc[R], !out_vc[0]};
 
       for (genvar o = 0; o < NUM_PORTS; o++) begin : g_hit
         assign port_hit[R][o] = !request_drop[R] && (port == PORT_W'(o));
@@ -100,14 +112,17 @@ module gsw_allocator
     end
 
     // Stage 1: one VC per input
-    gsw_round_robin #(
+    // A granted input is not free in the next cycle, so its pointer can
+    // move then, from the registered grant.
+    gsw_round_robin_late #(
       .N(NUM_VCS)
     ) u_vc_arbiter (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .request(eligible[NUM_VCS*i +: NUM_VCS]),
-      .advance(input_granted[i]),
-      .grant  (pick[i])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .request    (eligible[NUM_VCS*i +: NUM_VCS]),
+      .advance    (grant_valid[i]),
+      .last_winner(grant_vc[VC_W*i +: VC_W]),
+      .grant      (pick[i])
     );
 
     assign pick_drop[i] = |(pick[i] & request_drop[NUM_VCS*i +: NUM_VCS]);
@@ -137,14 +152,17 @@ module gsw_allocator
     logic            reload;
     logic [2:0]      overflow;
 
-    gsw_round_robin #(
+    // A granted output is closed in the next cycle, so its pointer can
+    // move then, from the registered grant.
+    gsw_round_robin_late #(
       .N(NUM_PORTS)
     ) u_input_arbiter (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .request(output_request[o]),
-      .advance(output_granted[o]),
-      .grant  (winner[o])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .request    (output_request[o]),
+      .advance    (granted_1_q[o]),
+      .last_winner(input_1_q[o]),
+      .grant      (winner[o])
     );
 
     assign output_granted[o] = |output_request[o];
@@ -170,6 +188,7 @@ module gsw_allocator
       logic             credit;
       logic             take;
       logic             at_full;
+      logic             pause_next;
       logic [WIDTH-1:0] count_q;
       logic [WIDTH-1:0] after_take;
       logic [WIDTH-1:0] after_credit;
@@ -196,9 +215,50 @@ module gsw_allocator
           fit_two_q[c][o] <= 1'b0;
         end else begin
           count_q <= take ? after_take : kept;
-          fit_one_q[c][o] <= output_open[o] && (kept >= PACKET);
+          fit_one_q[c][o] <= output_open[o] && (kept >= PACKET) && !pause_next;
           fit_two_q[c][o] <= output_open[o] && (kept >= TWO_PACKETS);
         end
+      end
+
+      // Entry pause
+      // The wait and the pause come from registers and the registered
+      // requests alone, so the pause reaches the continuing requests through
+      // fit_one_q and adds nothing to the grant and compare loop.
+      if (is_ring_port(PORT_W'(o))) begin : g_entry
+        logic       entry_request;
+        logic       pause_q;
+        logic [5:0] entry_count_q;
+
+        // An entering request counts even while its input is busy. An input
+        // that keeps sending on its other VCs would otherwise clear the wait
+        // at each of its grants, and its entering packet could still starve.
+        always_comb begin
+          entry_request = 1'b0;
+          for (int r = 0; r < REQUESTS; r++) begin
+            entry_request = entry_request | (entering[r] && port_hit[r][o] && region_hit[r][c]);
+          end
+        end
+
+        assign pause_next = ready_q[o] && entry_request &&
+                            (pause_q ? (entry_count_q != 6'(ENTRY_PAUSE_LIMIT - 1))
+                                     : (!fit_two_q[c][o] && (entry_count_q == 6'(ENTRY_WAIT_LIMIT - 1))));
+
+        // Wait cycles, then pause cycles
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            pause_q <= 1'b0;
+            entry_count_q <= '0;
+          end else begin
+            pause_q <= pause_next;
+            if (!ready_q[o] || !entry_request || (pause_q != pause_next) || (!pause_q && fit_two_q[c][o])) begin
+              entry_count_q <= '0;
+            end else begin
+              entry_count_q <= entry_count_q + 6'd1;
+            end
+          end
+        end
+      end else begin : g_no_entry
+        assign pause_next = 1'b0;
       end
 
       // Only the shared pool is broadcast to route selection
@@ -272,9 +332,7 @@ module gsw_allocator
 
   // Crossbar select: the grant delayed two edges, then held for the packet.
   // The select leaves one-hot, so the crossbar is a plain AND-OR per bit.
-  logic [NUM_PORTS-1:0] granted_1_q;
   logic [NUM_PORTS-1:0] granted_2_q;
-  logic [PORT_W-1:0]    input_1_q [NUM_PORTS];
   logic [PORT_W-1:0]    input_2_q [NUM_PORTS];
   logic [2:0]           select_hold_q [NUM_PORTS];
 
