@@ -320,9 +320,9 @@ begin
   passes := 0;
 end;
 
--- The 64-cycle limit is modelled as: the pause may end whenever no packet
--- of the VC1 region that it protects can leave, because a region that can
--- drain reaches two packets of room well within the limit.
+-- A pause also ends after 64 cycles without a credit for its region, which
+-- is modelled as a region from which no packet can leave. The wait then
+-- restarts 8 cycles short of its limit, so one more pass starts a pause.
 function downstream_stuck(): boolean;
 var
   n: tile_t;
@@ -547,11 +547,19 @@ ruleset w: 0..1 do
 
 end;
 
-rule "entry pause ends"
-  pause & (!ring[next_tile(STILE)].seen | downstream_stuck())
+rule "entry pause ends when the downstream is not ready"
+  pause & !ring[next_tile(STILE)].seen
 ==>
 begin
   end_pause();
+end;
+
+rule "entry pause times out"
+  pause & ring[next_tile(STILE)].seen & downstream_stuck()
+==>
+begin
+  pause := false;
+  passes := PAUSE_AFTER - 1;
 end;
 
 -- Links with reset: packets forward, credits and ready back
