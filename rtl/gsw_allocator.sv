@@ -30,6 +30,7 @@ module gsw_allocator
   localparam int REQUESTS = NUM_PORTS * NUM_VCS;
   localparam logic [2:0] HOLD_CYCLES = 3'(PACKET_FLITS - 1);
   localparam int ENTRY_WAIT_LIMIT = 32;
+  localparam int ENTRY_IDLE_LIMIT = 8;
   localparam int ENTRY_PAUSE_LIMIT = 64;
 
   function automatic logic [PORT_W-1:0] port_index(input logic [NUM_PORTS-1:0] one_hot);
@@ -222,38 +223,69 @@ module gsw_allocator
 
       // Entry pause
       // The wait and the pause come from registers and the registered
-      // requests alone, so the pause reaches the continuing requests through
-      // fit_one_q and adds nothing to the grant and compare loop.
+      // requests and credits alone, so the pause reaches the continuing
+      // requests through fit_one_q and adds nothing to the grant loop.
       if (is_ring_port(PORT_W'(o))) begin : g_entry
-        logic       entry_request;
+        logic       waiting;
+        logic       idle_done;
+        logic       timed_out;
         logic       pause_q;
-        logic [5:0] entry_count_q;
+        logic [5:0] wait_count_q;
+        logic [2:0] idle_count_q;
+        logic [5:0] pause_timer_q;
 
-        // An entering request counts even while its input is busy. An input
-        // that keeps sending on its other VCs would otherwise clear the wait
-        // at each of its grants, and its entering packet could still starve.
+        // Busy inputs count as well, since an input that keeps sending on
+        // its other VCs would otherwise clear the wait at each grant.
         always_comb begin
-          entry_request = 1'b0;
+          waiting = 1'b0;
           for (int r = 0; r < REQUESTS; r++) begin
-            entry_request = entry_request | (entering[r] && port_hit[r][o] && region_hit[r][c]);
+            waiting = waiting | (entering[r] && port_hit[r][o] && region_hit[r][c]);
+          end
+          waiting = waiting && !fit_two_q[c][o];
+        end
+
+        assign idle_done = !waiting && (idle_count_q == 3'(ENTRY_IDLE_LIMIT - 1));
+        assign timed_out = !credit && (pause_timer_q == 6'(ENTRY_PAUSE_LIMIT - 1));
+
+        always_comb begin
+          if (!ready_q[o] || idle_done) begin
+            pause_next = 1'b0;
+          end else if (pause_q) begin
+            pause_next = !timed_out;
+          end else begin
+            pause_next = waiting && (wait_count_q == 6'(ENTRY_WAIT_LIMIT - 1));
           end
         end
 
-        assign pause_next = ready_q[o] && entry_request &&
-                            (pause_q ? (entry_count_q != 6'(ENTRY_PAUSE_LIMIT - 1))
-                                     : (!fit_two_q[c][o] && (entry_count_q == 6'(ENTRY_WAIT_LIMIT - 1))));
-
-        // Wait cycles, then pause cycles
         always_ff @(posedge clk) begin
-          if (!rst_n) begin
+          if (!rst_n || !ready_q[o]) begin
             pause_q <= 1'b0;
-            entry_count_q <= '0;
+            wait_count_q <= '0;
+            idle_count_q <= '0;
+            pause_timer_q <= '0;
           end else begin
             pause_q <= pause_next;
-            if (!ready_q[o] || !entry_request || (pause_q != pause_next) || (!pause_q && fit_two_q[c][o])) begin
-              entry_count_q <= '0;
+
+            if (waiting) begin
+              idle_count_q <= '0;
+            end else if (!idle_done) begin
+              idle_count_q <= idle_count_q + 3'd1;
+            end
+
+            // A pause that times out leaves the wait 8 cycles short of the limit
+            if (idle_done) begin
+              wait_count_q <= '0;
+            end else if (pause_q && !pause_next) begin
+              wait_count_q <= 6'(ENTRY_WAIT_LIMIT - ENTRY_IDLE_LIMIT);
+            end else if (waiting && (wait_count_q != 6'(ENTRY_WAIT_LIMIT))) begin
+              wait_count_q <= wait_count_q + 6'd1;
+            end
+
+            // Pause timer: cycles since the pause began or the last credit
+            if (!pause_q || credit) begin
+              pause_timer_q <= '0;
             end else begin
-              entry_count_q <= entry_count_q + 6'd1;
+              pause_timer_q <= pause_timer_q + 6'd1;
             end
           end
         end
