@@ -8,7 +8,7 @@ fix below is part of the specification, and no requirement was eased.
 
 Bench runs are named by their testbench run (``workload``, ``permutation``,
 ``reset``, ``ahb``, ``bubble``, ``fill``, ``framing``, ``enable``,
-``ready``). The Murphi models are ``ring`` and ``allocator``.
+``ready``, ``starvation``). The Murphi models are ``ring`` and ``allocator``.
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +141,14 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
        keep taking each freed 5, so the entering packet can wait without
        bound.
      - Serious
-     - The entry pause: after 32 cycles of waiting, continuing grants into
-       that region stop until an entering packet is granted, or until 64
-       cycles pass without a credit for the region. The rule and its
-       reasons are in the specification's bubble rule.
-     - ``ring`` model, configuration ``ring_starvation``; ``starvation``
+     - An entry pause. Once entering requests for a ring output and region
+       have waited 32 cycles, continuing requests into that region are held
+       until no entering request has waited for 8 cycles, or until 64 cycles
+       pass without a credit for the region. Waiting counts whether or not
+       the input is busy.
+     - ``ring`` model (``ring_starvation``, ``ring_starvation_late``, and
+       ``ring_no_entry_pause``, which still finds the unbounded wait),
+       ``starvation``
    * - R18
      - The 370 ps insertion target does not match neighbours near 595 ps, and
        link ports have no skew budget, so links between tiles see the

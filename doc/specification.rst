@@ -308,7 +308,13 @@ it, round robin. A drain pick is granted directly.
 
 A grant is registered together with the decrement of 5, and the next cycle's
 compare sees the new count. The input and the output stay busy for five
-cycles. An input's next packet can be granted at the edge that launches the
+cycles. Each round-robin pointer moves past its winner one cycle after the
+grant, loaded from the registered grant (``grant_valid`` and ``grant_vc`` for
+an input's VC arbiter, the registered winner for an output's input arbiter),
+so the pointer update is not part of the one-cycle loop. The order of grants
+is the same as with an update at the grant edge, because in the cycle after a
+grant the input is not free and the output is closed, and neither arbiter sees
+a request. An input's next packet can be granted at the edge that launches the
 current tail's read, and back-to-back packets leave no gap on the output.
 Credit returns reach their counter two cycles after the ``P_tx_credit`` pin,
 and a counter that is full clamps and sets a sticky error bit. The
