@@ -30,6 +30,7 @@ module gsw_allocator
   localparam int REQUESTS = NUM_PORTS * NUM_VCS;
   localparam logic [2:0] HOLD_CYCLES = 3'(PACKET_FLITS - 1);
   localparam int ENTRY_WAIT_LIMIT = 32;
+  localparam int ENTRY_WAIT_RESTART = 24;
   localparam int ENTRY_IDLE_LIMIT = 8;
   localparam int ENTRY_PAUSE_LIMIT = 64;
 
@@ -272,11 +273,11 @@ module gsw_allocator
               idle_count_q <= idle_count_q + 3'd1;
             end
 
-            // A pause that times out leaves the wait 8 cycles short of the limit
+            // A pause that times out leaves the wait close to its limit
             if (idle_done) begin
               wait_count_q <= '0;
             end else if (pause_q && !pause_next) begin
-              wait_count_q <= 6'(ENTRY_WAIT_LIMIT - ENTRY_IDLE_LIMIT);
+              wait_count_q <= 6'(ENTRY_WAIT_RESTART);
             end else if (waiting && (wait_count_q != 6'(ENTRY_WAIT_LIMIT))) begin
               wait_count_q <= wait_count_q + 6'd1;
             end
