@@ -53,8 +53,9 @@ Bench results
 -------------
 
 ``signoff run signoff/group_switch.toml --only lock,design,bench`` passes all
-12 runs before (b512db0) and after (3d2ca3a), with ``design`` 14 of 14 and
-``bench`` 15 of 15 items. The ``starvation`` run is not in this tree yet. Model tests:
+12 runs before (b512db0) and after (3d2ca3a, and again at 23aa352, which
+only names a constant), with ``design`` 14 of 14 and ``bench`` 15 of 15
+items. The ``starvation`` run is not in this tree yet. Model tests:
 ``python3 -m pytest -q model`` gives 7 passed.
 
 .. list-table::
@@ -154,7 +155,8 @@ compare the two netlists only.
 Not run
 -------
 
-Coverage and mutants were not run on this RTL, and the pause's timer and
-timeout branches are reached only by the ``starvation`` bench run, which is
+``signoff run ... --only coverage`` at 3d2ca3a gives 100% of lines (518 of
+518) and of branches (247 of 247), so the existing runs already reach every
+branch of the pause. Mutants were not run. The ``starvation`` bench run is
 not in this tree yet. The physical flow was not run beyond ``top-synth``, so
 the effect on ``flat_setup`` is unknown.
