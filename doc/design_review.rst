@@ -203,7 +203,7 @@ rule, and the specification now carries the fixes.
      - The pause timer restarts at each credit for the region and the pause
        ends only after 64 cycles without one. After such an end the next
        pause can begin after 8 more waiting cycles.
-     - ``ring`` model (pause ends only when no move is left)
+     - ``ring`` model, configuration ``ring_starvation_late``
    * - R23
      - A VC0 head at ``term0`` alternates its request between the shared
        pool of ``local_b0`` and the VC1 region of ``local_a0``. Each change
