@@ -44,10 +44,12 @@ check-scan-bad:
 
 # Four-state reset
 # Icarus warns about the straps and about constant selects in always_comb,
-# so its messages go to a log.
+# so its messages go to a log. It cannot compile the arbiter's concurrent
+# assertion, which the bench checks under Verilator, so only the assertions
+# that it supports are kept.
 check-reset:
 	mkdir -p $(MISC_OUT)/reset
-	iverilog -g2012 -o $(MISC_OUT)/reset/bench.vvp -s reset_xcheck $(RESET_RTL) sim/*.sv \
+	iverilog -g2012 -gsupported-assertions -o $(MISC_OUT)/reset/bench.vvp -s reset_xcheck $(RESET_RTL) sim/*.sv \
 	    checks/scan_shift.cells.v checks/reset_xcheck.sv > $(MISC_OUT)/reset/compile.log 2>&1 \
 	    || { cat $(MISC_OUT)/reset/compile.log; exit 1; }
 	vvp -n $(MISC_OUT)/reset/bench.vvp > $(MISC_OUT)/reset/run.log 2>&1 || { cat $(MISC_OUT)/reset/run.log; exit 1; }
@@ -56,7 +58,7 @@ check-reset:
 
 check-reset-bad:
 	mkdir -p $(MISC_OUT)/reset_bad
-	iverilog -g2012 -o $(MISC_OUT)/reset_bad/bench.vvp -s reset_xcheck -s reset_unreset_register \
+	iverilog -g2012 -gsupported-assertions -o $(MISC_OUT)/reset_bad/bench.vvp -s reset_xcheck -s reset_unreset_register \
 	    $(RESET_RTL) sim/*.sv checks/scan_shift.cells.v checks/reset_xcheck.sv \
 	    tests/cases/reset_unreset_register.sv > $(MISC_OUT)/reset_bad/compile.log 2>&1 \
 	    || { cat $(MISC_OUT)/reset_bad/compile.log; exit 1; }
