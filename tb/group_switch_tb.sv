@@ -849,6 +849,132 @@ module group_switch_tb;
     final_checks();
   endtask
 
+  // A first reset of the minimum length from a random start. The run is made with
+  // +verilator+rand+reset+2, so every register and both SRAM models start random, and the
+  // tile runs unreset and unjudged until the reset.
+  task automatic test_reset_start();
+    logic [63:0] entry;
+    longint released;
+
+    reset_tile(8);
+    released = cycle + 1;
+    void'(ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd2, 1'b0, released));
+    expect_register(ADDR_STAGE_LO, '0, '1, "STAGE_LO after reset");
+    expect_register(ADDR_STAGE_HI, '0, '1, "STAGE_HI after reset");
+    expect_register(ADDR_ERR, '0, '1, "ERR after reset");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(ADDR_COUNT + 16'(4 * port), '0, '1, "COUNT after reset");
+    end
+    expect_register(ADDR_STATUS, 32'h1, 32'hFF01, "STATUS during the clear");
+
+    // Every entry of both tables reads 0 after the clear
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int index = 0; index < 256; index++) begin
+        read_entry(table_index, index, entry);
+        if (entry !== '0) begin
+          fail($sformatf("entry %0d of table %0d reads %h after the clear", index, table_index, entry));
+        end
+      end
+    end
+    expect_register(ADDR_CTRL, 32'hFF, '1, "CTRL written in the first cycle after reset");
+
+    // Normal operation, with some destinations left invalid
+    post_uniform_routes();
+    wait_posted();
+    wait_ready(8'hFF, 100);
+    for (int port = 0; port < PORTS; port += 2) begin
+      destination_count[port] = 40;
+    end
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(400);
+    drain();
+    final_checks();
+  endtask
+
+  // A reset of the minimum length whose first edge meets flit `position` of a packet on every
+  // input and on two outputs. A head is taken ACCEPT_LEAD edges after its start cycle, as the
+  // bench counts them, and reaches its output NOMINAL_LATENCY edges later.
+  localparam int ACCEPT_LEAD = 2;
+
+  task automatic reset_at_flit(int position);
+    int west_ports [4] = '{0, 1, 6, 7};
+    int east_ports [4] = '{2, 3, 4, 5};
+    int out_ports [2];
+    send_item outbound [2];
+    send_item eager [PORTS];
+    ahb_request lost_write;
+    ahb_request first_write;
+    logic [31:0] pattern;
+    longint reset_edge;
+    longint released;
+    int in_port;
+
+    drain();
+    reset_edge = cycle + 40;
+    for (int index = 0; index < 2; index++) begin
+      in_port = index == 0 ? west_ports[position % 4] : east_ports[position % 4];
+      out_ports[index] = (in_port + 3) % PORTS;
+      outbound[index] = send_packet(in_port, random_below(VCS), out_ports[index] + 8 * random_below(4),
+                                    reset_edge - NOMINAL_LATENCY - position - ACCEPT_LEAD);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      void'(send_packet(port, random_below(VCS), random_below(32), reset_edge - position - ACCEPT_LEAD));
+    end
+
+    // rst_n is first sampled low at the edge that takes flit `position`
+    while (cycle < reset_edge - 1) begin
+      step(1);
+    end
+    rst_n <= 1'b0;
+    step(4);
+    lost_write = ahb_post(1'b1, ADDR_STAGE_LO, random32());
+    for (int port = 0; port < PORTS; port++) begin
+      drop_items(port);
+      eager[port] = send_packet(port, random_below(VCS), random_below(32));
+      eager[port].eager = 1'b1;
+    end
+    step(4);
+    rst_n <= 1'b1;
+    released = cycle + 1;
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (reset_rx_position[port] != position) begin
+        fail($sformatf("reset met flit %0d on input %0d, planned %0d", reset_rx_position[port], port, position));
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (reset_tx_position[out_ports[index]] != position) begin
+        fail($sformatf("reset met flit %0d on output %0d, planned %0d", reset_tx_position[out_ports[index]],
+                       out_ports[index], position));
+      end
+    end
+
+    // First accepted cycle after release, on the bus and on every link
+    pattern = random32();
+    first_write = ahb_post(1'b1, ADDR_STAGE_HI, pattern, 3'd2, 1'b0, released);
+    expect_register(ADDR_STAGE_HI, pattern, '1, "STAGE_HI written in the first cycle after reset");
+    expect_register(ADDR_STAGE_LO, '0, '1, "STAGE_LO after a write inside reset");
+    if (!lost_write.in_reset || first_write.in_reset || first_write.done_cycle > released + 2) begin
+      fail("bus transfers not placed inside reset and in the first cycle after it");
+    end
+    post_uniform_routes();
+    enable_ports(8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      wait_delivered(eager[port], 200, $sformatf("head presented from reset on, flit %0d round", position));
+    end
+    set_traffic(TRAFFIC_RANDOM, 8'hFF);
+    step(60);
+  endtask
+
+  task automatic test_reset_flit();
+    bring_up();
+    for (int position = 0; position < FLITS; position++) begin
+      reset_at_flit(position);
+    end
+    drain();
+    final_checks();
+  endtask
+
   // Configuration port
   task automatic test_ahb();
     logic [31:0] value;
@@ -1318,6 +1444,62 @@ module group_switch_tb;
     end
   endtask
 
+  // A route FIFO that pushes while it pops with 16 or more packets queued. The entries have no
+  // minimal candidate, so the packets leave on the escape VC, and two slow outputs that each
+  // take one escape packet at a time keep the input's shared region nearly full. The upstream
+  // sends at random moments after its credits return, so that pushes fall on every cycle of
+  // the pops. Neighbouring packets pick either output at random.
+  task automatic deep_route_fifo(int port, int vc);
+    int sinks [2];
+    int found;
+    int waited;
+
+    found = 0;
+    for (int offset = 1; offset < PORTS; offset++) begin
+      if (found < 2 && !is_ring((port + offset) % PORTS)) begin
+        sinks[found] = (port + offset) % PORTS;
+        found++;
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      post_both(240 + index, route_entry(1'b1, 8'h00, sinks[index], 8'h00, sinks[index]));
+      ready_mode[sinks[index]] = READY_LOW;
+    end
+    wait_posted();
+    step(10);
+
+    // Fill the shared region, then let the outputs take one packet at a time
+    destination_first[port] = 240;
+    destination_count[port] = 2;
+    set_traffic(TRAFFIC_RANDOM, 8'(1 << port), 1 << vc);
+    waited = 0;
+    while (sender_credits[port][0] >= FLITS && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    send_percent[port] = 30;
+    for (int index = 0; index < 2; index++) begin
+      hold_flits[sinks[index]][1] = FLITS;
+      hold_flits[sinks[index]][2] = FLITS;
+      credit_delay_max[sinks[index]] = 6;
+      ready_mode[sinks[index]] = READY_FOLLOW;
+    end
+    step(400);
+
+    set_traffic(TRAFFIC_OFF, 8'(1 << port));
+    send_percent[port] = 100;
+    destination_first[port] = 0;
+    destination_count[port] = 32;
+    for (int index = 0; index < 2; index++) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        hold_flits[sinks[index]][region] = 0;
+      end
+      credit_delay_max[sinks[index]] = 2;
+    end
+    drain();
+    wait_ready(8'hFF, 200);
+  endtask
+
   // Every input queue filled to its last slot
   task automatic test_fill();
     int quiet_cycles;
@@ -1354,6 +1536,11 @@ module group_switch_tb;
       hold_flits[5][region] = 0;
     end
     drain();
+
+    for (int port = 0; port < PORTS; port++) begin
+      deep_route_fifo(port, 0);
+      deep_route_fifo(port, 2);
+    end
     final_checks();
   endtask
 
@@ -1957,11 +2144,175 @@ module group_switch_tb;
     final_checks();
   endtask
 
+  // Entry pause: an entering packet behind a stream of continuing packets into its region
+  localparam int ENTRY_WAIT_LIMIT = 32;
+  localparam int ENTRY_PAUSE_LIMIT = 64;
+  localparam int ENTRY_BOUND = NOMINAL_LATENCY + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 16;
+  localparam int PAUSE_SLACK = 6;
+  localparam int LINGER_CYCLES = 16;
+  localparam int STREAM_CYCLES = 400;
+  localparam int RESUME_CYCLES = 60;
+
+  function automatic void heads_between(int from_port, int output_port, longint first, longint last,
+                                        ref longint heads [$]);
+    heads.delete();
+    foreach (delivered_cycle[serial]) begin
+      if (delivered_from[serial] == from_port && delivered_port[serial] == output_port &&
+          delivered_cycle[serial] >= first && delivered_cycle[serial] < last) begin
+        heads.push_back(delivered_cycle[serial]);
+      end
+    end
+    heads.sort();
+  endfunction
+
+  function automatic int widest_gap(ref longint heads [$]);
+    int widest;
+    widest = 0;
+    for (int index = 1; index < heads.size(); index++) begin
+      if (int'(heads[index] - heads[index - 1]) > widest) begin
+        widest = int'(heads[index] - heads[index - 1]);
+      end
+    end
+    return widest;
+  endfunction
+
+  // With drains set, the downstream keeps one flit of the region only while packets keep coming,
+  // so the region shows 10 free flits once the continuing stream is held. Without it, the
+  // downstream keeps one flit until the stream stops, and only the 64-cycle limit ends a pause.
+  task automatic starve_case(int entering_port, int continuing_port, int output_port, int vc, bit drains);
+    int region;
+    int destination;
+    int waited;
+    int usual_gap;
+    int widest;
+    int pauses;
+    int overtaken;
+    longint start;
+    longint accept;
+    longint leave;
+    longint heads [$];
+    send_item entering;
+    string name;
+
+    region = region_of(vc);
+    destination = 72 + output_port;
+    name = $sformatf("port %0d VC%0d entering port %0d behind port %0d", entering_port, vc, output_port,
+                     continuing_port);
+    if (drains) begin
+      linger_cycles[output_port] = LINGER_CYCLES;
+    end else begin
+      hold_flits[output_port][region] = 1;
+    end
+    fixed_destination[continuing_port] = destination;
+    set_traffic(TRAFFIC_FIXED, 8'(1 << continuing_port), 1 << vc);
+    step(150);
+    start = cycle - 100;
+
+    entering = send_packet(entering_port, vc, destination);
+    waited = 0;
+    while (!(entering.sent && accepted_at.exists(entering.serial)) && waited < 50) begin
+      step(1);
+      waited++;
+    end
+    if (!entering.sent || !accepted_at.exists(entering.serial)) begin
+      fail($sformatf("%s: entering packet not accepted", name));
+      return;
+    end
+    accept = accepted_at[entering.serial];
+
+    // The stream keeps coming until the entering packet leaves, and for a while after
+    waited = 0;
+    while ((!drains || !delivered(entering)) && waited < STREAM_CYCLES) begin
+      step(1);
+      waited++;
+    end
+    step(RESUME_CYCLES);
+    set_traffic(TRAFFIC_OFF, 8'(1 << continuing_port));
+    linger_cycles[output_port] = 0;
+    hold_flits[output_port][region] = 0;
+    wait_delivered(entering, 300, name);
+    drain();
+    if (!delivered(entering)) begin
+      return;
+    end
+    leave = delivered_cycle[entering.serial];
+
+    heads_between(continuing_port, output_port, start, accept, heads);
+    usual_gap = widest_gap(heads);
+    if (heads.size() < 5) begin
+      fail($sformatf("%s: only %0d continuing packets in the 100 cycles before", name, heads.size()));
+    end
+
+    if (drains) begin
+      // Continuing packets flow for the first 32 cycles of the wait and none overtakes once the pause is on
+      heads_between(continuing_port, output_port, accept, leave, heads);
+      $display("%s: left %0d cycles after it arrived (bound %0d), the last continuing packet before it after %0d, continuing packets at most %0d cycles apart before",
+               name, leave - accept, ENTRY_BOUND, heads.size() > 0 ? heads[heads.size() - 1] - accept : -1, usual_gap);
+      if (leave - accept > ENTRY_BOUND) begin
+        fail($sformatf("%s: waited %0d cycles, more than %0d", name, leave - accept, ENTRY_BOUND));
+      end
+      overtaken = 0;
+      foreach (heads[index]) begin
+        if (heads[index] >= accept + 2 + ENTRY_WAIT_LIMIT + PAUSE_SLACK + 5) begin
+          overtaken++;
+        end
+      end
+      if (overtaken > 0) begin
+        fail($sformatf("%s: %0d continuing packets overtook it after %0d cycles of waiting", name, overtaken,
+                       ENTRY_WAIT_LIMIT));
+      end
+      if (heads.size() == 0 || heads[heads.size() - 1] < accept + 2 + ENTRY_WAIT_LIMIT + 5 - usual_gap - 2) begin
+        fail($sformatf("%s: continuing packets held before it had waited %0d cycles", name, ENTRY_WAIT_LIMIT));
+      end
+
+      heads_between(continuing_port, output_port, leave + 1, leave + RESUME_CYCLES, heads);
+      if (heads.size() == 0) begin
+        fail($sformatf("%s: continuing packets did not resume within %0d cycles", name, RESUME_CYCLES));
+      end
+    end else begin
+      // The region never shows 10 free flits, so each pause runs to its limit
+      heads_between(continuing_port, output_port, accept, accept + STREAM_CYCLES, heads);
+      widest = widest_gap(heads);
+      pauses = 0;
+      for (int index = 1; index < heads.size(); index++) begin
+        if (heads[index] - heads[index - 1] >= ENTRY_PAUSE_LIMIT - 4) begin
+          pauses++;
+        end
+      end
+      $display("%s, region never free: %0d pauses in %0d cycles, continuing packets at most %0d cycles apart (%0d before)",
+               name, pauses, STREAM_CYCLES, widest, usual_gap);
+      if (pauses < 2) begin
+        fail($sformatf("%s: %0d pauses of continuing traffic in %0d cycles of waiting", name, pauses, STREAM_CYCLES));
+      end
+      if (widest > ENTRY_PAUSE_LIMIT + usual_gap + 8) begin
+        fail($sformatf("%s: continuing traffic held for %0d cycles, beyond the %0d-cycle pause", name, widest,
+                       ENTRY_PAUSE_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic test_starvation();
+    bring_up();
+    for (int port = 2; port <= 5; port++) begin
+      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
+    end
+    wait_posted();
+    starve_case(0, 3, 2, 1, 1'b1);
+    starve_case(6, 4, 5, 3, 1'b1);
+    starve_case(1, 2, 3, 1, 1'b0);
+    final_checks();
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
+
+    // The tile runs from its random start state until the first reset
+    if (test_name == "reset_start") begin
+      rst_n = 1'b1;
+    end
     clear_controls();
     clear_scoreboard();
     step(2);
@@ -1970,6 +2321,8 @@ module group_switch_tb;
       "workload": test_workload();
       "permutation": test_permutation();
       "reset": test_reset();
+      "reset_start": test_reset_start();
+      "reset_flit": test_reset_flit();
       "ahb": test_ahb();
       "bubble": test_bubble();
       "fill": test_fill();
@@ -1977,6 +2330,7 @@ module group_switch_tb;
       "enable": test_enable();
       "routing": test_routing();
       "ready": test_ready();
+      "starvation": test_starvation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -46,6 +46,7 @@ module gsw_tb_link_receiver #(
   bit tile_ready_before = 1'b0;
   bit fall_seen = 1'b0;
   longint low_since = 0;
+  longint last_head = -1000;
 
   initial begin
     tx_credit = 1'b0;
@@ -148,6 +149,8 @@ module gsw_tb_link_receiver #(
     head_latency[serial] = int'(cycle - record.accept_cycle);
     delivered_port[serial] = PORT;
     delivered_vc[serial] = out_vc;
+    delivered_from[serial] = record.in_port;
+    delivered_cycle[serial] = cycle;
   endfunction
 
   always @(posedge clk) begin
@@ -158,6 +161,7 @@ module gsw_tb_link_receiver #(
     int found;
     pending_credit_t pending;
     longint due;
+    int keep;
 
     if (!armed) begin
       tx_credit <= 1'b0;
@@ -167,6 +171,9 @@ module gsw_tb_link_receiver #(
       // Packet checks
       if (rst_n !== 1'b1) begin
         low_edges++;
+        if (low_edges == 1) begin
+          reset_tx_position[PORT] = tx_valid !== 1'b1 ? -1 : open ? position : 0;
+        end
         open = 1'b0;
         record = null;
         if (low_edges >= 4 && tx_valid !== 1'b0) begin
@@ -177,6 +184,7 @@ module gsw_tb_link_receiver #(
         if (tx_valid === 1'b1) begin
           tx_flits[PORT]++;
           if (!open) begin
+            last_head = cycle;
             if (tx_head !== 1'b1) begin
               fail($sformatf("port %0d: flit outside a packet", PORT));
             end else begin
@@ -246,7 +254,13 @@ module gsw_tb_link_receiver #(
       end else begin
         for (int step = 0; step < REGIONS; step++) begin
           region = (next_region + step) % REGIONS;
-          if (!credit_sent && stored[region] > hold_flits[PORT][region]) begin
+
+          // A lingering downstream keeps one flit of each region while packets keep coming
+          keep = hold_flits[PORT][region];
+          if (linger_cycles[PORT] > 0 && cycle - last_head < linger_cycles[PORT] && keep < 1) begin
+            keep = 1;
+          end
+          if (!credit_sent && stored[region] > keep) begin
             found = -1;
             foreach (credit_queue[index]) begin
               if (found < 0 && credit_queue[index].region == region) begin

@@ -181,7 +181,7 @@ module gsw_tb_link_sender #(
             endcase
           end
         end else if (traffic[PORT] != TRAFFIC_OFF) begin
-          item = random_packet(ready_now);
+          item = random_packet(ready_now && (send_percent[PORT] >= 100 || random_below(100) < send_percent[PORT]));
           if (item != null) begin
             build_packet(item);
             region = region_of(item.vc);
@@ -313,6 +313,9 @@ module gsw_tb_link_sender #(
 
     if (rst_n !== 1'b1) begin
       low_edges++;
+      if (low_edges == 1) begin
+        reset_rx_position[PORT] = rx_valid !== 1'b1 ? -1 : (open && rx_head !== 1'b1) ? position : 0;
+      end
       open = 1'b0;
       filling = 1'b0;
       dropping = 1'b0;

@@ -225,6 +225,8 @@ package gsw_tb_pkg;
   int credits_returned [PORTS][VCS];
   int delivered_port [int];
   int delivered_vc [int];
+  int delivered_from [int];
+  longint delivered_cycle [int];
   int head_latency [int];
   longint tx_flits [PORTS];
   longint packets_delivered = 0;
@@ -314,6 +316,7 @@ package gsw_tb_pkg;
   int destination_first [PORTS];
   int destination_count [PORTS];
   int fixed_destination [PORTS];
+  int send_percent [PORTS];
   int sender_credits [PORTS][REGIONS];
   bit sender_busy [PORTS];
   bit input_open [PORTS];
@@ -321,10 +324,15 @@ package gsw_tb_pkg;
   // Receiver controls and state
   int ready_mode [PORTS];
   int hold_flits [PORTS][REGIONS];
+  int linger_cycles [PORTS];
   int credit_delay_max [PORTS];
   int extra_credits [PORTS];
   int extra_credit_vc [PORTS];
   int stored_flits [PORTS][REGIONS];
+
+  // Position of the flit on each link at the first edge of a reset, -1 for none
+  int reset_rx_position [PORTS];
+  int reset_tx_position [PORTS];
   int pending_credits [PORTS];
 
   function automatic void clear_scoreboard();
@@ -367,11 +375,13 @@ package gsw_tb_pkg;
       destination_first[port] = 0;
       destination_count[port] = 32;
       fixed_destination[port] = port;
+      send_percent[port] = 100;
       ready_mode[port] = READY_FOLLOW;
       for (int region = 0; region < REGIONS; region++) begin
         hold_flits[port][region] = 0;
       end
       credit_delay_max[port] = 2;
+      linger_cycles[port] = 0;
       extra_credits[port] = 0;
       extra_credit_vc[port] = 0;
       exact_choice[port] = 1'b0;
