@@ -80,3 +80,15 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# Runs beyond the twelve that design.json holds, on the same bench
+[[extra_bench]]
+top = "group_switch_tb"
+files = ["tb/gsw_tb_pkg.sv", "tb/gsw_tb_link_sender.sv", "tb/gsw_tb_link_receiver.sv", "tb/gsw_tb_ahb_master.sv", "tb/group_switch_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=starvation +seed=1",
+  "+test=reset_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=reset_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=reset_flit +seed=1",
+]
