@@ -2147,6 +2147,7 @@ module group_switch_tb;
   // Entry pause: an entering packet behind a stream of continuing packets into its region
   localparam int ENTRY_WAIT_LIMIT = 32;
   localparam int ENTRY_PAUSE_LIMIT = 64;
+  localparam int ENTRY_IDLE_LIMIT = 8;
   localparam int ENTRY_BOUND = NOMINAL_LATENCY + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 16;
   localparam int PAUSE_SLACK = 6;
   localparam int LINGER_CYCLES = 16;
@@ -2178,7 +2179,7 @@ module group_switch_tb;
 
   // With drains set, the downstream keeps one flit of the region only while packets keep coming,
   // so the region shows 10 free flits once the continuing stream is held. Without it, the
-  // downstream keeps one flit until the stream stops, and only the 64-cycle limit ends a pause.
+  // downstream keeps one flit until the stream stops, so each pause times out.
   task automatic starve_case(int entering_port, int continuing_port, int output_port, int vc, bit drains);
     int region;
     int destination;
@@ -2191,6 +2192,8 @@ module group_switch_tb;
     longint accept;
     longint leave;
     longint heads [$];
+    longint credit;
+    longint last_end;
     send_item entering;
     string name;
 
@@ -2270,23 +2273,34 @@ module group_switch_tb;
         fail($sformatf("%s: continuing packets did not resume within %0d cycles", name, RESUME_CYCLES));
       end
     end else begin
-      // The region never shows 10 free flits, so each pause runs to its limit
+      // The region never shows 10 free flits. Each pause ends 64 cycles after its last credit,
+      // and the next one begins after 8 more waiting cycles.
       heads_between(continuing_port, output_port, accept, accept + STREAM_CYCLES, heads);
       widest = widest_gap(heads);
       pauses = 0;
+      last_end = -1;
       for (int index = 1; index < heads.size(); index++) begin
-        if (heads[index] - heads[index - 1] >= ENTRY_PAUSE_LIMIT - 4) begin
+        if (heads[index] - heads[index - 1] >= ENTRY_PAUSE_LIMIT / 2) begin
           pauses++;
+          credit = heads[index] - 1;
+          while (credit > heads[index - 1] && !credit_sent_at.exists(credit_key(credit, output_port, region))) begin
+            credit--;
+          end
+          if (heads[index] - credit < ENTRY_PAUSE_LIMIT + 6 || heads[index] - credit > ENTRY_PAUSE_LIMIT + 14) begin
+            fail($sformatf("%s: continuing traffic resumed %0d cycles after the region's last credit, expected %0d to %0d",
+                           name, heads[index] - credit, ENTRY_PAUSE_LIMIT + 6, ENTRY_PAUSE_LIMIT + 14));
+          end
+          if (last_end >= 0 && heads[index - 1] - last_end > ENTRY_IDLE_LIMIT + usual_gap + 6) begin
+            fail($sformatf("%s: a pause began %0d cycles after the last one ended, expected within %0d waiting cycles",
+                           name, heads[index - 1] - last_end, ENTRY_IDLE_LIMIT));
+          end
+          last_end = heads[index];
         end
       end
       $display("%s, region never free: %0d pauses in %0d cycles, continuing packets at most %0d cycles apart (%0d before)",
                name, pauses, STREAM_CYCLES, widest, usual_gap);
       if (pauses < 2) begin
         fail($sformatf("%s: %0d pauses of continuing traffic in %0d cycles of waiting", name, pauses, STREAM_CYCLES));
-      end
-      if (widest > ENTRY_PAUSE_LIMIT + usual_gap + 8) begin
-        fail($sformatf("%s: continuing traffic held for %0d cycles, beyond the %0d-cycle pause", name, widest,
-                       ENTRY_PAUSE_LIMIT));
       end
     end
   endtask

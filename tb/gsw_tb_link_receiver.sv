@@ -274,6 +274,7 @@ module gsw_tb_link_receiver #(
               tx_credit_vc <= 2'(returned_vc);
               stored[region] = stored[region] - 1;
               credit_history[0] = region;
+              credit_sent_at[credit_key(cycle, PORT, region)] = 1'b1;
               next_region = (region + 1) % REGIONS;
               credit_sent = 1'b1;
             end

@@ -335,6 +335,13 @@ package gsw_tb_pkg;
   int reset_tx_position [PORTS];
   int pending_credits [PORTS];
 
+  // Credits sent by the receivers, keyed by cycle, port and region
+  bit credit_sent_at [longint];
+
+  function automatic longint credit_key(longint at, int port, int region);
+    return at * 64 + longint'(port * REGIONS + region);
+  endfunction
+
   function automatic void clear_scoreboard();
     packets.delete();
     accepted_at.delete();
