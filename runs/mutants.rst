@@ -56,3 +56,84 @@ Six survivors are left, each with the reason the bench does not see it:
   the specification leaves them undefined.
 - 108, a route-FIFO write while popping at 16 or more queued packets on
   ``global0`` VC2: the fill run does not reach that timing yet.
+
+Third run, both levels
+----------------------
+
+``signoff run signoff/group_switch.toml --only lock,design,bench,mutants -j 4``
+and the same for ``signoff/port_pair.toml``, on the bench and RTL of commit
+b512db0, both passed::
+
+    group_switch  PASS  mutants  all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+                                 control: 85 % (at least 70), 17 of 20 caught
+    port_pair     PASS  mutants  all: 96.667 % (at least 85), 29 of 30 caught
+                                 control: 95 % (at least 70), 19 of 20 caught
+
+The top's survivors were the six of the second run (5, 11, 24, 95, 103 and
+108). The partition's two are new, since its draw is made over its own
+modules:
+
+- 5 (all), ``scan_en`` stuck at 1 on the clock gate of ``u_port0``'s link
+  input data register, so the register loads in every cycle. The register is
+  read only in a cycle after ``rx_valid`` was high, when it loads anyway, and
+  otherwise only as ``lookup_dest`` while ``lookup_valid`` is low, which the
+  route table ignores. Not observable at the tile's ports.
+- 101 (control), ``read_slot_q`` of ``u_port1``'s queue loaded in every
+  cycle. It is read only in the cycle after a read (to follow a packet, to
+  chain a packet that directly follows a tail of the same VC, and to free the
+  slot), and it holds the same value then either way. Equivalent, but the
+  tool's proof did not finish.
+
+Of the top's survivors, 108 can be reached from the pins. The fill run now
+ends with a case per input and adaptive VC in which 19 packets fill the
+shared region and two slow outputs take them while the upstream sends at
+random moments, so that a route FIFO push meets a pop with 16 to 19 packets
+queued. A copy of the RTL with mutant 108 made by hand in
+``u_pair_global.u_port0.g_vc[2].g_adaptive.u_fifo`` fails the fill run on
+seeds 1 to 3, for example::
+
+    BENCH FAIL at cycle 13992: port 7: packet 1725 from port 6 VC2 left on VC3, not allowed by its entry ...
+
+A first version of the case, whose slow outputs held back the shared pool, let the same copy pass, because the outputs drained the queue before they slowed down. The other five keep the
+reasons given above (5 and 11 equivalent at the ports, 24, 95 and 103 outside
+what the specification defines).
+
+Fourth run, with the new runs
+-----------------------------
+
+The same commands on this branch's bench with the deep route-FIFO case and the
+``reset_start`` and ``reset_flit`` runs as extra entries, and with the
+``starvation`` entry left out for the run (it fails on this RTL, see
+``runs/bench_pause_reset.rst``)::
+
+    group_switch  PASS  mutants  all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+                                 control: 90 % (at least 70), 18 of 20 caught
+    port_pair     PASS  mutants  all: 96.667 % (at least 85), 29 of 30 caught
+                                 control: 95 % (at least 70), 19 of 20 caught
+
+Mutant 108 is now caught by ``test=fill,seed=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Third run
+     - Fourth run
+   * - ``group_switch``, all
+     - 27 of 30
+     - 27 of 30
+   * - ``group_switch``, control
+     - 17 of 20
+     - 18 of 20
+   * - ``port_pair``, all
+     - 29 of 30
+     - 29 of 30
+   * - ``port_pair``, control
+     - 19 of 20
+     - 19 of 20
+
+Survivors left: 5, 11, 24, 95 and 103 at the top, 5 and 101 in the
+partition, each with its reason above. None of them changes a port that the
+specification defines, so no test was added for them. With the ``starvation``
+entry in the list, the check stops before drawing anything, until the
+allocator with the entry pause is merged (``signoff/pending``).
