@@ -85,8 +85,10 @@ when a run fails with no mutant in place::
     ERROR mutants      0 of 1 items passed, 456 s
             error run: with no mutant on, run test=starvation,seed=1 of group_switch_tb does not pass on the RTL as Yosys reads it: BENCH FAIL at cycle 1279: ...
 
-The starvation entry therefore stops the mutation check until the allocator
-with the pause is on this branch, and that is listed in ``signoff/pending``.
+The coverage check stops the same way (``ERROR coverage 1 of 2 items
+passed``, item ``run``). The starvation entry therefore stops both checks
+until the allocator with the pause is on this branch, and both are listed in
+``signoff/pending``.
 
 Not checked
 -----------
