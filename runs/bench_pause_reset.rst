@@ -5,14 +5,14 @@ Three bench runs were added with the entry pause of the specification
 (``Bubble rule``, ``Entry pause``) and the reset rules of the interface:
 ``starvation``, ``reset_start`` (two seeds) and ``reset_flit``. Their checks
 and bounds are described in ``tb/README.rst``. They were run with the bench
-built by Verilator 5.046 from this branch's ``tb/``, once on this branch's RTL
-and once on the allocator with the entry pause (commit 62a03e0, rule as revised
+built by Verilator 5.046 from the bench's ``tb/``, once on the RTL before the entry pause (commit b512db0)
+and once on the allocator with the entry pause (commit e7fc9a9, rule as revised
 in 46a3690).
 
 Results
 -------
 
-On this branch's RTL, which has no entry pause, the starvation run fails as
+On the RTL before the entry pause, the starvation run fails as
 expected. The entering packet waits until the continuing stream stops::
 
     port 0 VC1 entering port 2 behind port 3: left 483 cycles after it arrived (bound 120), the last continuing packet before it after 469, continuing packets at most 8 cycles apart before
@@ -87,8 +87,8 @@ when a run fails with no mutant in place::
 
 The coverage check stops the same way (``ERROR coverage 1 of 2 items
 passed``, item ``run``). The starvation entry therefore stops both checks
-until the allocator with the pause is on this branch, and both are listed in
-``signoff/pending``.
+while the allocator had no pause, and both were listed in ``signoff/pending``
+until the pause came in (commit 74990de).
 
 Not checked
 -----------

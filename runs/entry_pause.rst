@@ -32,7 +32,7 @@ consecutive cycles.
 Model results
 -------------
 
-``make -C model model`` at commit 6f16357 (rumur 2025.02.02, two threads):
+``make -C model model`` at commit 42c0902 (rumur 2025.02.02, two threads):
 
 .. code-block:: text
 
@@ -53,7 +53,7 @@ Bench results
 -------------
 
 ``signoff run signoff/group_switch.toml --only lock,design,bench`` passes all
-12 runs before (b512db0) and after (3d2ca3a, and again at 23aa352, which
+12 runs before (b512db0) and after (74990de, and again at 3b4cc6c, which
 only names a constant), with ``design`` 14 of 14 and ``bench`` 15 of 15
 items. The ``starvation`` run is not in this tree yet. Model tests:
 ``python3 -m pytest -q model`` gives 7 passed.
@@ -63,7 +63,7 @@ items. The ``starvation`` run is not in this tree yet. Model tests:
 
    * - Figure
      - b512db0
-     - 3d2ca3a
+     - 74990de
    * - ``bench_uniform_throughput``
      - 0.8024
      - 0.7924
@@ -97,7 +97,7 @@ sending VC0 packets to ``term1`` as well. We built it with
      - never granted, FAIL
      - never granted, FAIL
      - never granted, FAIL
-   * - 3d2ca3a
+   * - 74990de
      - granted after 38 cycles, PASS
      - granted after 42 cycles, PASS
      - granted after 45 cycles, PASS
@@ -108,7 +108,7 @@ version of the rule did, also never granted the packet with ``+busy``.
 Loop depth
 ----------
 
-``make top-synth`` at b512db0 and 3d2ca3a, then OpenSTA on
+``make top-synth`` at b512db0 and 74990de, then OpenSTA on
 ``build/group_switch/1_synth.v`` with ``constraints/group_switch.sdc`` and
 the kit's SS Liberty of the SLVT, LVT and RVT cells and the SRAMs (ideal
 clock, no wires, port_pair as a black box). Paths start at every
@@ -119,7 +119,7 @@ clock, no wires, port_pair as a black box). Paths start at every
 
    * - Worst path from the room flags to
      - b512db0
-     - 3d2ca3a
+     - 74990de
    * - any allocator register
      - 21 cells, 1049.8 ps, -118.8 ps (``count_q``)
      - 21 cells, 1026.9 ps, -95.9 ps (``count_q``)
@@ -155,7 +155,7 @@ compare the two netlists only.
 Not run
 -------
 
-``signoff run ... --only coverage`` at 3d2ca3a gives 100% of lines (518 of
+``signoff run ... --only coverage`` at 74990de gives 100% of lines (518 of
 518) and of branches (247 of 247), so the existing runs already reach every
 branch of the pause. Mutants were not run. The ``starvation`` bench run is
 not in this tree yet. The physical flow was not run beyond ``top-synth``, so

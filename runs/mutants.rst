@@ -101,9 +101,10 @@ what the specification defines).
 Fourth run, with the new runs
 -----------------------------
 
-The same commands on this branch's bench with the deep route-FIFO case and the
+The same commands on the bench with the deep route-FIFO case and the
 ``reset_start`` and ``reset_flit`` runs as extra entries, and with the
-``starvation`` entry left out for the run (it fails on this RTL, see
+``starvation`` entry left out for the run (it failed on the RTL before the
+entry pause, see
 ``runs/bench_pause_reset.rst``)::
 
     group_switch  PASS  mutants  all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
@@ -135,5 +136,5 @@ Mutant 108 is now caught by ``test=fill,seed=1``.
 Survivors left: 5, 11, 24, 95 and 103 at the top, 5 and 101 in the
 partition, each with its reason above. None of them changes a port that the
 specification defines, so no test was added for them. With the ``starvation``
-entry in the list, the check stops before drawing anything, until the
-allocator with the entry pause is merged (``signoff/pending``).
+entry in the list, the check stopped before drawing anything while the
+allocator had no entry pause.
