@@ -1,7 +1,7 @@
 Hand-off trial on signoff-3
 ===========================
 
-``make handoff`` ran at commit e9fcf3f (0aca08b here), into an empty ``build/handoff``, on
+``make handoff`` ran at the commit that is 0aca08b in this history (its manifest names it e9fcf3f), into an empty ``build/handoff``, on
 signoff-3's build folder, with ``HANDOFF_PP``, ``HANDOFF_TOP`` and
 ``SIGNOFF_OUT`` pointing at its level folders and its sign-off output,
 ``RUN=signoff-3``, ``COMMIT=be9cca7`` (the commit that built those stages)
