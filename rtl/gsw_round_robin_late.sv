@@ -43,7 +43,17 @@ module gsw_round_robin_late #(
   end
 
 `ifndef SYNTHESIS
-  no_request_after_grant: assert property (@(posedge clk) !(rst_n && advance && (|request)));
+  // Checked once a reset has been seen, because a gate-level simulation
+  // starts every register with an arbitrary value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_request_after_grant: assert property (@(posedge clk) !(reset_seen && rst_n && advance && (|request)));
 `endif
 
 endmodule
