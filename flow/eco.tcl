@@ -119,10 +119,23 @@ check_placement -verbose
 
 # Changed cells and nets
 set new_cells [cell_placements $block]
+# A threshold swap keeps the cell's footprint and pins, so its nets keep
+# their wires. Only new, moved and resized cells free their nets.
+proc footprint {placement} {
+    lassign $placement master location orient
+    return [list [regsub {_(R|L|SL)$} $master {}] $location $orient]
+}
 set changed_cells {}
+set rerouted_cells {}
 dict for {name placement} $new_cells {
-    if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne $placement} {
+    if {![dict exists $old_cells $name]} {
         dict set changed_cells $name 1
+        dict set rerouted_cells $name 1
+    } elseif {[dict get $old_cells $name] ne $placement} {
+        dict set changed_cells $name 1
+        if {[footprint [dict get $old_cells $name]] ne [footprint $placement]} {
+            dict set rerouted_cells $name 1
+        }
     }
 }
 set removed_cells 0
@@ -132,7 +145,8 @@ foreach name [dict keys $old_cells] {
     }
 }
 set added_cells [expr {[dict size $new_cells] - [dict size $old_cells] + $removed_cells}]
-puts "5_3_eco: [dict size $changed_cells] cells new, resized or moved ($added_cells added, $removed_cells removed)"
+puts "5_3_eco: [dict size $changed_cells] cells new, resized or moved ($added_cells added, $removed_cells removed,\
+    [expr {[dict size $changed_cells] - [dict size $rerouted_cells]}] threshold swaps in place)"
 
 if {[dict size $changed_cells] == 0 && $removed_cells == 0} {
     global_route -end_incremental
@@ -159,7 +173,7 @@ foreach net [$block getNets] {
         foreach iterm [$net getITerms] {
             set cell [[$iterm getInst] getName]
             lappend pins $cell/[[$iterm getMTerm] getName]
-            if {[dict exists $changed_cells $cell]} {
+            if {[dict exists $rerouted_cells $cell]} {
                 set changed 1
             }
         }
