@@ -679,7 +679,16 @@ While the top registers' mean arrival is more than 8 ps under the latest
 partition (branch arrival plus published latency), a ``BUFx12f`` goes between
 the tap and the register tree. Then each partition that is more than 8 ps
 early gets ``BUFx2`` buffers ahead of its branch buffer. Neither side is
-revisited, so the two never chase each other. The partition's timing model
+revisited, so the two never chase each other. The builder's repeater on the
+old wire from the port to the tree's root is removed once the root hangs on
+the tap, since it would send the root's wire back towards the port. The
+top's clock nets route on M4 to M7, where the tree's estimate (M5) holds.
+
+The placement estimate still misses part of the routed tree (about 50 ps at
+the top's register leaves at global route). So the routing ECO balances once
+more on the extracted parasitics, with the same rule: ``BUFx12f`` buffers at
+the tap when the top registers are early, ``BUFx2`` buffers ahead of a branch
+buffer when a partition is early, to within 4 ps at SS. The partition's timing model
 carries its insertion delay as a clock tree path on ``clk``, which counts
 only once clocks are propagated, so before the tree both levels are timed
 with ideal clocks on equal terms.
