@@ -16,16 +16,16 @@ group_switch,timed_endpoints,15526
 group_switch,wire_length_um,511119
 port_pair,bench_head_latency_cycles,11
 port_pair,bench_permutation_throughput,1
-port_pair,bench_uniform_throughput,0.8024
-port_pair,cell_area_um2,3622.53
-port_pair,core_area_um2,8778.79
-port_pair,die_area_um2,9007.41
+port_pair,bench_uniform_throughput,0.7924
+port_pair,cell_area_um2,3643.25
+port_pair,core_area_um2,8802.35
+port_pair,die_area_um2,9030.04
 port_pair,excepted_endpoints,0
 port_pair,exceptions,1
-port_pair,hold_slack_ns,-0.002879
+port_pair,hold_slack_ns,0.008214
 port_pair,period_ns,1
-port_pair,power_mw,40.9273
-port_pair,setup_slack_ns,-0.001468
-port_pair,synth_cells,26604
+port_pair,power_mw,40.8907
+port_pair,setup_slack_ns,0.015032
+port_pair,synth_cells,26803
 port_pair,timed_endpoints,17520
-port_pair,wire_length_um,176823
+port_pair,wire_length_um,179776
