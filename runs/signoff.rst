@@ -1,6 +1,74 @@
 Sign-off runs
 =============
 
+Entry pause, tree on extraction and routing ECO (signoff-4)
+-----------------------------------------------------------
+
+``make signoff RECORD=1`` ran on a fresh clone with an empty build folder, at
+8 threads. The partition was built first, with ``make pp-views`` on commit
+138f8b4, while the allocator's entry pause was still being written; its
+synthesized netlist is byte-identical at the later commit f739c90, since the
+pause is in the top, so no partition stage was rebuilt when ``make signoff``
+then started on f739c90 and built the top.
+
+Partition
+~~~~~~~~~
+
+The partition reached GDS with the new routing ECO. Its routed database was
+11.9 ps short on setup inside the queue, and the ECO closed it with three
+resized cells and four hold buffers, then rerouted 20 nets to 0 markers in
+29 minutes::
+
+    5_3_before_eco: setup -11.946332859609262 hold 8.485018277480297 slew 0 cap 0 fanout 0
+    5_3_eco: 8 cells new, resized or moved (5 added, 0 removed)
+
+The command's first run inside ``make signoff`` failed two checks, neither
+of them in the layout. ``slack`` failed on the three partition rows of
+``signoff/pending``, under which nothing failed any more. ``gatesim`` failed
+all 24 runs at the first clock edge, on the arbiter assertion that the entry
+pause work added, because the gate-level runs start every register with an
+arbitrary value and the assertion did not wait for a reset::
+
+    %Error: gsw_round_robin_late.sv:46: Assertion failed in group_switch_tb.dut.u_allocator.g_input[2].u_vc_arbiter.no_request_after_grant: 'assert' failed.
+
+The assertion now waits for a reset (a simulation-only change; the
+synthesized top is byte-identical), and the pending rows were removed. The
+command then ran once more on the same partition databases at commit
+6f01b2f, with ``--record``::
+
+    SIGNOFF PASS port_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - signoff-3
+     - signoff-4
+   * - setup at SS, func (ps)
+     - -1.5
+     - +15.0
+   * - hold at FF, func (ps)
+     - -2.9
+     - +8.2
+   * - utilization (cells and macros over the core)
+     - 54.6%
+     - 54.7%
+   * - placed cells
+     - 25,977
+     - 26,177
+   * - IR drop (command, worst rail)
+     - 0.52%
+     - 0.77%
+   * - port-register skew at SS
+     - 22.9 ps
+     - 19.3 ps
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The partition's stages took 58 minutes in detailed routing and 29 in the
+ECO, out of about two hours.
+
 Allocator pins at the centre (signoff-3)
 ----------------------------------------
 
