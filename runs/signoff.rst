@@ -5,11 +5,13 @@ Entry pause, tree on extraction and routing ECO (signoff-4)
 -----------------------------------------------------------
 
 ``make signoff RECORD=1`` ran on a fresh clone with an empty build folder, at
-8 threads. The partition was built first, with ``make pp-views`` on commit
-138f8b4, while the allocator's entry pause was still being written; its
-synthesized netlist is byte-identical at the later commit f739c90, since the
-pause is in the top, so no partition stage was rebuilt when ``make signoff``
-then started on f739c90 and built the top.
+8 threads. The partition was built first, with ``make pp-views`` started on
+commit 138f8b4 while the allocator's entry pause was still being written.
+Two commits that changed only the ECO stage (a51eccc, 9991279) were pulled
+into the clone before the partition reached that stage. ``make signoff``
+then started on f739c90 and rebuilt no partition stage, because every
+partition stage's inputs hash the same there (the synthesized partition is
+byte-identical, since the pause is in the top).
 
 Partition
 ~~~~~~~~~
