@@ -2271,6 +2271,12 @@ module group_switch_tb;
       heads_between(continuing_port, output_port, leave + 1, leave + RESUME_CYCLES, heads);
       if (heads.size() == 0) begin
         fail($sformatf("%s: continuing packets did not resume within %0d cycles", name, RESUME_CYCLES));
+      end else begin
+        $display("%s: continuing packets resumed %0d cycles after it", name, heads[0] - leave);
+        if (heads[0] - leave < ENTRY_IDLE_LIMIT - 1) begin
+          fail($sformatf("%s: continuing packets resumed %0d cycles after it, before %0d idle cycles ended the pause",
+                         name, heads[0] - leave, ENTRY_IDLE_LIMIT));
+        end
       end
     end else begin
       // The region never shows 10 free flits. Each pause ends 64 cycles after its last credit,
@@ -2306,13 +2312,20 @@ module group_switch_tb;
   endtask
 
   task automatic test_starvation();
+    int ring_outputs [4] = '{2, 3, 4, 5};
+    int entering_ports [4] = '{0, 1, 6, 7};
+
     bring_up();
     for (int port = 2; port <= 5; port++) begin
       post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
     end
     wait_posted();
-    starve_case(0, 3, 2, 1, 1'b1);
-    starve_case(6, 4, 5, 3, 1'b1);
+
+    // Every ring output and escape region, entered from a terminal or global port
+    foreach (ring_outputs[index]) begin
+      starve_case(entering_ports[index], ring_outputs[index] ^ 1, ring_outputs[index], 1, 1'b1);
+      starve_case(entering_ports[(index + 1) % 4], ring_outputs[index] ^ 1, ring_outputs[index], 3, 1'b1);
+    end
     starve_case(1, 2, 3, 1, 1'b0);
     final_checks();
   endtask
