@@ -138,3 +138,44 @@ partition, each with its reason above. None of them changes a port that the
 specification defines, so no test was added for them. With the ``starvation``
 entry in the list, the check stopped before drawing anything while the
 allocator had no entry pause.
+
+Fifth run, with the entry pause
+-------------------------------
+
+With the entry pause in the allocator and the ``starvation`` entry back in the
+list, the same ``group_switch`` command on commit c8dc426 passed, with four
+survivors in control logic and three over all modules::
+
+    PASS  mutants  all: 90 % (at least 85), 27 of 30 caught
+                   control: 80 % (at least 70), 16 of 20 caught
+
+Two of the control survivors were in the entry pause, on outputs and regions
+that the ``starvation`` run did not use:
+
+- 94, the idle count compare of ``local_b1``'s VC1 region inverted, so that a
+  pause ends in the first cycle without a waiting request, not after 8.
+- 95, the wait count compare of ``local_a1``'s VC3 region stuck at 1, so that
+  a pause begins as soon as a request waits, not after 32 cycles.
+
+The run now has an entering packet on every ring output and escape region,
+and it also checks that continuing traffic resumes at least 7 cycles after
+the entering packet, which only the 8-cycle idle rule gives
+(``tb/README.rst``). On the RTL every case resumes after 10 cycles and the
+entering packet leaves 56 to 63 cycles after it arrived.
+
+The other survivors keep the reasons given above, after a new reading of
+``doc/interface.rst``:
+
+- 97 (the earlier 95), ``capture_q`` stuck at 1 in the AHB-Lite slave, so
+  that the ``TABLE_CMD`` index follows ``ahb_hwdata`` in every cycle. The
+  index is used inside the data phase of the write, where AHB-Lite keeps
+  ``ahb_hwdata`` stable through the wait states, so only a master that breaks
+  the protocol can see it.
+- 106 (the earlier 103), the reset term of a crossbar output clock gate
+  inverted. It changes only ``tx_head``, ``tx_tail``, ``tx_vc`` and
+  ``tx_data`` of ``local_b1`` while ``tx_valid`` is low, where the
+  specification leaves them open.
+- 25 (the earlier 24), the VC3 room flag of ``local_b0``'s input queue in
+  the cycle in which a slot is both freed and taken. The specification does
+  not state in which cycle a freed slot counts as room.
+- 5 and 11, equivalent at the ports as described above.
