@@ -163,6 +163,17 @@ the entering packet, which only the 8-cycle idle rule gives
 (``tb/README.rst``). On the RTL every case resumes after 10 cycles and the
 entering packet leaves 56 to 63 cycles after it arrived.
 
+The same command on commit 1bd842e (``-j 4``) passed, and 94 and 95 are no
+longer among the survivors::
+
+    PASS  bench     15 of 15 items passed, 402 s
+    PASS  mutants   2 of 2 items passed, 1094 s
+      survivors: 5, 11, 25 (all), 97, 106 (control)
+
+The tool's notes give 90 % and 80 % for the design's own twelve runs, which
+do not include ``starvation``, so the two new catches come from the extra
+entry. The bench time grew by less than a second, and no entry was added.
+
 The other survivors keep the reasons given above, after a new reading of
 ``doc/interface.rst``:
 
