@@ -188,6 +188,28 @@ the tree and its repair.
      - 0
      - 20,699 / 2,776
      - ``signoff.rst``
+   * - clock-1
+     - 138f8b4
+     - ``group_switch``
+     - global route (detailed route killed for memory)
+     - -12.7
+     - -100.5
+     - not run
+     - 0
+     - not run
+     - not counted
+     - ``top_clock_layers.rst``
+   * - signoff-4
+     - 138f8b4 to f739c90, sign-off at 6f01b2f
+     - ``port_pair``
+     - GDS, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 26,177 / 3,643
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
