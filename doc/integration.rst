@@ -18,7 +18,7 @@ Outline and pins
 The four ``port_pair`` copies sit in two rows against the north and south
 edges, 1.296 um in, with a 70 um strip between the rows for the crossbar,
 the allocator and the two route tables, and a 12 um channel between west
-and east (``doc/images/group_switch_place.png``). Each link port is placed
+and east (``doc/images/group_switch_routed.png``). Each link port is placed
 on the die edge exactly opposite the partition pin that it is wired to, so
 its pins follow the partition's own order. In ``u_pair_term`` and ``u_pair_global`` each port's pins run from
 west to east as ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``,
