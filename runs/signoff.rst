@@ -71,6 +71,80 @@ command then ran once more on the same partition databases at commit
 The partition's stages took 58 minutes in detailed routing and 29 in the
 ECO, out of about two hours.
 
+Top
+~~~
+
+The top was synthesized with the entry pause (20,215 cells against 18,727
+before it) and built on the partition's views. Its tree stage removed the
+builder's repeater behind the tap and balanced on placement estimates::
+
+    clock: repeater wire11667 removed, 2 loads on the tap
+    clock: top registers at 408.6 ps
+    clock: u_pair_global/clk at 206.9 ps, its registers at 411.2 ps
+    clock: u_pair_term/clk at 218.0 ps, its registers at 422.3 ps
+
+Detailed routing took 65 minutes (19.7 GB) and ended with no marker. On the
+extracted routed top the registers were 47 ps later than the tree had
+estimated, less than signoff-3's 65 ps but not gone, and the routing ECO
+balanced the partitions to them before repairing::
+
+    5_3_before_eco: setup -50.061066603407085 hold -1.7784940258291653 slew 29 cap 0 fanout 0
+    5_3_eco clock: top registers 455.4 ps, latest partition registers 432.8 ps
+    5_3_eco clock: u_pair_global registers at 466.0 ps, top registers at 455.4 ps
+    5_3_eco clock: u_pair_term registers at 468.2 ps, top registers at 455.4 ps
+    5_3_eco clock: 10 delay buffers added
+    5_3_eco: 413 cells new, resized or moved (52 added, 0 removed)
+
+Repair then fixed 44 slew violations and took setup to +0.1 ps (379 cells
+resized, 286 of them threshold swaps) and hold to +5.0 ps (21 buffers), on
+its estimate of the changed nets. 1,136 nets were routed again, the router
+ended at 0 markers, and the stage took 41 minutes. The final stage read -68.3 ps at SS, at AHB-Lite
+write data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, OpenROAD on the partition's SS view (ps)
+     - signoff-3
+     - signoff-4
+   * - tree built and repaired
+     - -4.5
+     - -9.1
+   * - global route, before repair
+     - -120.5
+     - -125.0
+   * - global route, repaired
+     - -55.3
+     - -25.7
+   * - routed, extracted, before the ECO
+     - not measured
+     - -50.1
+   * - final, extracted
+     - -53.3
+     - -68.3
+
+The command on the routed top (commit bf15d74, the same databases, with
+``--record``) is summarized below. Its setup and hold misses are all at the
+AHB-Lite inputs. The worst setup path carries two ``HB4xp67`` hold buffers,
+168 and 123 ps at SS, which hold repair added for the FF corner; with the
+500 ps input budget and the 5% derate on both sides of about 450 ps of
+insertion, the path has about 380 ps at SS, and the hold buffers alone take
+290 of it::
+
+    ahb_hwdata[3] (in)               1011.9
+    hold12509/Y (HB4xp67_ASAP7_75t_R) 1179.9
+    input48/Y (BUFx2_ASAP7_75t_R)     1261.0
+    hold12422/Y (HB4xp67_ASAP7_75t_R) 1383.6
+    u_regs.command_index[3]_reg/D     1441.5   slack -68.3
+
+The fix is to bound hold repair on those inputs by their setup slack at SS
+and to move the AHB-Lite registers nearer the mean arrival so that
+both checks have room; neither was tried in this run.
+
+{TOPCOMMAND}
+
+{OWNCHECKS}
+
 Allocator pins at the centre (signoff-3)
 ----------------------------------------
 
