@@ -141,9 +141,88 @@ The fix is to bound hold repair on those inputs by their setup slack at SS
 and to move the AHB-Lite registers nearer the mean arrival so that
 both checks have room; neither was tried in this run.
 
-{TOPCOMMAND}
+The command's run on the top inside ``make signoff`` (f739c90) ended::
 
-{OWNCHECKS}
+    SIGNOFF FAIL group_switch (not signed off): 23 passed; failed: slack, clocks, levels; open: ir, electrical
+
+Its failures, with their causes:
+
+* ``slack``: setup -63.9 ps at SS (173 endpoints, all AHB-Lite inputs) and
+  hold -4.9 ps at FF (4 endpoints, AHB-Lite inputs), both in
+  ``signoff/pending``. The two TT hold rows of the pending list no longer
+  failed and were removed.
+* ``clocks``: only the two TT clock-pin slew rows of the pending list,
+  which no longer failed (the register moved off the upper net in the tree
+  stage). Port-register skew passes.
+* ``electrical``: 5 pins over 320 ps, worst 335 ps (37 pins and 400 ps in
+  signoff-3), and the ``tool:`` item ``port_buffers``.
+* ``ir``: 4.30% (VDD) and 4.15% (VSS) at the four one-node partition loads;
+  every other node is within 0.48% and 0.47% (``ir_partition_nodes.rst``).
+* ``levels``: the partition's first report, which had failed as described
+  above. The second report replaced it in the build's sign-off folder.
+
+The top is 63,274 um2 (goal 63,600), 22,465 cells routed, 184 mW at the
+command's corner. A second run of the command on the same databases with
+the corrected pending list and ``--record`` was started at commit bf15d74
+and had not finished when these records were written, so
+``runs/signoff.csv`` holds the partition's recorded figures and the top's
+from signoff-3.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ended with ``signoff: 9 passed, 6 failed``. Two of its own
+checks (``flat_timing``, ``clock_report``) failed because a manual start of
+the same flat sessions ran beside them and the two makes moved each other's
+session files. Both were run again alone on the same databases, with the
+figures below. The reset X-check failed on f739c90 because Icarus could not
+compile the arbiter's new concurrent assertion; it passes from 3d9b24d on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - signoff-3
+     - signoff-4
+   * - flat setup at SS, func
+     - -50.3 ps (allocator loop, ``ahb_hrdata``)
+     - -66.4 ps, 90 endpoints (AHB-Lite inputs)
+   * - flat hold at FF, func
+     - -69.4 ps, 100 endpoints
+     - -3.5 ps, 3 endpoints
+   * - insertion, every sink (595 ps)
+     - 544.5 ps SS
+     - 495.6 ps SS, 340.3 ps FF
+   * - skew, every sink (100 ps)
+     - 135.0 ps SS, 118.2 ps FF
+     - 76.3 ps SS, 73.2 ps FF
+   * - published latency against flat (20 ps)
+     - +2.3 ps SS
+     - +2.5 ps SS, +0.7 ps FF
+   * - clock-pin slew on every tree pin (80 ps)
+     - 122.4 ps, a top crossbar gate's branch
+     - 101.0 ps SS, a partition input-stage gate's branch
+   * - scan flush
+     - 36 chains
+     - 36 chains, 22,212 bits
+   * - hold buffers (10%)
+     - 3.86%
+     - 3.80%
+   * - SLVT (32%)
+     - 1.71%
+     - 1.69%
+   * - IR summed (3%)
+     - 1.00% VSS
+     - 1.24% VSS, 0.91% VDD
+
+The flat clock report and latency match are ``clock_report_signoff-4.rst``
+and ``clock_latency_signoff-4.rst``. The top registers spread over 63.8 ps at
+SS (419.3 to 483.1 ps) and set the skew; the partitions sit at 452 to 464 ps
+mean.
+
+What was not run: the hand-off views and their read-back on signoff-4, and
+the timing model against flat on signoff-4 (the integration notes keep
+signoff-3's comparison and say so).
 
 Allocator pins at the centre (signoff-3)
 ----------------------------------------
