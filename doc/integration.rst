@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The group switch tile is a hard block of 354.996 x 178.470 um in the ASAP7
+The group switch tile is a hard block of 352.404 x 179.550 um in the ASAP7
 kit. It routes on M2 to M7 and publishes its supplies on M7, with nothing
 above M7. It has one clock, a synchronous reset, eight link ports on the
 north and south edges, and an AHB-Lite configuration port and the scan ports
@@ -20,8 +20,11 @@ edges, 1.296 um in, with a 70 um strip between the rows for the crossbar,
 the allocator and the two route tables, and a 12 um channel between west
 and east (``doc/images/group_switch_routed.png``). Each link port is placed
 on the die edge exactly opposite the partition pin that it is wired to, so
-its pins follow the partition's own order. In ``u_pair_term`` and ``u_pair_global`` each port's pins run from
-west to east as ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``,
+its pins follow the partition's own order. The die and the pin positions
+are those of signoff-4's routed top. Its partition came out narrower and
+taller than in signoff-3 (168.912 x 53.460 um), which moved every pin. In
+``u_pair_term`` and ``u_pair_global`` each port's pins run from west to east
+as ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``,
 ``rx_data[0:127]``, ``tx_credit``, ``tx_credit_vc``, ``tx_ready``,
 ``rx_credit``, ``rx_credit_vc``, ``rx_ready``, ``tx_valid``, ``tx_vc``,
 ``tx_head``, ``tx_tail`` and ``tx_data[0:127]``, and the mirrored
@@ -40,22 +43,22 @@ routed DEF gives every position.
    * - North
      - ``global0_*`` (274)
      - M5
-     - x 2.460 to 85.260
+     - x 2.460 to 84.588
      - 0.288 at least
    * - North
      - ``global1_*`` (274)
      - M5
-     - x 87.564 to 170.364
+     - x 86.892 to 169.068
      - 0.288 at least
    * - North
      - ``local_a1_*`` (274)
      - M5
-     - x 184.620 to 267.420
+     - x 183.324 to 265.500
      - 0.288 at least
    * - North
      - ``local_a0_*`` (274)
      - M5
-     - x 269.724 to 352.524
+     - x 267.804 to 349.932
      - 0.288 at least
    * - South
      - ``term0_*``, ``term1_*``, ``local_b1_*``, ``local_b0_*`` (274 each)
@@ -65,22 +68,22 @@ routed DEF gives every position.
    * - West
      - ``clk``
      - M4
-     - y 64.476
+     - y 65.004
      -
    * - West
      - ``ahb_*`` (97)
      - M4
-     - y 64.764 to 92.412
+     - y 65.292 to 92.940
      - 0.288
    * - West
      - ``rst_n``
      - M4
-     - y 92.700
+     - y 93.228
      -
    * - West
      - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - M4
-     - y 92.988 to 113.724
+     - y 93.516 to 114.252
      - 0.288
    * - Top
      - ``VDD``, ``VSS``
