@@ -371,12 +371,13 @@ stage, and a chain of odd length delivers its input inverted.
      - 488
      - ``scan_chains_port_pair.txt``
    * - 32 to 35
-     - 504
+     - 552
      - ``scan_chains_group_switch.txt``
 
 The order files go out in ``build/handoff`` with the netlists they belong
-to. ``runs/scan_chains_*.txt`` are the copies from run signoff-1, with the
-same lengths but an older order.
+to. The lengths above are signoff-4's, and the top's chains had 504 flops
+in signoff-3. ``runs/scan_chains_*.txt`` are the copies from run signoff-1,
+with an older order and the top's old length.
 
 Link rules for a neighbour
 --------------------------
