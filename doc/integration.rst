@@ -236,7 +236,8 @@ Timing views against flat
 
 The die will time the tile on the partition's Liberty and the top's netlist.
 ``runs/model_compare_signoff-3.rst`` times the top's worst crossing paths on
-those views and again flat (``make model-compare``), at SS and FF. On setup
+those views and again flat (``make model-compare``), at SS and FF. The
+comparison was not run on signoff-4, so its figures are signoff-3's. On setup
 the model is pessimistic by 5 to 37 ps on the paths out of the partitions
 (requests and events), but optimistic by 26 to 43 ps on the route-table read
 data into the partitions' ``lookup_entry`` pins. On hold it is optimistic
@@ -424,7 +425,7 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``port_pair_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the partition's timing model, one session a corner, from constraints
        without drivers; ``port_pair_clock_CORNER.txt`` holds its published
-       clock latency (207.2 ps at SS, 141.0 ps at FF)
+       clock latency (204.3 ps at SS, 138.9 ps at FF)
    * - ``port_pair.v``, ``group_switch.v``
      - the routed netlists with scan stitched
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -439,13 +440,14 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-Read back from ``build/handoff`` alone (``make handoff-readback``), the
-views give the sign-off figures of both levels in ``func``. In ``shift``
-they differ from the sign-off figures by 1.2 to 15.1 ps
-(``runs/handoff_signoff-3.rst``). OpenSTA passes no clock through a clock
-gate whose ``SE`` is held at 1, so a die that times ``shift`` must hold
-``SE`` at 0 on the tile's clock gates (as ``checks/flat_timing.tcl`` does),
-or the registers behind them go untimed.
+Read back from ``build/handoff`` alone (``make handoff-readback``),
+signoff-3's views gave the sign-off figures of both levels in ``func``. In
+``shift`` they differed from the sign-off figures by 1.2 to 15.1 ps
+(``runs/handoff_signoff-3.rst``). The read-back was not run on signoff-4.
+OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
+a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
+(as ``checks/flat_timing.tcl`` does), or the registers behind them go
+untimed.
 
 Open items
 ----------
