@@ -8,9 +8,10 @@ north and south edges, and an AHB-Lite configuration port and the scan ports
 at mid-west. These notes give what the fabric die must provide and what it
 can rely on. The signals and registers are specified in :doc:`interface`.
 
-Every figure here is from run signoff-3 (``runs/signoff.rst``), which is not
-signed off. The release run replaces them. A figure marked *estimate* rests
-on the partition's abstract or on the SRAMs' typical-only models.
+Every figure here is from run signoff-4 (``runs/signoff.rst``), which is not
+signed off, unless it is marked as signoff-3's because signoff-4 did not
+measure it again. The release run replaces them. A figure marked *estimate*
+rests on the partition's abstract or on the SRAMs' typical-only models.
 
 Outline and pins
 ----------------
@@ -101,7 +102,10 @@ Clock
 mid-west, runs along a trunk to a tap at the die centre and from there to the
 four partition clock pins and the top's own tree. The figures below are the
 flat arrival of the rising edge at each sink from the ``clk`` pin, with
-extracted parasitics (``doc/clock_report.rst``).
+extracted parasitics (``doc/clock_report.rst``). They are signoff-3's,
+because the flat sessions in signoff-4's build stopped without figures.
+``signoff/pending`` gives signoff-4's skew over all sinks as 76.3 ps at SS
+and 73.2 ps at FF.
 
 .. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
@@ -150,13 +154,15 @@ extracted parasitics (``doc/clock_report.rst``).
      - 388.9
      - 118.2
 
-Every sink is within the specification's 595 ps, but the skew over all sinks
-is over its 100 ps at both corners, because the top's registers arrive about
+In signoff-3 every sink was within the specification's 595 ps, but the skew
+over all sinks was over its 100 ps at both corners, because the top's
+registers arrive about
 65 ps and the route tables about 105 ps after the partitions' registers
 (``signoff/pending``).
 
 The link ports carry no skew budget against the neighbours, so the die must
-align our mean sink arrival with theirs. The port budgets below count from
+align our mean sink arrival with theirs. The offsets below use signoff-3's
+means. The port budgets below count from
 the register nearest our mean, 436.8 ps at SS. With the neighbouring tiles
 and PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
 ``clk`` to our pin 595 - 436.8 = 158.2 ps later than to the neighbours' clock
@@ -225,11 +231,14 @@ our mean clock edge, and that the neighbour holds for itself against our
 outputs, which change no earlier than that edge.
 
 The top's own sign-off ran on the partition's timing model (*estimate*) and
-missed AHB-Lite setup by 65.4 ps at SS and hold by 23.0 ps at FF. Timed flat,
-the worst setup is -50.3 ps, in the allocator's own loop and then at
+missed AHB-Lite setup by 63.9 ps at SS and hold by 4.9 ps at FF in signoff-4.
+In signoff-3, timed flat, the worst setup was -50.3 ps, in the allocator's
+own loop and then at
 ``ahb_hrdata``, and the worst hold -69.4 ps at FF, at the AHB-Lite inputs into
-``u_regs``, whose registers arrive late (see above). The link ports' own
-slack was not looked at separately in this run.
+``u_regs``, whose registers arrive late (see above). ``signoff/pending``
+gives signoff-4's flat figures as -66.4 ps setup at SS and -3.5 ps hold at
+FF, both at AHB-Lite inputs. The link ports' own slack was not looked at
+separately.
 
 Timing views against flat
 -------------------------
@@ -272,15 +281,17 @@ coarser, the tile's drop must be checked again.
    * - Static IR-drop limit per rail at SS
      - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
    * - Drop inside a partition
-     - 0.48% (VDD), 0.52% (VSS)
+     - 0.43% (VDD), 0.77% (VSS)
    * - Drop of the top's own grid (*estimate*)
-     - 0.46% (VDD), 0.47% (VSS)
-   * - Summed
-     - 0.94% (VDD), 1.00% (VSS)
+     - 0.48% (VDD), 0.47% (VSS)
+   * - Summed (``make check-ir-sum``)
+     - 0.91% (VDD), 1.24% (VSS)
 
 The top's figure is read from the node voltages of the sign-off command's
 analysis without the four partition nodes, because the command puts each
-partition's whole current on one node (4.31% there). The die's drop up to the
+partition's whole current on one node (4.30% there). The power and current
+rows are signoff-3's, since the top's sign-off run had not reported its
+power when these notes were written. The die's drop up to the
 landing points is not part of the 3%.
 
 Reset
@@ -452,7 +463,7 @@ untimed.
 Open items
 ----------
 
-These are open in signoff-3 and listed in ``signoff/pending``:
+These are open in signoff-4 and listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -461,30 +472,13 @@ These are open in signoff-3 and listed in ``signoff/pending``:
    * - Item
      - Figure
      - Cause
-   * - Flat skew over all sinks
-     - 135.0 ps at SS, 118.2 ps at FF (100 ps)
-     - the top's routed tree is 65 ps later than the estimate that it was
-       balanced on
    * - AHB-Lite setup and hold
-     - -65.4 and -23.0 ps on the views, -50.3 and -69.4 ps flat
-     - the same late top tree
-   * - Route-table address hold at FF, flat
-     - -17.1 ps from ``lookup_dest`` (``runs/model_compare_signoff-3.rst``),
-       within the flat hold item
-     - the route tables' clock is about 95 ps after the partitions' at FF;
-       the views show +30.5 ps
-   * - Clock-pin slew
-     - 122.4 ps at SS (80 ps), 69.5 ps at TT at one top register (60 ps)
-     - a buffer below a crossbar clock gate, and a register on an upper
-       net of the top's tree
+     - -63.9 and -4.9 ps on the views, -66.4 and -3.5 ps flat
+     - hold buffers from repair on every AHB-Lite input take the setup
+       budget, and the routed wires took about 10 ps off the hold margin
+   * - Clock-pin slew, flat
+     - 101.0 ps at SS (80 ps)
+     - a buffer below the partition's input-stage data clock gate
    * - Crossbar output slew
-     - 37 pins up to 400 ps (320 ps)
-     - 90 to 180 um wires to the partitions' ``xbar_out`` pins
-   * - Partition setup and hold
-     - -1.5 ps at SS, -2.9 ps at FF
-     - two queue endpoints and one link input, for an ECO on the routed
-       partition
-   * - Ring-entry starvation
-     -
-     - a packet entering a ring can wait without bound; no fix in this
-       version
+     - 5 pins up to 335 ps (320 ps)
+     - pins that the routing ECO's repair left within its 5% margin
