@@ -1,19 +1,19 @@
 name,figure,value
 group_switch,bench_head_latency_cycles,11
 group_switch,bench_permutation_throughput,1
-group_switch,bench_uniform_throughput,0.8024
-group_switch,cell_area_um2,2775.99
-group_switch,core_area_um2,62132.3
-group_switch,die_area_um2,63356.1
+group_switch,bench_uniform_throughput,0.7924
+group_switch,cell_area_um2,3020.09
+group_switch,core_area_um2,62053.2
+group_switch,die_area_um2,63274.1
 group_switch,excepted_endpoints,0
 group_switch,exceptions,1
-group_switch,hold_slack_ns,-0.022971
+group_switch,hold_slack_ns,-0.004883
 group_switch,period_ns,1
-group_switch,power_mw,183.741
-group_switch,setup_slack_ns,-0.065402
-group_switch,synth_cells,18667
-group_switch,timed_endpoints,15526
-group_switch,wire_length_um,511119
+group_switch,power_mw,184.152
+group_switch,setup_slack_ns,-0.06393
+group_switch,synth_cells,20215
+group_switch,timed_endpoints,16294
+group_switch,wire_length_um,529618
 port_pair,bench_head_latency_cycles,11
 port_pair,bench_permutation_throughput,1
 port_pair,bench_uniform_throughput,0.7924
