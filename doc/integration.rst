@@ -102,10 +102,7 @@ Clock
 mid-west, runs along a trunk to a tap at the die centre and from there to the
 four partition clock pins and the top's own tree. The figures below are the
 flat arrival of the rising edge at each sink from the ``clk`` pin, with
-extracted parasitics (``doc/clock_report.rst``). They are signoff-3's,
-because the flat sessions in signoff-4's build stopped without figures.
-``signoff/pending`` gives signoff-4's skew over all sinks as 76.3 ps at SS
-and 73.2 ps at FF.
+extracted parasitics (``doc/clock_report.rst``), from signoff-4.
 
 .. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
@@ -119,62 +116,59 @@ and 73.2 ps at FF.
      - FF max
      - FF skew
    * - Registers of each partition copy
-     - 427.0 to 431.7
-     - 454.6
-     - 40.5
-     - 285.0 to 287.0
-     - 307.8
-     - 35.2
+     - 452.1 to 463.9
+     - 483.1
+     - 29.9
+     - 296.8 to 307.2
+     - 321.7
+     - 23.7
    * - Queue SRAMs of each copy (*estimate*)
-     - 439.4 to 444.1
-     - 455.7
-     - 17.3
-     - 294.3 to 296.2
-     - 309.7
-     - 20.2
+     - 459.4 to 471.1
+     - 472.6
+     - 5.1
+     - 300.9 to 311.3
+     - 312.5
+     - 3.7
    * - Top registers
-     - 494.5
-     - 523.9
-     - 57.2
-     - 343.8
-     - 374.0
-     - 53.8
+     - 453.4
+     - 483.1
+     - 63.8
+     - 302.3
+     - 330.2
+     - 63.2
    * - Route tables (*estimate*)
-     - 535.8
-     - 544.5
-     - 17.4
-     - 380.9
-     - 388.9
-     - 16.1
-   * - All 17,646 sinks (*estimate* for max and skew)
-     - 436.8
-     - 544.5
-     - 135.0
-     - 292.6
-     - 388.9
-     - 118.2
+     - 492.9
+     - 495.6
+     - 5.3
+     - 339.2
+     - 340.3
+     - 2.1
+   * - All 17,838 sinks (*estimate* for max and skew)
+     - 457.5
+     - 495.6
+     - 76.3
+     - 302.1
+     - 340.3
+     - 73.2
 
-In signoff-3 every sink was within the specification's 595 ps, but the skew
-over all sinks was over its 100 ps at both corners, because the top's
-registers arrive about
-65 ps and the route tables about 105 ps after the partitions' registers
-(``signoff/pending``).
+Every sink is within the specification's 595 ps and the skew over all sinks
+within its 100 ps at both corners. The top's registers are centred on the
+partitions' now, because the routing ECO balanced the branches on the
+extracted tree, and their own spread (63.8 ps) sets the skew.
 
 The link ports carry no skew budget against the neighbours, so the die must
-align our mean sink arrival with theirs. The offsets below use signoff-3's
-means. The port budgets below count from
-the register nearest our mean, 436.8 ps at SS. With the neighbouring tiles
-and PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 436.8 = 158.2 ps later than to the neighbours' clock
-pins. At FF our mean is 292.6 ps, and the die's offset there must equal the
-neighbours' FF mean less 292.6 ps. The link registers sit in the partitions,
-whose registers are 5 to 10 ps before our mean at SS, and the AHB-Lite
-registers in the top, whose registers are about 58 ps after it.
+align our mean sink arrival with theirs. The port budgets count from the
+register nearest our mean, 457.5 ps at SS. With the neighbouring tiles and
+PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
+``clk`` to our pin 595 - 457.5 = 137.5 ps later than to the neighbours' clock
+pins. At FF our mean is 302.1 ps, and the die's offset there must equal the
+neighbours' FF mean less 302.1 ps. The link registers sit in the partitions,
+whose register means lie 5.4 ps before to 6.4 ps after our mean at SS.
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(494.5 ps at SS), 58 ps after the flat mean. A die that times the tile on
+(453.4 ps at SS in signoff-4), 4 ps before the flat mean. A die that times the tile on
 the views must move the budgets' reference to the flat mean.
 
 Port budgets
