@@ -210,6 +210,17 @@ the tree and its repair.
      - 0
      - 26,177 / 3,643
      - ``signoff.rst``
+   * - signoff-4
+     - f739c90
+     - ``group_switch``
+     - GDS, sign-off FAIL (slack, clocks, levels)
+     - -63.9
+     - -3,142
+     - -4.9
+     - 0
+     - 0
+     - 22,465 / 3,020
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
