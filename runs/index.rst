@@ -199,6 +199,39 @@ the tree and its repair.
      - not run
      - not counted
      - ``top_clock_layers.rst``
+   * - clock-2
+     - 96030c1 (tree script)
+     - ``group_switch``
+     - tree only, on clock-1's placement
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``top_clock_layers.rst``
+   * - eco-2
+     - 9991279 (ECO without the hold fallback)
+     - ``port_pair``
+     - routing ECO on signoff-3's routed partition
+     - +11.7 (repair estimate)
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - not counted
+     - ``eco_trials.rst``
+   * - eco-3
+     - 96030c1
+     - ``group_switch``
+     - routing ECO on signoff-3's routed top, stopped in routing
+     - +0.0 (repair estimate)
+     - -8.2 (start)
+     - not measured
+     - 0
+     - 1,515 after the 0th pass
+     - not counted
+     - ``eco_trials.rst``
    * - signoff-4
      - 138f8b4 to f739c90, sign-off at 6f01b2f
      - ``port_pair``
