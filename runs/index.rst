@@ -226,7 +226,7 @@ the tree and its repair.
      - ``group_switch``
      - routing ECO on signoff-3's routed top, stopped in routing
      - +0.0 (repair estimate)
-     - -8.2 (start)
+     - not measured
      - not measured
      - 0
      - 1,515 after the 0th pass
