@@ -22,6 +22,11 @@ set start_time [clock seconds]
 
 # Parasitics from the extraction session that ran before this one
 # The kit has one set of extraction rules, so both corners read one SPEF.
+# The placement estimate goes first, so that every net which repair makes or
+# changes is estimated. Left unannotated, a hold buffer's new output net had
+# no wire at all, and the buffer was taken at 111 ps for the 168 ps that it
+# had routed (signoff-4).
+estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/5_3_before_eco.spef
 }
@@ -75,7 +80,7 @@ if {!$violations && $clock_cells == 0} {
 # Slew and capacitance first, since repair at global route judged long nets
 # on estimated wires, then setup and hold with the level's margins. The
 # small margins cover the change that rerouting the repaired nets brings.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
@@ -98,7 +103,88 @@ for {set round 1} {$round <= 4} {incr round} {
             -buffer_cell [get_name $hold_cell] -buffer_name eco_hold
     }
 }
+
+# Input ports under the level's port margin
+# One delay cell behind the port buffer serves every register that the
+# port feeds, in up to three rounds.
+if {[info exists port_hold_margin]} {
+    set port_cells 0
+    foreach port [get_ports -filter "direction == input"] {
+        set port_name [get_full_name $port]
+        if {$port_name eq "clk"} continue
+        for {set round 1} {$round <= 3} {incr round} {
+            set port_net [get_nets [[[$block findBTerm $port_name] getNet] getName]]
+            set port_loads [get_pins -of_objects $port_net -filter "direction == input"]
+            if {[llength $port_loads] != 1} break
+            set port_buffer [get_cells -of_objects $port_loads]
+            if {![get_property [get_lib_cells -of_objects $port_buffer] is_buffer]} break
+            set buffer_output [get_pins -of_objects $port_buffer -filter "direction == output"]
+            set slack [get_property $buffer_output slack_min]
+            if {$slack >= $port_hold_margin} break
+            set loads [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"]
+            set loads [lmap pin $loads {expr {[get_property $pin slack_min] < $port_hold_margin ? $pin : [continue]}}]
+            set net_name [get_full_name [get_nets -of_objects $buffer_output]]
+            puts [format "5_3_eco: %s at %.1f ps of hold, delay cell for %d loads (round %d)" \
+                $port_name $slack [llength $loads] $round]
+            insert_buffer -net $net_name -load_pins $loads -buffer_cell [get_name $hold_cell] -buffer_name eco_port_hold
+            incr port_cells
+        }
+    }
+    puts "5_3_eco: $port_cells delay cells behind input ports"
+}
 set_dont_use [get_lib_cells */HB*xp67*]
+
+# Hold buffers on failing setup paths
+# Hold repair takes a buffer's cost from the path's setup slack before the
+# buffer's own wires exist, and it backs a buffer out only when the level's
+# worst slack gets worse. In signoff-4 that left two HB4xp67 (290 ps at SS)
+# on an AHB-Lite input that had 220 ps of setup slack without them. Each hold
+# buffer on a path that now fails setup becomes the delay cell that gives it
+# the most setup slack while hold still meets the margin.
+set delay_masters {}
+foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    lappend delay_masters [[ord::get_db] findMaster $name]
+}
+set swap_hold_margin $hold_margin
+if {[info exists port_hold_margin]} {
+    set swap_hold_margin [expr {max($hold_margin, $port_hold_margin)}]
+}
+# The paths are read first, since each swap retimes the level and frees them.
+set suspects {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set output [get_full_name $pin]
+        set inst [$block findInst [string range $output 0 [expr {[string last / $output] - 1}]]]
+        if {$inst ne "NULL" && [string match HB*xp67_* [[$inst getMaster] getName]]} {
+            dict set suspects [$inst getName] $output
+        }
+    }
+}
+set swapped {}
+dict for {name output} $suspects {
+    set inst [$block findInst $name]
+    set original [$inst getMaster]
+    set best $original
+    set best_setup [get_property [get_pins $output] slack_max]
+    foreach master $delay_masters {
+        if {$master eq $original} continue
+        $inst swapMaster $master
+        set hold [get_property [get_pins $output] slack_min]
+        set setup [get_property [get_pins $output] slack_max]
+        if {$hold >= $swap_hold_margin && $setup > $best_setup} {
+            set best $master
+            set best_setup $setup
+        }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+        dict set swapped $name 1
+        puts [format "5_3_eco: %s from %s to %s, setup slack %.1f ps" $name [$original getName] \
+            [$best getName] $best_setup]
+    }
+}
+puts "5_3_eco: [dict size $swapped] hold buffers on failing setup paths swapped"
 
 # Legalize the new and resized cells only
 set locked {}

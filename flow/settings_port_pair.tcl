@@ -55,7 +55,10 @@ set setup_margin 10
 set hold_margin 10
 
 # Routing
-set clock_min_routing_layer M2
+# Clock nets route on M4 and above, where the tree's estimate (M5) holds.
+# On M2 and M3 the 16 buffers below the input stage's clock gate sat on
+# 80 um of wire and saw 101 ps of slew against the 80 ps limit (signoff-4).
+set clock_min_routing_layer M4
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set route_end_iteration 64
 set route_repair_design_args {}
