@@ -73,7 +73,7 @@ if {!$violations && $clock_cells == 0} {
     global_route -end_incremental
     file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
     puts "5_3_eco: nothing violates, 5_3_eco.odb is a copy of 5_2_route.odb"
-    return
+    exit
 }
 
 # Repair
@@ -238,7 +238,7 @@ if {[dict size $changed_cells] == 0 && $removed_cells == 0} {
     global_route -end_incremental
     file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
     puts "5_3_eco: repair changed no cell, 5_3_eco.odb is a copy of 5_2_route.odb"
-    return
+    exit
 }
 
 # Repair itself drops the wires of the nets that it changes, so those count
