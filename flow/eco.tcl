@@ -35,7 +35,7 @@ set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -mi
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
 puts "5_3_before_eco: $before"
-set violations [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
+set violations [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin ||
     [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}]
 
 proc cell_placements {block} {
@@ -72,7 +72,7 @@ if {$design eq "group_switch"} {
 if {!$violations && $clock_cells == 0} {
     global_route -end_incremental
     file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
-    puts "5_3_eco: nothing violates, 5_3_eco.odb is a copy of 5_2_route.odb"
+    puts "5_3_eco: every figure meets its margin, 5_3_eco.odb is a copy of 5_2_route.odb"
     exit
 }
 
