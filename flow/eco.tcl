@@ -273,7 +273,11 @@ foreach net [$block getNets] {
     }
 }
 puts "5_3_eco: $unrouted nets without wires after repair, wires of $rerouted more removed for rerouting"
-global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+# The incremental router reports congestion around the strip's centre as
+# soon as setup repair buffers there (116 cells at the top stopped it with
+# GRT-0116), since the routed wires around them stay. The detailed router
+# clears that, and the passes below stop on any marker it leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_3_congestion.rpt
 
 # Route
 # On a routed block the router can stop with DRT-1231 (a pin without access
