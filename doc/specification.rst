@@ -397,6 +397,12 @@ error bits, event counts, staging register and pointers, and drops every flit
 presented during it without a credit. The route tables are not reset but
 cleared afterwards.
 
+The tile has one clock domain and ``rst_n`` is its only reset. There is
+therefore no reset of one domain alone and no transfer between clocks to test
+a reset against. The testbench resets the tile in mid-traffic, at the minimum
+length from a random start state, and in each cycle of a packet's transfer on
+a link.
+
 The minimum reset length is 8 cycles low at the pin. A tile can be reset alone
 while its neighbours run, and the length must let a neighbour notice before we
 look at it again. Our ``P_rx_ready`` is low after the third edge of reset, and
