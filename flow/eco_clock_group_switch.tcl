@@ -57,18 +57,25 @@ for {set count 0} {$top_mean < $latest - $balance_tolerance} {incr count} {
     puts [format "5_3_eco clock: register tree delayed, top registers at %.1f ps" $top_mean]
 }
 
-# Each early partition gets delay buffers ahead of its branch buffer
+# Each early partition gets delay buffers ahead of its branch buffer while
+# the next one brings it nearer the top's mean. Stopping only once it was
+# within 4 ps below the mean left three partitions 8 to 14 ps late (eco-4),
+# and every request path into the allocator launches from a partition.
+# A BUFx2 ahead of the branch buffer adds 12 to 15 ps at SS (signoff-4).
 foreach name $partitions {
-    for {set count 0} {[partition_register_arrival $name] < $top_mean - $balance_tolerance} {incr count} {
+    set step 12.0
+    for {set count 0} {[partition_register_arrival $name] + $step / 2 < $top_mean} {incr count} {
         if {$count == 20} {
             error "$name is still early after 20 delay buffers"
         }
+        set before [partition_register_arrival $name]
         set branch_input [get_pins clock_branch_$name/A]
         lassign [[$block findInst clock_branch_$name] getLocation] x y
         insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
             -buffer_cell $branch_delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name eco_clock_branch
         incr clock_cells
+        set step [expr {[partition_register_arrival $name] - $before}]
     }
     puts [format "5_3_eco clock: %s registers at %.1f ps, top registers at %.1f ps" $name \
         [partition_register_arrival $name] $top_mean]

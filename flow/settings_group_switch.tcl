@@ -65,14 +65,18 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set tree_delay_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx2_ASAP7_75t_L
 set branch_tolerance 8.0
-set setup_margin 0
+# The routed allocator paths came out 33 ps slower than the routing ECO's
+# estimate after its repair (eco-4), so setup is repaired with 20 ps to spare.
+set setup_margin 20
 set hold_margin 5
 # The sign-off command times the port budgets against a reference register
 # that sat 10 ps earlier at FF than the one that the flow's two-corner
-# session picks (signoff-4). The routing ECO gives the inputs that much more
-# hold margin, by a delay cell behind the port buffer. A margin of 15 ps on
-# every path took 268 hold buffers, mostly on the crossbar's scan inputs.
-set port_hold_margin 15
+# session picks (signoff-4, eco-4), and one configuration input lost another
+# 14 ps between the ECO's estimate and its routed wires (eco-4). The routing
+# ECO gives the inputs 25 ps, by delay cells behind the port buffer. A margin
+# of 15 ps on every path took 268 hold buffers, mostly on the crossbar's
+# scan inputs.
+set port_hold_margin 25
 
 # Legalization after repair
 # Repair can put a buffer over a partition, which lies further than the
