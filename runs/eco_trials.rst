@@ -1,5 +1,5 @@
-Routing ECO stage trials (eco-2, eco-3)
-=======================================
+Routing ECO stage trials (eco-2, eco-3, eco-4)
+==============================================
 
 The routing ECO (``flow/eco.tcl``, stage ``5_3_eco``) was tried on
 signoff-3's routed databases before it ran in a full rebuild. eco-1, the
@@ -68,3 +68,82 @@ been killed for memory. So it has no result after routing. Two changes
 followed, after signoff-4 had started: threshold swaps in place keep their
 nets' wires (207 of the 335 cells here), and the hold fallback was left at
 four rounds, which ``write_q_reg`` needed in full.
+
+eco-4: the top, with estimates for repaired nets
+------------------------------------------------
+
+signoff-4's top missed setup by 63.9 ps at the command, 157 of its 173
+endpoints on partition request paths into the allocator and 14 on AHB-Lite
+inputs, and hold by 4.9 ps on four AHB-Lite inputs. The AHB-Lite setup paths
+carried two HB4xp67 each (168 ps and 123 ps at SS). One of them came from
+hold repair at global route and one from the routing ECO. The ECO read only
+the extracted SPEF, so the net behind a new buffer had no wire at all
+(OpenROAD warned ``EST-0027 no estimated parasitics``). A session on
+signoff-4's routed top showed it::
+
+    without an estimate:  0.5 fF  HB4xp67 111.0 ps  setup +20.4 ps
+    placement estimate:  14.3 fF  HB4xp67 219.8 ps  setup -142.4 ps
+    routed (signoff-4):   6.4 fF  HB4xp67 168.0 ps
+
+On signoff-4's final database, the ECO's new swap step took eight HB4xp67
+on failing setup paths to BUFx2 or HB1xp67, with 64 to 105 ps of setup left
+on the AHB-Lite paths. A second session showed why the ECO's hold repair
+missed at the command: with the same database and SPEF, the flow's
+two-corner session and a session at FF alone both time the AHB-Lite inputs
+against a reference register 7 to 17 ps later than the command's, so
+``err_q[15]`` read +4.7 ps for the flow and -4.9 ps for the command.
+
+eco-4 then ran the stage on signoff-4's routed top and partition views, at 8
+threads, beside other runs. Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Repair
+     - Result
+   * - hold margin 15 ps on every path
+     - 268 hold buffers, mostly on the crossbar's scan inputs
+     - incremental global route stopped with GRT-0116
+   * - hold margin 5 ps, without the port step
+     - 56 buffers from setup repair, 18 hold buffers
+     - GRT-0116 again
+   * - hold margin 5 ps, 15 ps at the inputs, ``-allow_congestion``
+     - 116 cells added (20 behind input ports), 159 threshold swaps in place
+     - routed: 2,748 markers after the 0th pass, 332, 220, 6, then 0, in
+       3,071 s at 21.3 GB
+
+Setup repair took the extracted -65.2 ps to +0.6 ps on its estimate. The
+command's ``slack`` and ``electrical`` checks on the third attempt's final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - signoff-4
+     - eco-4
+   * - setup, func, SS
+     - -63.9 ps, 173 endpoints
+     - -32.6 ps, 120 endpoints, all partition requests into the allocator
+   * - hold, func and shift, FF
+     - -4.9 ps, 4 endpoints
+     - -8.6 ps, 6 endpoints (``ahb_hwdata[16]`` into ``u_regs.err_q[16]``)
+   * - slew, func and shift
+     - 5 pins, 335 ps
+     - none
+   * - AHB-Lite setup
+     - -63.9 ps
+     - met
+
+Of the 120 setup endpoints, 76 start in ``u_pair_ring_b`` and 38 in
+``u_pair_term``. The branch balance had left those two partitions' registers
+14 ps after the top registers' mean (469.4 ps against 455.4 ps) and the
+other two 8 to 10 ps after it, because it added delay buffers until a
+partition was within 4 ps below the mean. The routed request paths came out
+33 ps slower than the repair's estimate, and ``ahb_hwdata[16]`` lost 14 ps
+of hold between the ECO's estimate and the routed wires on top of the
+command's earlier reference. The top therefore repairs setup with 20 ps to
+spare, gives its inputs 25 ps of hold, and the balance now stops at the
+buffer count nearest the mean. These changes were not tried before the
+signoff-5 run.
