@@ -1,5 +1,5 @@
-Routing ECO stage trials (eco-2, eco-3, eco-4)
-==============================================
+Routing ECO stage trials (eco-2 to eco-5)
+=========================================
 
 The routing ECO (``flow/eco.tcl``, stage ``5_3_eco``) was tried on
 signoff-3's routed databases before it ran in a full rebuild. eco-1, the
@@ -145,5 +145,48 @@ partition was within 4 ps below the mean. The routed request paths came out
 of hold between the ECO's estimate and the routed wires on top of the
 command's earlier reference. The top therefore repairs setup with 20 ps to
 spare, gives its inputs 25 ps of hold, and the balance now stops at the
-buffer count nearest the mean. These changes were not tried before the
-signoff-5 run.
+buffer count nearest the mean.
+
+eco-5: the top with those changes
+---------------------------------
+
+eco-5 ran the stage of commit e666e17 the same way as eco-4's third attempt,
+on signoff-4's routed top. The tree stage and global route were not run
+again, so only the ECO saw the 20 ps setup margin. The balance added four
+delay buffers instead of eight and left every partition 4 to 11 ps before
+the top registers' mean::
+
+    5_3_eco clock: u_pair_ring_a registers at 444.3 ps, top registers at 455.4 ps
+    5_3_eco clock: u_pair_ring_b registers at 450.8 ps, top registers at 455.4 ps
+    5_3_eco: 50 delay cells behind input ports
+    5_3_eco: 525 cells new, resized or moved (151 added, 0 removed, 271 threshold swaps in place)
+
+Setup repair went from -46.6 ps to +13.2 ps on its estimate (the link
+inputs of ``u_pair_global`` aside, which the top cannot change), and the
+router's markers went 3,440, 351, 272, 3, 0 in 2,955 s. The command's
+``slack`` and ``electrical`` checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - signoff-4
+     - eco-4
+     - eco-5
+   * - setup, func, SS
+     - -63.9 ps, 173 endpoints
+     - -32.6 ps, 120 endpoints
+     - -5.4 ps, 3 endpoints (``u_pair_ring_b/request_port[3]`` into the
+       allocator's input state)
+   * - hold, func and shift, FF
+     - -4.9 ps
+     - -8.6 ps
+     - +3.2 ps
+   * - slew
+     - 5 pins
+     - none
+     - none
+
+So the routed request paths still came out about 18 ps slower than the
+repair's estimate. The full flow also repairs with the 20 ps margin after
+the tree and at global route, which eco-5 did not have.
