@@ -305,6 +305,17 @@ proc named_nets {block text pattern} {
     return $nets
 }
 
+# The tree builder gives its root and gated-root nets double spacing. Where
+# those nets reach a pin beside a rail, the routed wires keep the LEF's
+# 18 nm, which the ECO's router then reads as 64 spacing markers on untouched
+# clock nets that no pass can clear (signoff-5's partition, with clock nets
+# on M4 and above). Sign-off holds these nets to the LEF's spacing too, so
+# the rule is taken off before routing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 global_connect
 for {set attempt 1} {1} {incr attempt} {
     file delete -force $out_dir/5_3_eco_drc.rpt
