@@ -254,6 +254,50 @@ the tree and its repair.
      - 0
      - 22,465 / 3,020
      - ``signoff.rst``
+   * - clock-3
+     - 2f27a7e (partition clock nets on M4 to M6)
+     - ``port_pair``
+     - global and detailed route and extraction on signoff-4's ``4_cts.odb``
+     - +9.8 (global route), +4.4 (extracted)
+     - 0
+     - +8.6 (extracted, flow)
+     - 0
+     - 0
+     - not counted
+     - ``partition_clock_layers.rst``
+   * - eco-4
+     - 2f27a7e with three attempts
+     - ``group_switch``
+     - routing ECO on signoff-4's routed top, final
+     - -32.6
+     - not measured
+     - -8.6
+     - allowed in the ECO
+     - 0
+     - not counted
+     - ``eco_trials.rst``
+   * - eco-5
+     - e666e17
+     - ``group_switch``
+     - routing ECO on signoff-4's routed top, final
+     - -5.4
+     - -14.7
+     - +3.2
+     - allowed in the ECO
+     - 0
+     - not counted
+     - ``eco_trials.rst``
+   * - signoff-5
+     - 2f27a7e to 05056cb, sign-off at d92b9c9
+     - ``port_pair``
+     - GDS, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 26,082 / 3,634
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
@@ -261,4 +305,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``handoff_signoff-3.rst`` (the hand-off views of signoff-3), ``model_compare_signoff-3.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 and eco-3, the routing ECO on signoff-3) and ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads).
+Other records: ``handoff_signoff-3.rst`` (the hand-off views of signoff-3), ``model_compare_signoff-3.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-5, the routing ECO on signoff-3's and signoff-4's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6) and ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads).

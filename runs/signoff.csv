@@ -17,15 +17,15 @@ group_switch,wire_length_um,529618
 port_pair,bench_head_latency_cycles,11
 port_pair,bench_permutation_throughput,1
 port_pair,bench_uniform_throughput,0.7924
-port_pair,cell_area_um2,3643.25
+port_pair,cell_area_um2,3633.53
 port_pair,core_area_um2,8802.35
 port_pair,die_area_um2,9030.04
 port_pair,excepted_endpoints,0
 port_pair,exceptions,1
-port_pair,hold_slack_ns,0.008214
+port_pair,hold_slack_ns,0.009255
 port_pair,period_ns,1
-port_pair,power_mw,40.8907
-port_pair,setup_slack_ns,0.015032
+port_pair,power_mw,40.8642
+port_pair,setup_slack_ns,0.01608
 port_pair,synth_cells,26803
 port_pair,timed_endpoints,17520
-port_pair,wire_length_um,179776
+port_pair,wire_length_um,179521

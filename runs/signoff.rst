@@ -1,6 +1,86 @@
 Sign-off runs
 =============
 
+Partition clocks on M4, routing ECO with estimates (signoff-5)
+--------------------------------------------------------------
+
+signoff-5 is a ``make pp-final pp-views`` from a fresh clone with an empty
+build folder, started on commit 2f27a7e at 8 threads. Four commits that
+changed only ``flow/eco.tcl`` (2c0df84, 50e715a, 0532ecc, 05056cb) were
+pulled into the clone while the partition ran, and every stage before the
+ECO hashed the same on them. The ECO stopped once, as described below, and
+ran again from its own stage on 05056cb. ``make signoff RECORD=1`` then
+started on d92b9c9, rebuilt no partition stage, and ran the command on the
+partition while the top was built.
+
+Partition
+~~~~~~~~~
+
+The partition routed in 44 minutes with its clock nets on M4 to M6
+(clock-3, ``partition_clock_layers.rst``), to 0 markers. Before the ECO its
+setup was +4.4 ps and hold +8.6 ps on the flow's extraction, so the ECO,
+which now repairs to the level's 10 ps margins, resized one cell and added
+one. Its first detailed route stopped twice::
+
+    [ERROR DRT-1231] Pin xbar_in\[100\]_reg/SI does not have access point
+    5_3_eco: _00234_ is routed afresh (attempt 1)
+    ...
+    [INFO DRT-0199]   Number of violations = 64.
+    Error: eco.tcl, 341 detailed_route left DRC markers that rerouting cannot clear (attempt 3)
+
+The 64 markers were all ``Metal Spacing`` on M1 and M2 between the tree's
+root and gated-root nets (``clk``, ``clknet_0_*``, ``u_port*.*.data_clk``)
+and the rails or a neighbour. Those nets carry the tree builder's
+double-spacing rule, and the routed pin-access shapes keep the LEF's 18 nm,
+so no pass could clear them. The ECO now takes that rule off before it
+routes (the command's ``routing`` check holds those nets to the LEF's
+spacing anyway). A trial of that on the same routed database went from 20
+markers to 0 in two passes, and the stage then ran in 872 s with the same
+result byte for byte.
+
+The command gave SIGNOFF PASS, 27 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (partition)
+     - signoff-4
+     - signoff-5
+   * - setup, worst mode and corner
+     - +15.0 ps
+     - +16.1 ps
+   * - hold
+     - +8.2 ps
+     - +9.3 ps
+   * - clock latency at SS (command)
+     - 237.8 ps
+     - 233.4 ps
+   * - clock skew, port skew
+     - 29.9 ps, 19.3 ps
+     - 26.4 ps, 17.7 ps
+   * - utilization
+     - 54.7%
+     - 54.6%
+   * - placed cells, cell area
+     - 26,177, 3,643.3 um2
+     - 26,082, 3,633.5 um2
+   * - IR drop
+     - 0.77%
+     - 0.77%
+   * - worst clock-buffer input slew, SS, partition alone (flow's extraction)
+     - 100.9 ps
+     - 70.0 ps
+
+Top
+~~~
+
+The top was started on the new partition views, but the run was stopped
+in the top's tree stage when the session's time ran out, so signoff-5 has
+no top, flat or own-check result. The routing ECO's changes for the top were
+tried on signoff-4's routed top instead (eco-4 and eco-5 in
+``eco_trials.rst``): the command's setup went from -63.9 ps to -5.4 ps on
+three endpoints, hold from -4.9 ps to +3.2 ps, and the slew misses went.
+
 Entry pause, tree on extraction and routing ECO (signoff-4)
 -----------------------------------------------------------
 
