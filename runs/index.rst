@@ -298,6 +298,17 @@ the tree and its repair.
      - 0
      - 26,082 / 3,634
      - ``signoff.rst``
+   * - signoff-5
+     - d92b9c9
+     - ``group_switch``
+     - global route (stopped in detailed route)
+     - -1.6 (global route)
+     - -1.8
+     - -39.2 (global route)
+     - 0
+     - not run
+     - not counted
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline

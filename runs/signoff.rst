@@ -74,12 +74,51 @@ The command gave SIGNOFF PASS, 27 checks:
 Top
 ~~~
 
-The top was started on the new partition views, but the run was stopped
-in the top's tree stage when the session's time ran out, so signoff-5 has
-no top, flat or own-check result. The routing ECO's changes for the top were
-tried on signoff-4's routed top instead (eco-4 and eco-5 in
-``eco_trials.rst``): the command's setup went from -63.9 ps to -5.4 ps on
-three endpoints, hold from -4.9 ps to +3.2 ps, and the slew misses went.
+The top was built on the new partition views with the 20 ps setup margin,
+and the run was stopped in the top's detailed route when the session's time
+ran out, so signoff-5 has no routed top, flat or own-check result. Up to
+global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, flow's estimate)
+     - signoff-4
+     - signoff-5
+   * - setup before and after the tree's repair
+     - -55.3 ps, -9.1 ps
+     - -39.2 ps, -5.1 ps
+   * - setup at global route, before and after repair
+     - -125.0 ps, -25.7 ps (TNS -161.1 ps)
+     - -124.0 ps, -1.6 ps (TNS -1.8 ps)
+   * - worst setup paths after repair
+     - link inputs of ``u_pair_global``
+     - route-table read data into ``u_pair_ring_a``, a link input
+   * - hold at FF after global route's repair
+     - +5.1 ps
+     - -39.2 ps (TNS -138.5 ps) at ``u_regs.write_q_reg``
+   * - global-route overflow
+     - 0
+     - 0
+
+The allocator's request paths no longer lead at global route. Hold did:
+repair found 295 endpoints after the tree and 213 at global route and added
+no buffer. A session on the global route shows why. The command's port
+budgets count from the register nearest the mean arrival, which is now
+``u_regs.stage_hi_q[14]`` behind the configuration block's stage clock gate.
+At FF it is clocked 107 ps before ``u_regs.write_q_reg``, and at SS 7 ps
+after it, because ``delaybuf_1_clk`` ahead of the register tree drives a
+long M4 wire whose delay (60.2 ps at FF, 68.0 ps at SS) hardly scales with
+the corner. With the inputs' 0 ps minimum budget, the hold window at FF then
+needs more delay than the 500 ps setup budget leaves at SS, so no hold
+buffer fits. The top tree's register branch needs balancing across the
+corners (or the stage gate's registers moved off the mean) before the
+routing ECO can close the configuration inputs.
+
+The routing ECO's changes for the top were tried on signoff-4's routed top
+(eco-4 and eco-5 in ``eco_trials.rst``): the command's setup went from
+-63.9 ps to -5.4 ps on three endpoints, hold from -4.9 ps to +3.2 ps, and the
+slew misses went.
 
 Entry pause, tree on extraction and routing ECO (signoff-4)
 -----------------------------------------------------------
