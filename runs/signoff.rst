@@ -102,16 +102,19 @@ global route:
      - 0
 
 The allocator's request paths no longer lead at global route. Hold did:
-repair found 295 endpoints after the tree and 213 at global route and added
-no buffer. A session on the global route shows why. The command's port
+repair found 295 endpoints after the tree and 213 at global route and
+inserted 299 and 164 delay cells (a count of the HB cells in ``4_cts.odb``
+and ``5_1_grt.odb``, since its progress table printed 0), then stopped with
+RSZ-0064 at -39.2 ps. A session on the global route shows why. The command's port
 budgets count from the register nearest the mean arrival, which is now
 ``u_regs.stage_hi_q[14]`` behind the configuration block's stage clock gate.
 At FF it is clocked 107 ps before ``u_regs.write_q_reg``, and at SS 7 ps
 after it, because ``delaybuf_1_clk`` ahead of the register tree drives a
 long M4 wire whose delay (60.2 ps at FF, 68.0 ps at SS) hardly scales with
-the corner. With the inputs' 0 ps minimum budget, the hold window at FF then
-needs more delay than the 500 ps setup budget leaves at SS, so no hold
-buffer fits. The top tree's register branch needs balancing across the
+the corner. The write register's worst input already carries one HB4xp67
+and keeps 62.3 ps of setup at SS. The 39 ps missing at FF would take about
+95 ps more at SS at the delay cells' ratio of corners, which is an estimate,
+so repair stopped there. The top tree's register branch needs balancing across the
 corners (or the stage gate's registers moved off the mean) before the
 routing ECO can close the configuration inputs.
 
@@ -119,6 +122,9 @@ The routing ECO's changes for the top were tried on signoff-4's routed top
 (eco-4 and eco-5 in ``eco_trials.rst``): the command's setup went from
 -63.9 ps to -5.4 ps on three endpoints, hold from -4.9 ps to +3.2 ps, and the
 slew misses went.
+
+``doc/images/port_pair_routed.png`` is signoff-5's routed partition. The
+top's pictures are still signoff-4's.
 
 Entry pause, tree on extraction and routing ECO (signoff-4)
 -----------------------------------------------------------
