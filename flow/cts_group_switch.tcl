@@ -177,6 +177,52 @@ while {1} {
     odb::dbNet_destroy $repeater_net
 }
 
+# Chains below the tap
+# The builder placed its delay buffers between the port and the register
+# tree's first split on the way from the port. Driven from the tap, such a
+# chain made a zig-zag: in signoff-5 the tap at x 176 um fed delaybuf_1_clk
+# at 105 um, which fed 130 and then 154 um, where the split stood, and the
+# router took 148 um for the tap's 80 um net. The register tree then sat
+# 45 ps behind the gated groups at global route. Each chain of single-load
+# buffers below the tap is spread evenly along the straight line from the
+# die centre, where the tap's delay buffers go, to the buffer where it ends.
+proc single_buffer_load {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        return ""
+    }
+    return [lindex $loads 0]
+}
+foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set chain {}
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [single_buffer_load $inst]
+        if {$next eq ""} break
+        lappend chain $inst
+        set inst $next
+    }
+    if {[llength $chain] == 0} continue
+    lassign [$inst getLocation] end_x end_y
+    set count [llength $chain]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {($index + 1.0) / ($count + 1)}]
+        [lindex $chain $index] setLocation [expr {round($centre_x + $fraction * ($end_x - $centre_x))}] \
+            [expr {round($centre_y + $fraction * ($end_y - $centre_y))}]
+    }
+    puts [format "clock: chain %s of %d buffers straightened towards %s" [[lindex $chain 0] getName] $count [$inst getName]]
+}
+
 # Branches
 set branch_master [[ord::get_db] findMaster $branch_buffer]
 foreach iterm $partition_pins {
@@ -217,6 +263,12 @@ proc partition_arrivals {} {
         dict set arrivals $name [expr {[pin_arrival $name/clk] + $partition_latency}]
     }
     return $arrivals
+}
+
+set tree_children {}
+foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clock_branch_* [[$iterm getInst] getName]]} continue
+    lappend tree_children [$iterm getInst]
 }
 
 set round 0
@@ -264,6 +316,162 @@ foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     puts [format "clock: %s/clk at %.1f ps, its registers at %.1f ps" $name [pin_arrival $name/clk] \
         [expr {[pin_arrival $name/clk] + $partition_latency}]]
+}
+
+# Balance at global route
+# The strip's centre rows carry the crossbar's horizontal buses, and the
+# router took the tree's upper nets up to 20 um aside and back (signoff-5:
+# clknet_0_clk_regs, 70 um between its pins, 134 um routed). The top's
+# registers came out 68 ps later at global route than on the placement
+# estimate, the partitions' branches 10 ps. The design is routed globally
+# here and the tree balanced again on those wires: the tap's subtrees
+# against each other, the register tree against the latest partition, and
+# each partition against the top's mean. Each round of delay buffers is
+# routed incrementally before the next measurement.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+
+proc clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match SDFH* $master]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+# The mean register arrival below each of the tap's subtrees
+proc subtree_means {children} {
+    set owner {}
+    foreach child $children {
+        dict set owner [$child getName] [$child getName]
+    }
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set path {}
+        set current $inst
+        set found ""
+        while {1} {
+            if {[dict exists $owner [$current getName]]} {
+                set found [dict get $owner [$current getName]]
+                break
+            }
+            lappend path [$current getName]
+            set input [clock_input $current]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set current [$driver getInst]
+        }
+        if {$found eq ""} continue
+        foreach name $path {
+            dict set owner $name $found
+        }
+        dict lappend arrivals $found [pin_arrival [$inst getName]/CLK]
+    }
+    return [dict map {name values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Delay buffers ahead of the given input pins, {pin cell name} each, then
+# one incremental route
+proc insert_delays {requests} {
+    global detailed_placement_args
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    global_route -start_incremental
+    foreach request $requests {
+        lassign $request pin cell name
+        set pins [get_pins $pin]
+        lassign [[[sta::sta_to_db_pin $pins] getInst] getLocation] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects $pins]] -load_pins $pins -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name
+    }
+    detailed_placement {*}$detailed_placement_args
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+# Subtrees: each early one gets delay buffers while the next one brings it
+# nearer the latest
+set steps {}
+for {set round 0} {1} {incr round} {
+    set means [subtree_means $tree_children]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "clock: global route, subtree means [dict map {name mean} $means {format %.1f $mean}]"
+    set requests {}
+    foreach child $tree_children {
+        set name [$child getName]
+        set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 15.0}]
+        if {[dict get $means $name] + $step / 2 < $latest} {
+            lappend requests [list $name/[[[clock_input $child] getMTerm] getName] $tree_delay_buffer clock_subtree_delay]
+        }
+    }
+    if {![llength $requests]} break
+    if {$round == 10} {
+        error "the tap's subtrees are still apart after 10 rounds of delay buffers"
+    }
+    insert_delays $requests
+    set after [subtree_means $tree_children]
+    foreach request $requests {
+        set name [lindex [split [lindex $request 0] /] 0]
+        dict set steps $name [expr {max(1.0, [dict get $after $name] - [dict get $means $name])}]
+    }
+}
+
+# The register tree against the latest partition
+for {set round 0} {1} {incr round} {
+    set top_mean [mean_clock_arrival clk]
+    set latest [tcl::mathfunc::max {*}[dict values [partition_arrivals]]]
+    puts [format "clock: global route, top registers %.1f ps, latest partition registers %.1f ps" $top_mean $latest]
+    if {$top_mean >= $latest - $branch_tolerance} break
+    if {$round == 10} {
+        error "the register tree is still early after 10 delay buffers at global route"
+    }
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal] || [string match clock_branch_* [[$iterm getInst] getName]]} continue
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    global_route -start_incremental
+    insert_buffer -net [$tap_net getName] -load_pins [get_pins $loads] -buffer_cell $tree_delay_buffer \
+        -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] -buffer_name clock_tree_delay
+    detailed_placement {*}$detailed_placement_args
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+# Each early partition gets delay buffers while the next one brings it
+# nearer the top's mean
+set steps {}
+for {set round 0} {1} {incr round} {
+    set top_mean [mean_clock_arrival clk]
+    set arrivals [partition_arrivals]
+    set requests {}
+    dict for {name arrival} $arrivals {
+        set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 12.0}]
+        if {$arrival + $step / 2 < $top_mean} {
+            lappend requests [list clock_branch_$name/A $branch_delay_buffer clock_branch_delay]
+        }
+    }
+    if {![llength $requests]} break
+    if {$round == 20} {
+        error "a partition is still early after 20 delay buffers at global route"
+    }
+    insert_delays $requests
+    set after [partition_arrivals]
+    foreach request $requests {
+        set name [string range [lindex [split [lindex $request 0] /] 0] [string length clock_branch_] end]
+        dict set steps $name [expr {max(1.0, [dict get $after $name] - [dict get $arrivals $name])}]
+    }
+}
+set top_mean [mean_clock_arrival clk]
+puts [format "clock: global route, top registers at %.1f ps" $top_mean]
+puts "clock: global route, subtree means [dict map {name mean} [subtree_means $tree_children] {format %.1f $mean}]"
+dict for {name arrival} [partition_arrivals] {
+    puts [format "clock: global route, %s registers at %.1f ps" $name $arrival]
 }
 
 check_placement -verbose

@@ -2,11 +2,11 @@
 #
 # Sourced by eco.tcl at the top, with the routed database, both corners and
 # the extracted parasitics loaded and incremental global routing started.
-# The tree stage balanced on placement estimates, which were 50 to 60 ps
-# early for the top's register tree at global route. Here each partition's
-# registers (its clock pin plus the published latency) are brought to the
-# top registers' mean at SS, with delay buffers ahead of the branch buffer
-# when the partition is early, or ahead of the register tree when it is late.
+# The tree stage balanced on its own global route, which the detailed
+# router follows only roughly. Here each partition's registers (its clock
+# pin plus the published latency) are brought to the top registers' mean at
+# SS, with delay buffers ahead of the branch buffer when the partition is
+# early, or ahead of the register tree when it is late.
 
 set balance_tolerance 4.0
 set branch_delay_cell [get_name [lindex [get_lib_cells */$branch_delay_buffer] 0]]

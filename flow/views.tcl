@@ -24,6 +24,10 @@ file rename -force $out_dir/port_pair_$corner.lib.tmp $out_dir/port_pair_$corner
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/port_pair.lef
     write_sdc $out_dir/port_pair.sdc
+    # A copy keeps its source's date, which left the netlist older than the
+    # views' stamp, so that make wrote the slow views again on every call.
     file copy -force $out_dir/6_final.v $out_dir/port_pair.v
     file copy -force $out_dir/6_final.spef $out_dir/port_pair.spef
+    file mtime $out_dir/port_pair.v [clock seconds]
+    file mtime $out_dir/port_pair.spef [clock seconds]
 }
