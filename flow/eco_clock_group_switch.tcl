@@ -38,7 +38,12 @@ if {[llength $partitions] != 4} {
 set top_mean [mean_clock_arrival clk SS]
 set latest [tcl::mathfunc::max {*}[lmap name $partitions {partition_register_arrival $name}]]
 puts [format "5_3_eco clock: top registers %.1f ps, latest partition registers %.1f ps" $top_mean $latest]
+# The tap is the trunk's last net, which can lie behind a branch's delay
+# buffers, since every partition got some in clock-4.
 set tap_net [[[$block findInst clock_branch_[lindex $partitions 0]] findITerm A] getNet]
+while {![string match clock_trunk_* [[[$tap_net getFirstOutput] getInst] getName]]} {
+    set tap_net [[[[$tap_net getFirstOutput] getInst] findITerm A] getNet]
+}
 for {set count 0} {$top_mean < $latest - $balance_tolerance} {incr count} {
     if {$count == 10} {
         error "the register tree is still early after 10 delay buffers"
@@ -48,6 +53,9 @@ for {set count 0} {$top_mean < $latest - $balance_tolerance} {incr count} {
         set cell [[$iterm getInst] getName]
         if {[$iterm isOutputSignal] || [string match clock_branch_* $cell]} continue
         lappend loads [get_pins $cell/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $loads]} {
+        error "the tap net [$tap_net getName] feeds no register tree"
     }
     lassign [[[$tap_net getFirstOutput] getInst] getLocation] x y
     insert_buffer -net [$tap_net getName] -load_pins $loads -buffer_cell $tree_delay_cell \
