@@ -30,6 +30,13 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/5_3_before_eco.spef
 }
+
+# The port budgets count from the register nearest the clock's mean
+# arrival, which the constraints pick when they are read. Read before the
+# parasitics, they took a register 10 ps off the extracted mean at FF
+# (u_regs.stage_hi_q[14] in place of u_regs.count_q[1][8] in signoff-6), so
+# they are read again.
+read_sdc $::env(SDC_FILE)
 report_stage 5_3_before_eco
 set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
@@ -106,7 +113,10 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Input ports under the level's port margin
 # One delay cell behind the port buffer serves every register that the
-# port feeds, in up to three rounds.
+# port feeds, in up to three rounds. It stands at the centre of its loads,
+# so that the port buffer drives the long wire from the edge. Beside the
+# port buffer, an HB2xp67 drove 12 fF of wire at 276 ps of slew once the
+# top was rerouted, and took an AHB-Lite input to -105.6 ps (signoff-6).
 if {[info exists port_hold_margin]} {
     set port_cells 0
     foreach port [get_ports -filter "direction == input"] {
@@ -124,9 +134,19 @@ if {[info exists port_hold_margin]} {
             set loads [get_pins -of_objects [get_nets -of_objects $buffer_output] -filter "direction == input"]
             set loads [lmap pin $loads {expr {[get_property $pin slack_min] < $port_hold_margin ? $pin : [continue]}}]
             set net_name [get_full_name [get_nets -of_objects $buffer_output]]
-            puts [format "5_3_eco: %s at %.1f ps of hold, delay cell for %d loads (round %d)" \
-                $port_name $slack [llength $loads] $round]
-            insert_buffer -net $net_name -load_pins $loads -buffer_cell [get_name $hold_cell] -buffer_name eco_port_hold
+            set sum_x 0
+            set sum_y 0
+            foreach pin $loads {
+                lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set centre [list [expr {$sum_x / double([llength $loads]) / $dbu}] [expr {$sum_y / double([llength $loads]) / $dbu}]]
+            puts [format "5_3_eco: %s at %.1f ps of hold, delay cell for %d loads at (%.1f, %.1f) (round %d)" \
+                $port_name $slack [llength $loads] {*}$centre $round]
+            insert_buffer -net $net_name -load_pins $loads -buffer_cell [get_name $hold_cell] -buffer_name eco_port_hold \
+                -location $centre
             incr port_cells
         }
     }

@@ -1,4 +1,4 @@
-Routing ECO stage trials (eco-2 to eco-5)
+Routing ECO stage trials (eco-2 to eco-6)
 =========================================
 
 The routing ECO (``flow/eco.tcl``, stage ``5_3_eco``) was tried on
@@ -190,3 +190,42 @@ router's markers went 3,440, 351, 272, 3, 0 in 2,955 s. The command's
 So the routed request paths still came out about 18 ps slower than the
 repair's estimate. The full flow also repairs with the 20 ps margin after
 the tree and at global route, which eco-5 did not have.
+
+eco-6: constraints read after the SPEF, port cells at their loads
+-----------------------------------------------------------------
+
+eco-6 ran ``eco.tcl`` of this commit on signoff-6's routed top
+(``5_2_route.odb`` and the extraction before the ECO), at 4 threads while
+signoff-6's own checks ran. Two changes set it apart from signoff-6's ECO.
+It reads the constraints again once the SPEF is in, so that the register
+that the port budgets count from is the one nearest the extracted mean
+(``u_regs.count_q[1][8]_reg`` in place of ``u_regs.stage_hi_q[14]_reg``),
+and it puts each port delay cell at the centre of the loads that it serves.
+A first start with only the second change was stopped once its log showed
+the same swap as signoff-6 (``eco_port_hold12867`` from HB1xp67 to
+HB2xp67 at -35.2 ps of setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (before routing, flow's estimate)
+     - signoff-6's ECO
+     - eco-6
+   * - hold before the ECO
+     - -5.5 ps
+     - -1.4 ps
+   * - port delay cells
+     - 33
+     - 15
+   * - hold buffers swapped on failing setup paths
+     - 2
+     - 0
+   * - cells new, resized or moved
+     - 123
+     - 104
+
+Its first detailed route stopped on the same pin as signoff-6's
+(``u_crossbar.g_output[2].control_q[0]_reg/SE``, DRT-1231), and the second
+one again began from a whole route of the top (11,947 markers after its
+first pass). It was still routing when this record was written, so its
+routed slack is not known.

@@ -320,6 +320,28 @@ the tree and its repair.
      - not run
      - 22,600 cells
      - ``top_clock_route_balance.rst``
+   * - signoff-6
+     - signoff-5's partition stages (unchanged at 8232ec2), sign-off at 574aebb
+     - ``port_pair``
+     - GDS, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 26,082 / 3,634
+     - ``signoff.rst``
+   * - signoff-6
+     - 8232ec2, a29e1e3 (ECO), sign-off at 574aebb
+     - ``group_switch``
+     - GDS, SIGNOFF OPEN
+     - -114.4
+     - -614.2
+     - +2.5
+     - 0
+     - 0
+     - 22,681 / 3,067
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline

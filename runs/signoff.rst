@@ -1,6 +1,187 @@
 Sign-off runs
 =============
 
+Top tree balanced at global route (signoff-6)
+---------------------------------------------
+
+signoff-6 reused signoff-5's clone and build folder. Its checkout moved to
+commit 8232ec2, which changed only the top's tree stage and the partition's
+view script. Every partition stage hashed the same, and the views were
+written once more with the same content, so the partition of signoff-6 is
+signoff-5's. The top was rebuilt from its tree stage (clock-4,
+``top_clock_route_balance.rst``) at 8 threads. ``make signoff RECORD=1``
+then ran at commit 574aebb, rebuilt nothing and ran the command on both
+levels and the project's own checks.
+
+Top build
+~~~~~~~~~
+
+The tree stage balanced the top on its own global route and left the
+subtrees 5.8 ps apart, the top registers at 435.7 ps and the partitions at
+435.0 to 441.6 ps at SS. Repair at global route ended at +2.6 ps setup and
++5.2 ps hold. Detailed routing took 63 minutes (20.2 GB) and ended with no
+marker.
+
+The routing ECO stopped at once::
+
+    5_3_eco clock: top registers 426.5 ps, latest partition registers 441.8 ps
+    5_3_eco clock: register tree delayed, top registers at 426.5 ps
+    ...
+    Error: eco.tcl, 71 the register tree is still early after 10 delay buffers
+
+Every partition's branch now has delay buffers ahead of its branch buffer,
+and the ECO took the net at the first branch buffer's input for the tap, so
+that each delay buffer went onto that branch's own net with no load.
+Commit a29e1e3 walks up from the branch buffer to the trunk, and the stage
+ran again: one tree delay buffer put the top registers at 442.3 ps and the
+partitions at 436.4 to 444.1 ps. Its first detailed route then stopped::
+
+    [ERROR DRT-1231] Pin u_crossbar.g_output\[2\].control_q\[0\]_reg/SE does not have access point
+    5_3_eco: net11485 is routed afresh (attempt 1)
+    [INFO DRT-0199]   Number of violations = 12322.
+
+``net11485`` is a 47-pin scan-enable net. The second call of the router
+routed the whole top again (12,322 markers after its first pass, 0 at the
+end), and the stage took 3,523 s. That route undid the ECO's estimates. The
+final report read -105.6 ps setup at SS, all on AHB-Lite inputs behind one
+delay cell::
+
+    ahb_haddr[2] (in)                                5.4  979.8
+    input9/Y (BUFx2_ASAP7_75t_R)                    57.0 1036.8
+    eco_port_hold12867/Y (HB2xp67_ASAP7_75t_R)     191.4 1228.2
+    ...
+    ahb_hreadyout_reg/D                                  1472.2
+    slack (VIOLATED)                                     -105.6
+
+The ECO had put an HB1xp67 behind the port buffer for the inputs' 25 ps
+hold margin, at the port buffer's place, and its hold-buffer swap had
+turned it into an HB2xp67 on the estimate of its new net. Rerouted, the
+cell drives 12 fF to two loads 60 um away, at 276 ps of slew.
+
+Sign-off command
+~~~~~~~~~~~~~~~~
+
+The partition passed again with the figures of signoff-5 (SIGNOFF PASS, 27
+checks). The top read SIGNOFF OPEN, 25 checks passed, with ``ir``,
+``slack`` and ``electrical`` open on their ``signoff/pending`` rows::
+
+    OPEN  slack        35 of 36 items passed, 569 s
+            fail setup/func/SS: -0.11443 ns (at least 0), ahb_haddr[2] to ahb_hreadyout_reg/D; 7 of 6981 endpoints miss, by 0.6142 ns in all
+    OPEN  electrical   10 of 13 items passed, 568 s
+            fail slew/func/SS: 4 pins over; worst _25622_/Y 0.3306 ns (at most 0.32), input77/Y 0.3253 ns (at most 0.32)
+    PASS  clocks       10 of 10 items passed, 1348 s
+    OPEN  ir           0 of 2 items passed, 1342 s
+
+For the first time the top meets hold in the command, at every corner and
+in both modes, and every setup miss is one AHB-Lite input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, command)
+     - signoff-4
+     - signoff-6
+   * - setup at SS, ``func``
+     - -63.9 ps, 173 endpoints
+     - -114.4 ps, 7 endpoints (one input)
+   * - setup at TT and FF
+     - not in its record
+     - +81.9 ps, +188.6 ps
+   * - hold at FF
+     - -4.9 ps
+     - +2.5 ps
+   * - clock latency, skew, port skew
+     - not in its record
+     - 442.8 ps, 40.9 ps, 16.8 ps
+   * - slew over the limit
+     - 5 pins
+     - 4 pins
+   * - cell area
+     - 3,020.1 um2
+     - 3,066.6 um2
+   * - power at SS
+     - 184.2 mW
+     - 184.2 mW
+
+The flow had chosen the register that the port budgets count from when it
+read the constraints, before any parasitics were loaded. On the routed top
+that choice is ``u_regs.stage_hi_q[14]_reg``, while with the extracted
+parasitics the register nearest the mean is ``u_regs.count_q[1][8]_reg``.
+Read again after the SPEF in a session on signoff-6's final database, the
+constraints give the AHB-Lite inputs 9.6 ps more hold at FF (+25.1 to
++34.7 ps) and 5.6 ps less setup at SS. The ECO now reads the constraints
+again after the SPEF and puts each port delay cell at the centre of its
+loads (eco-6, ``eco_trials.rst``).
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ended with ``signoff: 12 passed, 3 failed`` (the top's
+command, flat timing and clock slew) in 76 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-4
+     - signoff-6
+   * - flat setup at SS, ``func``
+     - -66.4 ps, 90 endpoints
+     - -89.3 ps, 35 endpoints
+   * - flat hold at FF
+     - -3.5 ps, 3 endpoints
+     - -3.4 ps, 3 endpoints
+   * - insertion, latest sink at SS
+     - 495.6 ps
+     - 480.2 ps (route tables)
+   * - skew at SS, FF
+     - 76.3 ps, 73.2 ps
+     - 80.4 ps, 60.3 ps
+   * - published partition latency against flat
+     - +2.5 ps SS, +0.7 ps FF
+     - +3.1 ps SS, +1.1 ps FF
+   * - clock-network slew (SDC 80 ps)
+     - 101.0 ps, in the partition
+     - 110.2 ps, below the crossbar's gates
+   * - scan shift
+     - 36 chains pass
+     - 36 chains pass (22,212 bits)
+   * - hold buffers, summed
+     - 3.80%
+     - 3.56%
+   * - SLVT, flat
+     - 1.69%
+     - 2.25%
+   * - IR drop summed, VDD and VSS
+     - 1.24% (VSS)
+     - 0.91%, 1.24%
+
+Flat setup misses the AHB-Lite input of the top's own command, and two
+kinds of crossing path that the command times on the partition's model:
+``scan_in[27]`` and ``scan_in[4]`` into partition chains (-40.7 and
+-38.9 ps) and the allocator's ready registers into ``u_pair_ring_a``'s
+request registers (-35.3 ps). Flat hold misses three paths from
+``u_pair_ring_a``'s ``pending_dest`` registers into the east route table
+(-3.4 ps). The clock report gives the reason for both::
+
+    u_pair_ring_a registers   SS      3899  399.8   408.6  426.3    26.4
+    u_pair_ring_b registers   SS      3899  412.3   421.0  438.7    26.4
+    top registers             SS      2208  422.4   442.8  461.8    39.4
+    route-table SRAMs         SS         2  475.3   477.8  480.2     4.9
+
+The ECO balanced each partition's clock pin plus its published latency
+against the top's mean on the partition's view, and read the partitions at
+436.4 to 444.1 ps. Timed flat, their registers are 22 to 34 ps earlier than
+the top's. The route tables hang on leaf copies and come 35 ps after the
+top's mean. Of the 31 pins over 80 ps of clock slew at SS, 23 are in the top, and the
+ten worst are the second-level buffers below the crossbar's output clock
+gates, where one buffer drives 16 others over up to 81 um. Each partition
+copy has two, at most 83.8 ps at the input of its root buffer
+(``u_pair_term/clkbuf_0_clk/A``), against 101.0 ps in signoff-4.
+
+Not run in signoff-6: the hand-off views, their read-back and the model
+comparison.
+
 Partition clocks on M4, routing ECO with estimates (signoff-5)
 --------------------------------------------------------------
 
@@ -679,13 +860,13 @@ The partition passes 25 checks, and two stay open in ``signoff/pending``::
      - 57.6%
      - 54.3%
    * - Placed cells
-     - not recorded
+     - not in its record
      - 25,685
    * - Mean register arrival at SS, with the SDC's driver (ps)
-     - not recorded
+     - not in its record
      - 233.9
    * - Register skew / port-register skew (ps)
-     - not recorded
+     - not in its record
      - 33.9 / 20.3
    * - Power at SS (mW, with 2 mW per queue SRAM)
      - 40.8
