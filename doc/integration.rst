@@ -10,7 +10,8 @@ can rely on. The signals and registers are specified in :doc:`interface`.
 
 Every figure here is from run signoff-4 (``runs/signoff.rst``), which is not
 signed off, unless it is marked as signoff-3's because signoff-4 did not
-measure it again. The release run replaces them. A figure marked *estimate*
+measure it again. The clock section gives signoff-6's figures, whose top
+was rebuilt with its tree balanced at global route. The release run replaces them. A figure marked *estimate*
 rests on the partition's abstract or on the SRAMs' typical-only models.
 
 Outline and pins
@@ -102,7 +103,7 @@ Clock
 mid-west, runs along a trunk to a tap at the die centre and from there to the
 four partition clock pins and the top's own tree. The figures below are the
 flat arrival of the rising edge at each sink from the ``clk`` pin, with
-extracted parasitics (``doc/clock_report.rst``), from signoff-4.
+extracted parasitics (``doc/clock_report.rst``), from signoff-6.
 
 .. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
@@ -116,59 +117,61 @@ extracted parasitics (``doc/clock_report.rst``), from signoff-4.
      - FF max
      - FF skew
    * - Registers of each partition copy
-     - 452.1 to 463.9
-     - 483.1
-     - 29.9
-     - 296.8 to 307.2
-     - 321.7
-     - 23.7
+     - 408.6 to 421.3
+     - 438.9
+     - 26.4
+     - 269.4 to 274.8
+     - 284.6
+     - 20.4
    * - Queue SRAMs of each copy (*estimate*)
-     - 459.4 to 471.1
-     - 472.6
-     - 5.1
-     - 300.9 to 311.3
-     - 312.5
-     - 3.7
+     - 416.4 to 429.1
+     - 431.7
+     - 5.2
+     - 274.0 to 279.5
+     - 281.5
+     - 3.6
    * - Top registers
-     - 453.4
-     - 483.1
-     - 63.8
-     - 302.3
-     - 330.2
-     - 63.2
+     - 442.8
+     - 461.8
+     - 39.4
+     - 286.9
+     - 307.5
+     - 40.9
    * - Route tables (*estimate*)
-     - 492.9
-     - 495.6
-     - 5.3
-     - 339.2
-     - 340.3
-     - 2.1
+     - 477.8
+     - 480.2
+     - 4.9
+     - 318.5
+     - 319.1
+     - 1.2
    * - All 17,838 sinks (*estimate* for max and skew)
-     - 457.5
-     - 495.6
-     - 76.3
-     - 302.1
-     - 340.3
-     - 73.2
+     - 418.4
+     - 480.2
+     - 80.4
+     - 273.9
+     - 319.1
+     - 60.3
 
 Every sink is within the specification's 595 ps and the skew over all sinks
-within its 100 ps at both corners. The top's registers are centred on the
-partitions' now, because the routing ECO balanced the branches on the
-extracted tree, and their own spread (63.8 ps) sets the skew.
+within its 100 ps at both corners. Timed flat, the partitions' registers
+come 22 to 34 ps before the top's at SS, although the routing ECO had
+balanced the branches to the top's mean on the partition's timing view
+before its last detailed route, and the route tables 35 ps after them. That
+spread, not the top's own (39.4 ps), sets the skew.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 457.5 ps at SS. With the neighbouring tiles and
+register nearest our mean, 418.4 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 457.5 = 137.5 ps later than to the neighbours' clock
-pins. At FF our mean is 302.1 ps, and the die's offset there must equal the
-neighbours' FF mean less 302.1 ps. The link registers sit in the partitions,
-whose register means lie 5.4 ps before to 6.4 ps after our mean at SS.
+``clk`` to our pin 595 - 418.4 = 176.6 ps later than to the neighbours' clock
+pins. At FF our mean is 273.9 ps, and the die's offset there must equal the
+neighbours' FF mean less 273.9 ps. The link registers sit in the partitions,
+whose register means lie 9.8 ps before to 2.9 ps after our mean at SS.
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(453.4 ps at SS in signoff-4), 4 ps before the flat mean. A die that times the tile on
+(442.8 ps at SS in signoff-6), 24.4 ps after the flat mean. A die that times the tile on
 the views must move the budgets' reference to the flat mean.
 
 Port budgets
