@@ -40,7 +40,9 @@ partitions at 436.4 to 444.1 ps. Its first detailed route then stopped::
     5_3_eco: net11485 is routed afresh (attempt 1)
     [INFO DRT-0199]   Number of violations = 12322.
 
-``net11485`` is a 47-pin scan-enable net. The second call of the router
+``net11485`` is a 47-pin scan-enable net. No cell within 4 um of that
+register was added, moved or resized by the ECO, so the stop does not come
+from a new neighbour. The second call of the router
 routed the whole top again (12,322 markers after its first pass, 0 at the
 end), and the stage took 3,523 s. That route undid the ECO's estimates. The
 final report read -105.6 ps setup at SS, all on AHB-Lite inputs behind one
