@@ -181,8 +181,8 @@ gates, where one buffer drives 16 others over up to 81 um. Each partition
 copy has two, at most 83.8 ps at the input of its root buffer
 (``u_pair_term/clkbuf_0_clk/A``), against 101.0 ps in signoff-4.
 
-Not run in signoff-6: the hand-off views, their read-back and the model
-comparison.
+The hand-off views, their read-back and the model comparison ran on the
+same build after the run (``handoff_signoff-6.rst``).
 
 Partition clocks on M4, routing ECO with estimates (signoff-5)
 --------------------------------------------------------------
