@@ -241,17 +241,20 @@ Timing views against flat
 -------------------------
 
 The die will time the tile on the partition's Liberty and the top's netlist.
-``runs/model_compare_signoff-3.rst`` times the top's worst crossing paths on
-those views and again flat (``make model-compare``), at SS and FF. The
-comparison was not run on signoff-4, so its figures are signoff-3's. On setup
-the model is pessimistic by 5 to 37 ps on the paths out of the partitions
-(requests and events), but optimistic by 26 to 43 ps on the route-table read
-data into the partitions' ``lookup_entry`` pins. On hold it is optimistic
-on every path compared, by 5 to 10 ps into the partitions and by 25 to
-48 ps out of them. The ``lookup_dest`` path into the west table's address
-has +30.5 ps at FF on the views and -17.1 ps flat. Paths between the
-partitions and the route tables must therefore be timed flat, with the
-partition's netlist and SPEF from the hand-off.
+``runs/model_compare_signoff-6.rst`` times the top's worst crossing paths on
+those views and again flat (``make model-compare``), at SS and FF, on
+signoff-6. On setup the model is pessimistic by 6 to 28 ps on the request
+paths out of the partitions, but optimistic by 49 to 63 ps on the
+allocator's ready outputs into the partitions at SS (+27.3 ps on the views,
+-35.3 ps flat) and by 26 to 28 ps on the route-table read data into the
+partitions' ``lookup_entry`` pins at FF. On hold it is optimistic on every
+path compared, by 6 to 10 ps into the partitions and by 9 to 38 ps out of
+them. Flat, the partitions' registers are clocked 22 to 34 ps before the
+top's at SS (see Clock), which accounts for part of the ready paths'
+difference. Paths between the partitions and the top's allocator and route
+tables must therefore be timed flat, with the partition's netlist and SPEF
+from the hand-off (``runs/model_compare_signoff-3.rst`` gives the same
+comparison on signoff-3).
 
 Power
 -----
