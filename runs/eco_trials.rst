@@ -227,7 +227,7 @@ HB2xp67 at -35.2 ps of setup).
 Its first detailed route stopped on the same pin as signoff-6's
 (``u_crossbar.g_output[2].control_q[0]_reg/SE``, DRT-1231), and the second
 one again began from a whole route of the top: 11,947 markers after its
-first pass and 2,825 after its second, 62 minutes in at 4 threads. It was
+first pass and 2,825 after its second, about 95 minutes in at 4 threads. It was
 stopped in its third pass when the session's time ran out, so its routed
 slack is not known, and the two changes are judged only by the figures
 above.
