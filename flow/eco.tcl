@@ -26,17 +26,23 @@ set start_time [clock seconds]
 # changes is estimated. Left unannotated, a hold buffer's new output net had
 # no wire at all, and the buffer was taken at 111 ps for the 168 ps that it
 # had routed (signoff-4).
-estimate_parasitics -placement
-foreach corner {SS FF} {
-    read_spef -corner $corner $out_dir/5_3_before_eco.spef
+proc read_extracted_parasitics {} {
+    global out_dir
+    foreach corner {SS FF} {
+        read_spef -corner $corner $out_dir/5_3_before_eco.spef
+    }
 }
+estimate_parasitics -placement
+read_extracted_parasitics
 
 # The port budgets count from the register nearest the clock's mean
 # arrival, which the constraints pick when they are read. Read before the
 # parasitics, they took a register 10 ps off the extracted mean at FF
 # (u_regs.stage_hi_q[14] in place of u_regs.count_q[1][8] in signoff-6), so
-# they are read again.
+# they are read again. The output loads that they set are timed right only
+# once the SPEF is read after them, so it is read once more.
 read_sdc $::env(SDC_FILE)
+read_extracted_parasitics
 report_stage 5_3_before_eco
 set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
@@ -119,6 +125,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # top was rerouted, and took an AHB-Lite input to -105.6 ps (signoff-6).
 if {[info exists port_hold_margin]} {
     set port_cells 0
+    set dbu [$block getDbUnitsPerMicron]
     foreach port [get_ports -filter "direction == input"] {
         set port_name [get_full_name $port]
         if {$port_name eq "clk"} continue
@@ -141,7 +148,6 @@ if {[info exists port_hold_margin]} {
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
             }
-            set dbu [$block getDbUnitsPerMicron]
             set centre [list [expr {$sum_x / double([llength $loads]) / $dbu}] [expr {$sum_y / double([llength $loads]) / $dbu}]]
             puts [format "5_3_eco: %s at %.1f ps of hold, delay cell for %d loads at (%.1f, %.1f) (round %d)" \
                 $port_name $slack [llength $loads] {*}$centre $round]
