@@ -342,6 +342,17 @@ the tree and its repair.
      - 0
      - 22,681 / 3,067
      - ``signoff.rst``
+   * - eco-6
+     - 47b1939 (ECO reads the constraints after the SPEF, port cells at their loads)
+     - ``group_switch``
+     - routing ECO on signoff-6's routed top, stopped in detailed route
+     - -4.6 before repair, routed not measured
+     - -11.8 before repair
+     - -1.4 before repair
+     - allowed in the ECO
+     - 2,825 after two passes (stopped)
+     - not counted
+     - ``eco_trials.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
