@@ -194,7 +194,7 @@ the tree and at global route, which eco-5 did not have.
 eco-6: constraints read after the SPEF, port cells at their loads
 -----------------------------------------------------------------
 
-eco-6 ran ``eco.tcl`` of this commit on signoff-6's routed top
+eco-6 ran ``eco.tcl`` of commit 47b1939 on signoff-6's routed top
 (``5_2_route.odb`` and the extraction before the ECO), at 4 threads while
 signoff-6's own checks ran. Two changes set it apart from signoff-6's ECO.
 It reads the constraints again once the SPEF is in, so that the register
