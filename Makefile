@@ -32,6 +32,19 @@ openroad = cd $(CURDIR) && $(5) DESIGN=$(2) OUT_DIR=$(1) SDC_FILE=constraints/$(
 	/usr/bin/time -f '%e s, %M kB' -o $(1)/$(4).time \
 	openroad -no_init -exit $(3) > $(1)/$(4).log 2>&1 || { tail -n 30 $(1)/$(4).log; exit 1; }
 
+# $(call eco_route,LEVEL_DIR,DESIGN)
+# Detailed routing after the ECO's repair, if it changed anything, in up to
+# three sessions: a session that stops on DRT-1231 exits with code 3 and
+# names the net, which the next session reroutes (see flow/eco_route.tcl).
+eco_route = cd $(CURDIR) && session=1 && while [ -f $(1)/5_3_eco_unrouted.odb ]; do \
+	status=0; DESIGN=$(2) OUT_DIR=$(1) SDC_FILE=constraints/$(2).sdc ECO_ATTEMPT=$$session \
+	PARTITION_LEF=$(PP)/port_pair.lef PARTITION_LIB=$(PP)/port_pair_SS.lib \
+	/usr/bin/time -f '%e s, %M kB' -o $(1)/5_3_eco_route_$$session.time \
+	openroad -no_init -exit flow/eco_route.tcl > $(1)/5_3_eco_route_$$session.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then break; fi; \
+	if [ $$status -ne 3 ] || [ $$session -ge 3 ]; then tail -n 30 $(1)/5_3_eco_route_$$session.log; exit 1; fi; \
+	session=$$((session + 1)); done
+
 # $(call gds,DEF,GDS,TOP_CELL,MORE_GDS,LEVEL_DIR,MORE_LEFS,MORE_EMPTY_CELLS)
 # The SRAMs have no layout in the kit and stay empty cells.
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -80,7 +93,7 @@ PP_CTS_INPUTS := $(PP)/3_place.odb flow/cts_port_pair.tcl flow/clock_sinks.tcl f
 PP_REPAIR_INPUTS := $(PP)/4_1_cts.odb flow/cts_repair.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_GRT_INPUTS := $(PP)/4_cts.odb flow/global_route.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_ROUTE_INPUTS := $(PP)/5_1_grt.odb flow/detail_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
-PP_ECO_INPUTS := $(PP)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
+PP_ECO_INPUTS := $(PP)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_FINAL_INPUTS := $(PP)/5_3_eco.odb flow/final.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_VIEW_INPUTS := $(PP)/6_final.odb $(PP)/6_final.spef $(PP)/6_final.v flow/views.tcl $(SESSION) constraints/port_pair.sdc
 
@@ -109,6 +122,7 @@ $(PP)/5_3_eco.hash: $(PP)/5_2_route.odb FORCE
 $(PP)/5_3_eco.odb: $(PP)/5_3_eco.hash
 	$(call openroad,$(PP),port_pair,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(PP)/5_2_route.odb EXTRACT_SPEF=$(PP)/5_3_before_eco.spef)
 	$(call openroad,$(PP),port_pair,flow/eco.tcl,5_3_eco)
+	@$(call eco_route,$(PP),port_pair)
 
 $(PP)/6_final.hash: $(PP)/5_3_eco.odb FORCE
 	@$(call stamp,$@,$(PP_FINAL_INPUTS),$(THREADS))
@@ -175,7 +189,7 @@ TOP_CTS_INPUTS := $(TOP)/3_place.odb $(PP_VIEWS) flow/cts_group_switch.tcl flow/
 TOP_REPAIR_INPUTS := $(TOP)/4_1_cts.odb $(PP_VIEWS) flow/cts_repair.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_GRT_INPUTS := $(TOP)/4_cts.odb $(PP_VIEWS) flow/global_route.tcl flow/link_nets.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_ROUTE_INPUTS := $(TOP)/5_1_grt.odb $(PP_VIEWS) flow/detail_route.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
-TOP_ECO_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/extract.tcl flow/eco.tcl flow/eco_clock_group_switch.tcl flow/link_nets.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
+TOP_ECO_INPUTS := $(TOP)/5_2_route.odb $(PP_VIEWS) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_clock_group_switch.tcl flow/link_nets.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 TOP_FINAL_INPUTS := $(TOP)/5_3_eco.odb $(PP_VIEWS) flow/final.tcl flow/worst_paths.tcl flow/settings_group_switch.tcl $(SESSION) constraints/group_switch.sdc
 
 $(TOP)/4_1_cts.hash: $(TOP)/3_place.odb $(PP_VIEWS) FORCE
@@ -203,6 +217,7 @@ $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call openroad,$(TOP),group_switch,flow/extract.tcl,5_3_extract,EXTRACT_DB=$(TOP)/5_2_route.odb EXTRACT_SPEF=$(TOP)/5_3_before_eco.spef)
 	$(call openroad,$(TOP),group_switch,flow/eco.tcl,5_3_eco)
+	@$(call eco_route,$(TOP),group_switch)
 
 $(TOP)/6_final.hash: $(TOP)/5_3_eco.odb FORCE
 	@$(call stamp,$@,$(TOP_FINAL_INPUTS),$(THREADS))

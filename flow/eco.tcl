@@ -19,6 +19,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 set block [ord::get_db_block]
 set start_time [clock seconds]
+file delete -force $out_dir/5_3_eco_unrouted.odb
 
 # Parasitics from the extraction session that ran before this one
 # The kit has one set of extraction rules, so both corners read one SPEF.
@@ -305,32 +306,6 @@ puts "5_3_eco: $unrouted nets without wires after repair, wires of $rerouted mor
 # clears that, and the passes below stop on any marker it leaves.
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_3_congestion.rpt
 
-# Route
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that repair did not touch, and it can leave spacing markers
-# on untouched nets beside the new cells. In either case the nets that it
-# names lose their wires, get new guides and are routed again, twice at most.
-proc named_nets {block text pattern} {
-    set nets {}
-    foreach {match name} [regexp -all -inline $pattern $text] {
-        set slash [string last / $name]
-        if {[string match net:* $match]} {
-            set net [$block findNet $name]
-        } elseif {$slash < 0} {
-            set term [$block findBTerm $name]
-            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-        } else {
-            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
-            set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-        }
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        dict set nets [$net getName] $net
-    }
-    return $nets
-}
-
 # The tree builder gives its root and gated-root nets double spacing. Where
 # those nets reach a pin beside a rail, the routed wires keep the LEF's
 # 18 nm, which the ECO's router then reads as 64 spacing markers on untouched
@@ -343,46 +318,13 @@ foreach net [$block getNets] {
     }
 }
 global_connect
-for {set attempt 1} {1} {incr attempt} {
-    file delete -force $out_dir/5_3_eco_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration \
-            -drc_report_iter_step 5 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {$failed && $message ne "DRT-1231"} {
-        error $message
-    }
-    if {$failed} {
-        set nets [named_nets $block $log {Pin (\S+) does not have access point}]
-    } else {
-        if {![file exists $out_dir/5_3_eco_drc.rpt]} {
-            error "detailed_route wrote no 5_3_eco_drc.rpt"
-        }
-        set report [open $out_dir/5_3_eco_drc.rpt]
-        set markers [read $report]
-        close $report
-        if {[regexp -all -line {^violation type:} $markers] == 0} break
-        set nets [named_nets $block $markers {net:(\S+)}]
-    }
-    if {$attempt == 3 || [dict size $nets] == 0} {
-        error "detailed_route left [expr {$failed ? {DRT-1231} : {DRC markers}}] that rerouting cannot clear (attempt $attempt)"
-    }
-    global_route -start_incremental
-    dict for {name net} $nets {
-        puts "5_3_eco: $name is routed afresh (attempt $attempt)"
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-}
-unset log
-check_antennas -report_file $out_dir/5_3_antennas.rpt
-report_design_area
-puts "5_3_eco: [expr {[clock seconds] - $start_time}] s from the routed database to the routed ECO"
 
-if {![design_is_routed]} {
-    error "nets are left unrouted"
-}
-write_db $out_dir/5_3_eco.odb.tmp
-file rename -force $out_dir/5_3_eco.odb.tmp $out_dir/5_3_eco.odb
+# Route
+# The detailed router runs in sessions of its own (eco_route.tcl, which make
+# starts after this one), on the database written here. After DRT-1231 in
+# signoff-6, a second detailed_route in the same session rerouted the whole
+# top in 59 minutes, with 12,322 markers after its first pass, and the
+# repaired nets came out with other wires than repair had timed.
+write_db $out_dir/5_3_eco_unrouted.odb.tmp
+file rename -force $out_dir/5_3_eco_unrouted.odb.tmp $out_dir/5_3_eco_unrouted.odb
+puts "5_3_eco: [expr {[clock seconds] - $start_time}] s from the routed database to the repaired one"
