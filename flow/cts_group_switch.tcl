@@ -16,8 +16,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Midway between the early and the late arrival, as the mean that the
+# partition publishes and the top's mean are taken. The late arrival alone
+# put each partition's clock pin 15 ps later than flat timing finds its
+# registers behind it (signoff-6: u_pair_term/clk at 208.5 and 239.1 ps
+# early and late; flat, its registers at 421.3 ps, not 437.0).
 proc pin_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
+    set pins [get_pins $pin]
+    return [expr {([get_property $pins arrival_min_rise] + [get_property $pins arrival_max_rise]) / 2.0}]
 }
 
 # Partition and route-table clock pins off the tree
@@ -50,6 +56,52 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
     -distance_between_buffers $clock_buffer_distance
 hang_on_register_tree $table_pins
+
+# Wide nets of leaf buffers
+# Below two crossbar output gates the builder let one buffer drive all 16
+# leaf buffers, over 66 um (signoff-6), and their inputs read 110 ps of
+# slew at SS against the SDC's 80 ps. Where a clock buffer drives eight or
+# more buffers over more than 40 um, the leaf buffers among its loads take
+# the smallest clock buffer, whose input is a third of the largest's. A
+# leaf drives registers and the builder's dummy loads (clkload*) alone.
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {[llength $buffers] < 8} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 40} continue
+    set swapped 0
+    foreach inst $buffers {
+        set leaf 1
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {![$load isOutputSignal] && ![string match SDFH* [[$load_inst getMaster] getName]] \
+                && ![string match clkload* [$load_inst getName]]} {
+                set leaf 0
+            }
+        }
+        if {$leaf && [$inst getMaster] ne $leaf_master} {
+            $inst swapMaster $leaf_master
+            incr swapped
+        }
+    }
+    puts [format "clock: %s drives %d buffers over %.1f um, %d leaf buffers now %s" [$net getName] \
+        [llength $buffers] $span $swapped [$leaf_master getName]]
+}
 
 # Registers on upper nets
 # The builder can leave a register on a net that also feeds buffers of the

@@ -19,9 +19,19 @@ if {![regexp {clock_latency_ps\s+([-0-9.]+)} [read $channel] -> partition_latenc
 }
 close $channel
 
+# The clock pin's arrival at SS midway between early and late, as the top's
+# mean and the published latency are taken. The late arrival alone put the
+# partitions 15 ps later than flat timing finds them (signoff-6). The
+# session holds two corners, so the SS figure is read from the pin's paths
+# by the arrival helper that the SDC brings along.
 proc partition_register_arrival {name} {
     global partition_latency
-    return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $partition_latency}]
+    set vertex [lindex [[get_pins $name/clk] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk SS]} {
+        error "no SS clock arrival at $name/clk"
+    }
+    return [expr {[sta::time_sta_ui [dict get $arrivals clk SS]] + $partition_latency}]
 }
 
 set partitions {}

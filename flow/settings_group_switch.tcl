@@ -61,7 +61,11 @@ set clock_cluster_size 12
 set clock_cluster_diameter 20
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_step 60.0
-set branch_buffer BUFx12f_ASAP7_75t_L
+# A partition's clk pin reaches its root buffers over the partition's own
+# wire, which alone gives 65 ps of slew there from an ideal source; behind
+# a BUFx12f branch buffer they read 83.8 ps at SS (signoff-6), over the
+# SDC's 80 ps. The branch takes the strongest buffer, as the trunk does.
+set branch_buffer BUFx24_ASAP7_75t_L
 set tree_delay_buffer BUFx12f_ASAP7_75t_L
 set branch_delay_buffer BUFx2_ASAP7_75t_L
 set branch_tolerance 8.0
