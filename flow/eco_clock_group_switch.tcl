@@ -23,9 +23,13 @@ close $channel
 # mean and the published latency are taken. The late arrival alone put the
 # partitions 15 ps later than flat timing finds them (signoff-6). The
 # session holds two corners, so the SS figure is read from the pin's paths
-# by the arrival helper that the SDC brings along.
+# by the arrival helper that the SDC brings along. The helper reads the
+# pin's paths as they stand, so the arrivals are brought up to date first;
+# without that, the delay buffers ahead of a branch changed nothing that
+# it read (20 buffers on u_pair_global in a trial on signoff-6).
 proc partition_register_arrival {name} {
     global partition_latency
+    sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $name/clk] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
     if {![dict exists $arrivals clk SS]} {
