@@ -353,6 +353,17 @@ the tree and its repair.
      - 2,825 after two passes (stopped)
      - not counted
      - ``eco_trials.rst``
+   * - clock-5
+     - f54b6ee (tree stage: midway pin arrival, BUFx8 leaves on wide nets, BUFx24 branches)
+     - ``group_switch``
+     - tree stage with its global-route balance, on signoff-6's placement
+     - -520.5 before repair
+     - not compared
+     - not run
+     - 0
+     - not run
+     - not counted
+     - ``partition_branch_mid.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
@@ -360,4 +371,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``handoff_signoff-3.rst`` and ``handoff_signoff-6.rst`` (the hand-off views of signoff-3 and signoff-6), ``model_compare_signoff-3.rst`` and ``model_compare_signoff-6.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-6, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route) and ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads).
+Other records: ``handoff_signoff-3.rst`` and ``handoff_signoff-6.rst`` (the hand-off views of signoff-3 and signoff-6), ``model_compare_signoff-3.rst`` and ``model_compare_signoff-6.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-6, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route), ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads) and ``partition_branch_mid.rst`` (clock-5, why the partitions ran early flat in signoff-6, and the tree stage's clock slew).
