@@ -231,3 +231,52 @@ first pass and 2,825 after its second, about 95 minutes in at 4 threads. It was
 stopped in its third pass when the session's time ran out, so its routed
 slack is not known, and the two changes are judged only by the figures
 above.
+
+eco-7: detailed routing in sessions of its own
+----------------------------------------------
+
+The routing ECO at 46df996 on signoff-6's routed top (``5_2_route.odb``,
+with signoff-6's partition views), run by hand at 4 threads in a scratch
+folder with the same commands as make's recipe: ``extract.tcl``,
+``eco.tcl``, then ``eco_route.tcl`` sessions, and ``final.tcl`` for the
+routed figures. The ECO now balances the partitions on their clock pins'
+midway arrival (``runs/partition_branch_mid.rst``): the two partitions at
+411 ps got one BUFx2 each ahead of the branch and came out at 435.9 ps,
+9.4 ps after the top's 426.5 ps, since the buffer added 24 ps where 12 to
+15 ps had been assumed.
+
+The first routing session stopped on the same pin as signoff-6's ECO and
+eco-6 (``u_crossbar.g_output[2].control_q[0]_reg/SE``, DRT-1231, 4 min
+54 s into the 0th pass) and exited with code 3, naming ``net11485``. The
+second session removed that net's wires and routed incrementally without
+the error: 2,084 markers after the 0th pass, then 166, 108, 8 and 0, in
+3,442 s at 4 threads. In the failed session's own retry (signoff-6), the
+0th pass had left 12,322 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6's ECO (flow's final report)
+     - eco-7 (flow's final report)
+   * - port delay cells
+     - 33
+     - 11
+   * - cells new, resized or moved
+     - 123
+     - 338 (104 added, 153 threshold swaps)
+   * - setup at SS
+     - -105.6 ps (``ahb_haddr[2]`` behind an HB2xp67 driving 12 fF)
+     - -4.1 ps (``ahb_haddr[2]`` into ``u_regs.write_q_reg``), -3.0 ps
+       (``u_pair_ring_a`` into an allocator wait counter)
+   * - hold at FF
+     - +2.5 ps
+     - +4.7 ps
+   * - pins over the 320 ps slew limit
+     - 4
+     - 2 (``input77/Y`` 325.3 ps, ``input74/Y`` 322.2 ps)
+
+The two slew pins are scan-input port buffers (BUFx2) driving about 39 fF
+to a partition's scan input; their slew read the same before and after the
+ECO's ``repair_design``, which resized 24 other drivers. They were listed
+in signoff-6 too. The figures are the flow's, not the sign-off command's.
