@@ -375,6 +375,28 @@ the tree and its repair.
      - 0 (second session)
      - not counted
      - ``eco_trials.rst``
+   * - signoff-7
+     - signoff-6's partition to detailed route; ECO and final at f54b6ee; sign-off at 3cb87ea
+     - ``port_pair``
+     - GDS, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 26,082 / 3,634
+     - ``signoff.rst``
+   * - signoff-7
+     - 46df996 (from floorplan), sign-off at 3cb87ea
+     - ``group_switch``
+     - GDS, SIGNOFF OPEN
+     - -15.0
+     - -91.9
+     - +4.9
+     - 0
+     - 0
+     - 22,660 / 3,038
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline

@@ -1,6 +1,195 @@
 Sign-off runs
 =============
 
+Partitions on the midway arrival, ECO routing in its own sessions (signoff-7)
+-----------------------------------------------------------------------------
+
+signoff-7 ran in a new clone whose build folder was a copy of signoff-6's.
+Its checkout moved to commit f54b6ee, where the routing ECO's detailed
+route had moved into sessions of its own (``eco_route.tcl``), so the
+partition was rebuilt from its ECO stage; its views changed with it, so
+the top was rebuilt from its floorplan at commit 46df996 (tree stage:
+partitions balanced on their clock pins' midway arrival, BUFx8 leaf
+buffers on wide clock nets, BUFx24 branch buffers; ECO: the same midway
+arrival at SS; ``partition_branch_mid.rst``). Both at 8 threads.
+``make signoff RECORD=1`` then ran at commit 3cb87ea, which changed only
+records and ``signoff/pending``, and rebuilt nothing.
+
+Partition build
+~~~~~~~~~~~~~~~
+
+The partition's ECO changed two cells (one added, one threshold swap) and
+seven nets, and its first routing session routed them in 969 s (20 markers
+after the 0th pass, 0 after the first).
+
+Top build
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures (flow's reports, SS setup, FF hold)
+   * - tree (``4_1_cts``)
+     - 533 s
+     - at global route: top registers 446.8 ps, partitions 448.1 to 453.8 ps
+   * - repair (``4_cts``)
+     - 499 s
+     - setup -18.5 ps
+   * - global route
+     - 997 s
+     - setup -10.4 ps (``u_pair_term`` into the allocator), 1 hold buffer
+   * - detailed route
+     - 3,812 s, 20.4 GB
+     - 0 markers after the 4th pass
+   * - ECO repair (``eco.tcl``)
+     - 161 s
+     - before: setup -21.7 ps, hold +0.5 ps, 22 slew pins
+   * - ECO routing (``eco_route.tcl``, one session)
+     - 1,798 s, 20.2 GB
+     - markers 1,835, 123, 77, 0; no DRT-1231
+   * - final
+     - 92 s
+     - setup -15.0 ps (5 endpoints, ``u_pair_term`` into the allocator's
+       count and input-hold registers), hold +4.9 ps, 2 slew pins
+
+On the extracted tree, the top's registers came out 21.9 ps earlier than
+the tree stage's global-route estimate (424.9 against 446.8 ps), the
+opposite sign of signoff-5's error. The ECO put two BUFx12f at the tap
+(top registers 454.4 ps) and one BUFx2 ahead of each partition's branch
+(454.3 to 461.5 ps on the partition's view). Timed flat (OpenSTA session
+on the flow's netlists and SPEF, the linking of ``check-flat-timing``),
+the top's registers sat at 455.8 ps and the partitions' at 454.6 to
+463.6 ps: within 2.1 ps of the ECO's figures, where signoff-6's were
+22 to 34 ps early.
+
+Sign-off command
+~~~~~~~~~~~~~~~~
+
+The partition passed again (SIGNOFF PASS, 27 checks; setup +16.1 ps at SS,
+hold +9.3 ps at FF, clock latency 233.4 ps and skew 26.4 ps with the SDC's
+driver on ``clk``). The top read SIGNOFF OPEN, 25 checks passed, with
+``ir``, ``slack`` and ``electrical`` open on their ``signoff/pending``
+rows::
+
+    OPEN  electrical   10 of 13 items passed, 287 s
+            fail slew/func/SS: 2 pins over; worst _25646_/Y 0.3254 ns (at most 0.32), place10243/A 0.3246 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst _25646_/Y 0.3254 ns (at most 0.32), place10243/A 0.3246 ns (at most 0.32)
+            fail port_buffers: 2192 ports meet logic with no buffer or pad between: ...
+    OPEN  slack        35 of 36 items passed, 288 s
+            fail setup/func/SS: -0.014982 ns (at least 0), u_pair_term/request_port[15] to u_allocator.g_output[0].g_region[0].count_q[6]_reg/D; 14 of 6981 endpoints miss, by 0.09191 ns in all
+    PASS  clocks       10 of 10 items passed, 926 s
+    OPEN  ir           0 of 2 items passed, 981 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, command)
+     - signoff-6
+     - signoff-7
+   * - setup at SS, ``func``
+     - -114.4 ps, 7 endpoints (one AHB-Lite input)
+     - -15.0 ps, 14 endpoints (``u_pair_term`` into the allocator)
+   * - setup at TT and FF
+     - +81.9 ps, +188.6 ps
+     - +143.0 ps, +201.6 ps
+   * - hold at FF
+     - +2.5 ps
+     - +4.9 ps
+   * - clock latency, skew, port skew
+     - 442.8 ps, 40.9 ps, 16.8 ps
+     - 455.8 ps, 31.8 ps, 18.0 ps
+   * - slew over the limit
+     - 4 pins (330.6 ps)
+     - 2 pins (325.4 ps)
+   * - IR drop, VDD / VSS (``tool:`` rows)
+     - 4.30% / 4.15%
+     - 4.30% / 4.15%
+   * - cell area
+     - 3,066.6 um2
+     - 3,037.7 um2
+   * - power at SS
+     - 184.2 mW
+     - 183.7 mW
+
+The AHB-Lite inputs now meet setup and hold in the command. The setup
+miss is the partitions' request outputs into the allocator's grant and
+count loop, which the balance now clocks on time: ``u_pair_term`` sits
+7.1 ps after the top's mean on the partition's view, and the routing ECO's
+setup repair (20 ps margin) could not take those paths back.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ended with ``signoff: 12 passed, 3 failed`` (the top's
+command, flat timing and clock slew) in 60 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-6
+     - signoff-7
+   * - flat setup at SS, ``func``
+     - -89.3 ps, 35 endpoints
+     - -48.9 ps, 21 endpoints
+   * - flat hold at FF
+     - -3.4 ps, 3 endpoints
+     - +4.9 ps
+   * - insertion, latest sink at SS
+     - 480.2 ps (route tables)
+     - 489.3 ps (route tables)
+   * - skew at SS, FF
+     - 80.4 ps, 60.3 ps
+     - 45.6 ps, 43.4 ps
+   * - published partition latency against flat
+     - +3.1 ps SS, +1.1 ps FF
+     - +2.4 ps SS, +0.9 ps FF
+   * - clock-network slew (SDC 80 ps)
+     - 110.2 ps, 31 pins at SS
+     - 84.3 ps, 1 pin at SS (``clock_macro_1/A``); 78.4 ps TT, 80.0 ps FF
+   * - scan shift
+     - 36 chains pass (22,212 bits)
+     - 36 chains pass (22,212 bits)
+   * - hold buffers, summed
+     - 3.56%
+     - 3.49%
+   * - SLVT, flat
+     - 2.25%
+     - 2.81%
+   * - IR drop summed, VDD and VSS
+     - 0.91%, 1.24%
+     - 0.91%, 1.24%
+
+The partitions are now clocked with the top when timed flat::
+
+    u_pair_ring_a registers   SS      3899  445.9   454.6  472.3    26.4
+    u_pair_ring_b registers   SS      3899  454.9   463.6  481.3    26.4
+    top registers             SS      2208  443.8   455.8  475.6    31.8
+    route-table SRAMs         SS         2  474.5   481.9  489.3    14.9
+    all sinks                 SS     17838  443.8   458.7  489.3    45.6
+
+Flat hold passes, and skew over all 17,838 sinks fell from 80.4 to 45.6 ps
+at SS. Flat setup still misses on crossing paths that the top's command
+times on the partition's model: the allocator's ``ready_q[5]`` and
+``ready_q[6]`` into the partitions' request registers (to -48.9 ps) and
+``scan_in[19]`` into ``u_pair_ring_b``'s chain (-30.1 ps). On the worst
+one the top drives the partition's pin through a BUFx2 (``place9224``)
+that carries 33.6 fF, so the pin sees 221 ps of slew and the partition's
+input buffer then takes 114.2 ps::
+
+    _22378_/Y (INVx2_ASAP7_75t_R)               17.3  165.7  157.7  793.7
+    place9224/Y (BUFx2_ASAP7_75t_L)             33.6  221.1  115.6  909.4
+    u_pair_ring_b/input37/Y (BUFx2_ASAP7_75t_R)  2.1   29.3  114.2 1023.6
+    ...
+    slack (VIOLATED)                                                -48.9
+
+The top's command passes these paths, so the partition's model does not
+charge the slew at its input pins as flat timing does. The one clock pin
+over 80 ps is ``clock_macro_1/A``, the east route table's copy of its leaf
+buffer, which the tree stage moves halfway along the 75 um to that leaf.
+
 Top tree balanced at global route (signoff-6)
 ---------------------------------------------
 
