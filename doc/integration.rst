@@ -10,8 +10,8 @@ can rely on. The signals and registers are specified in :doc:`interface`.
 
 Every figure here is from run signoff-4 (``runs/signoff.rst``), which is not
 signed off, unless it is marked as signoff-3's because signoff-4 did not
-measure it again. The clock section gives signoff-6's figures, whose top
-was rebuilt with its tree balanced at global route. The release run replaces them. A figure marked *estimate*
+measure it again. The clock section gives signoff-7's figures, whose top
+was rebuilt with its partitions balanced on their clock pins' midway arrival. The release run replaces them. A figure marked *estimate*
 rests on the partition's abstract or on the SRAMs' typical-only models.
 
 Outline and pins
@@ -103,7 +103,7 @@ Clock
 mid-west, runs along a trunk to a tap at the die centre and from there to the
 four partition clock pins and the top's own tree. The figures below are the
 flat arrival of the rising edge at each sink from the ``clk`` pin, with
-extracted parasitics (``doc/clock_report.rst``), from signoff-6.
+extracted parasitics (``doc/clock_report.rst``), from signoff-7.
 
 .. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
@@ -117,62 +117,63 @@ extracted parasitics (``doc/clock_report.rst``), from signoff-6.
      - FF max
      - FF skew
    * - Registers of each partition copy
-     - 408.6 to 421.3
-     - 438.9
+     - 454.6 to 463.6
+     - 481.3
      - 26.4
-     - 269.4 to 274.8
-     - 284.6
+     - 297.0 to 299.7
+     - 309.5
      - 20.4
    * - Queue SRAMs of each copy (*estimate*)
-     - 416.4 to 429.1
-     - 431.7
+     - 462.4 to 471.4
+     - 474.1
      - 5.2
-     - 274.0 to 279.5
-     - 281.5
+     - 301.7 to 304.3
+     - 306.4
      - 3.6
    * - Top registers
-     - 442.8
-     - 461.8
-     - 39.4
-     - 286.9
-     - 307.5
-     - 40.9
+     - 455.8
+     - 475.6
+     - 31.8
+     - 291.5
+     - 308.0
+     - 28.7
    * - Route tables (*estimate*)
-     - 477.8
-     - 480.2
-     - 4.9
-     - 318.5
-     - 319.1
-     - 1.2
+     - 481.9
+     - 489.3
+     - 14.9
+     - 318.7
+     - 322.7
+     - 8.1
    * - All 17,838 sinks (*estimate* for max and skew)
-     - 418.4
-     - 480.2
-     - 80.4
-     - 273.9
-     - 319.1
-     - 60.3
+     - 458.7
+     - 489.3
+     - 45.6
+     - 297.5
+     - 322.7
+     - 43.4
 
 Every sink is within the specification's 595 ps and the skew over all sinks
-within its 100 ps at both corners. Timed flat, the partitions' registers
-come 22 to 34 ps before the top's at SS, although the routing ECO had
-balanced the branches to the top's mean on the partition's timing view
-before its last detailed route, and the route tables 35 ps after them. That
-spread, not the top's own (39.4 ps), sets the skew.
+within its 100 ps at both corners. The tree stage and the routing ECO
+balance each partition's clock pin, taken midway between its early and late
+arrival, plus the partition's published latency against the top's mean, so
+that flat timing finds the partitions' registers within 1.2 ps before and
+7.8 ps after the top's at SS. The route tables hang on copies of leaf
+buffers and come 26 ps after the top's mean.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 418.4 ps at SS. With the neighbouring tiles and
+register nearest our mean, 458.7 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 418.4 = 176.6 ps later than to the neighbours' clock
-pins. At FF our mean is 273.9 ps, and the die's offset there must equal the
-neighbours' FF mean less 273.9 ps. The link registers sit in the partitions,
-whose register means lie 9.8 ps before to 2.9 ps after our mean at SS.
+``clk`` to our pin 595 - 458.7 = 136.3 ps later than to the neighbours' clock
+pins. At FF our mean is 297.5 ps, and the die's offset there must equal the
+neighbours' FF mean less 297.5 ps. The link registers sit in the partitions,
+whose register means lie 4.1 ps before to 4.9 ps after our mean at SS.
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(442.8 ps at SS in signoff-6), 24.4 ps after the flat mean. A die that times the tile on
-the views must move the budgets' reference to the flat mean.
+(455.8 ps at SS in signoff-7), 2.9 ps before the flat mean. A die that times
+the tile on the views must move the budgets' reference to the flat mean.
 
 Port budgets
 ------------
