@@ -242,20 +242,22 @@ Timing views against flat
 -------------------------
 
 The die will time the tile on the partition's Liberty and the top's netlist.
-``runs/model_compare_signoff-6.rst`` times the top's worst crossing paths on
+``runs/model_compare_signoff-7.rst`` times the top's worst crossing paths on
 those views and again flat (``make model-compare``), at SS and FF, on
-signoff-6. On setup the model is pessimistic by 6 to 28 ps on the request
-paths out of the partitions, but optimistic by 49 to 63 ps on the
-allocator's ready outputs into the partitions at SS (+27.3 ps on the views,
--35.3 ps flat) and by 26 to 28 ps on the route-table read data into the
-partitions' ``lookup_entry`` pins at FF. On hold it is optimistic on every
-path compared, by 6 to 10 ps into the partitions and by 9 to 38 ps out of
-them. Flat, the partitions' registers are clocked 22 to 34 ps before the
-top's at SS (see Clock), which accounts for part of the ready paths'
-difference. Paths between the partitions and the top's allocator and route
-tables must therefore be timed flat, with the partition's netlist and SPEF
-from the hand-off (``runs/model_compare_signoff-3.rst`` gives the same
-comparison on signoff-3).
+signoff-7. On setup the model is pessimistic by 15 to 28 ps on the request
+paths out of the partitions at SS (the top's command reads -15.0 ps on
+``u_pair_term/request_port[15]``, flat timing +12.5 ps), but optimistic by
+52 to 83 ps on the allocator's ready outputs into the partitions at SS
+(+34.1 ps on the views, -48.9 ps flat, where the top drives the partition's
+pin at 221 ps of slew) and by 25 to 27 ps on the route-table read data into
+the partitions' ``lookup_entry`` pins at FF. On hold it is optimistic on
+every path compared, by 7 to 37 ps, and by 63.8 ps on
+``u_pair_ring_a/lookup_dest[15]`` into the east route table's address at FF
+(77.9 ps on the views, 14.1 ps flat). Paths between the partitions and the
+top's allocator and route tables must therefore be timed flat, with the
+partition's netlist and SPEF from the hand-off
+(``runs/model_compare_signoff-6.rst`` and ``runs/model_compare_signoff-3.rst``
+give the same comparison on earlier runs).
 
 Power
 -----
