@@ -679,10 +679,15 @@ leaf's own input net. The partition publishes its mean register arrival from
 At the top, the builder first makes the register tree from the ``clk`` port,
 and the route tables are hung on it in the same way. A trunk of ``BUFx24``
 buffers 60 um apart then runs from the port to a tap at the die centre, and
-the register tree's roots move onto the tap. Each partition clock pin gets a
-``BUFx12f`` branch from the tap. Delay buffers then balance the two sides.
-While the top registers' mean arrival is more than 8 ps under the latest
-partition (branch arrival plus published latency), a ``BUFx12f`` goes between
+the register tree's roots move onto the tap. Where a clock buffer drives
+eight or more buffers over more than 40 um, its leaf buffers take
+``BUFx8``, so that the wide net sees a small load. Each partition clock pin
+gets a ``BUFx24`` branch from the tap, since the partition's own wire from
+its pin to its root buffers gives 65 ps of slew there from an ideal source.
+Delay buffers then balance the two sides. A partition's registers are taken
+at its clock pin's arrival, midway between early and late as the top's mean
+and the published latency are, plus that latency. While the top registers'
+mean arrival is more than 8 ps under the latest partition, a ``BUFx12f`` goes between
 the tap and the register tree. Then each partition that is more than 8 ps
 early gets ``BUFx2`` buffers ahead of its branch buffer. Neither side is
 revisited, so the two never chase each other. The builder's repeater on the
