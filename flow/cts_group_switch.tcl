@@ -148,11 +148,12 @@ foreach net [$block getNets] {
 }
 
 # A route table lies up to 100 um from the nearest leaf. Its copy of the
-# leaf moves halfway to that leaf, which splits the long wire between the
-# net that feeds the leaves and the copy's own net. Left at the table, the
-# copy loaded the feeding net with all of it, and the registers on that net
-# reached 130 ps of clock slew at SS. Moved to the leaf, the table's own
-# clock pin reached 148 ps.
+# leaf moves two thirds of the way to that leaf, which splits the long wire
+# between the net that feeds the leaves and the copy's own net. Left at the
+# table, the copy loaded the feeding net with all of it, and the registers
+# on that net reached 130 ps of clock slew at SS. Moved to the leaf, the
+# table's own clock pin reached 148 ps. Halfway, the copy's input read
+# 84.3 ps flat at SS and the east table's clock pin 48.0 ps (signoff-7).
 foreach inst [$block getInsts] {
     if {![string match clock_macro_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
@@ -167,8 +168,8 @@ foreach inst [$block getInsts] {
         }
     }
     lassign [$nearest getLocation] leaf_x leaf_y
-    $inst setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
-    puts [format "clock: %s moved %.1f um towards %s" [$inst getName] [expr {$nearest_distance / 2.0 / $dbu}] [$nearest getName]]
+    $inst setLocation [expr {round($leaf_x + ($x - $leaf_x) / 3.0)}] [expr {round($leaf_y + ($y - $leaf_y) / 3.0)}]
+    puts [format "clock: %s moved %.1f um towards %s" [$inst getName] [expr {$nearest_distance * 2.0 / 3.0 / $dbu}] [$nearest getName]]
 }
 
 # Trunk from the port to the tap at the centre

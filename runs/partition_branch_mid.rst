@@ -117,3 +117,44 @@ signoff-6's tree stage) and the partitions, now on the midway arrival,
 at 448.1 to 453.8 ps (435.0 to 441.6 ps on the late arrival in signoff-6).
 The stage's setup figure before repair (-520.5 ps, the AHB-Lite outputs on
 their budget before any repair) compares with signoff-6's -547.3 ps.
+
+clock-6: the route tables' leaf copies two thirds of the way to the leaf
+------------------------------------------------------------------------
+
+signoff-7's one clock-slew miss was ``clock_macro_1/A`` (84.3 ps flat at
+SS), the input of the east route table's copy of its leaf buffer, which the
+tree stage had put halfway between the table and the leaf (37.4 um from
+each), at the far end of ``clknet_3_7_0_clk_regs``; the table's own clock
+pin read 48.0 ps. The copy now goes two thirds of the way to the leaf
+(uncommitted at the time of the trial, then committed with this record). The tree stage ran twice on signoff-7's
+``3_place.odb`` with signoff-7's partition views, outside make, and each
+session read the slews at the end of the stage on its global-route
+parasitics (late arrival, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - copy halfway (ps)
+     - copy two thirds of the way (ps)
+   * - ``clock_macro_1/A``
+     - 86.0
+     - 76.2
+   * - ``u_rt_east.u_store.u_sram/clk``
+     - 58.7
+     - 74.7
+   * - ``clkbuf_leaf_45_clk_regs/A``
+     - 77.7
+     - 71.8
+   * - ``clock_macro_2/A``
+     - 55.2
+     - 50.2
+   * - ``u_rt_west.u_store.u_sram/clk``
+     - 61.2
+     - 67.7
+
+The global-route figure of ``clock_macro_1/A`` (86.0 ps) is close to the
+flat one (84.3 ps), while the table's pin read 58.7 ps against 48.0 ps
+flat. The east table's clock arrives 3.4 ps later (517.9 against
+514.5 ps, late). The change has not been through detailed routing or a
+sign-off run.
