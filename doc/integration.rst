@@ -249,7 +249,9 @@ paths out of the partitions at SS (the top's command reads -15.0 ps on
 ``u_pair_term/request_port[15]``, flat timing +12.5 ps), but optimistic by
 52 to 83 ps on the allocator's ready outputs into the partitions at SS
 (+34.1 ps on the views, -48.9 ps flat, where the top drives the partition's
-pin at 221 ps of slew) and by 25 to 27 ps on the route-table read data into
+pin at 221 ps of slew; the model's setup and hold constraints are scalars,
+written with an ideal slew at the partition's inputs, so it charges nothing
+for a slow input) and by 25 to 27 ps on the route-table read data into
 the partitions' ``lookup_entry`` pins at FF. On hold it is optimistic on
 every path compared, by 7 to 37 ps, and by 63.8 ps on
 ``u_pair_ring_a/lookup_dest[15]`` into the east route table's address at FF
