@@ -245,6 +245,17 @@ midway arrival (``runs/partition_branch_mid.rst``): the two partitions at
 9.4 ps after the top's 426.5 ps, since the buffer added 24 ps where 12 to
 15 ps had been assumed.
 
+A first start at 8f92da5 stopped in the branch balance, before any repair::
+
+    5_3_eco clock: top registers 426.5 ps, latest partition registers 426.3 ps
+    Error: eco.tcl, 85 u_pair_global is still early after 20 delay buffers
+
+The arrival helper reads the paths stored at the pin, which a netlist edit
+leaves stale until timing is updated, so each delay buffer changed nothing
+that the loop read. Commit 46df996 updates the arrivals before each read;
+in a session on signoff-6's final top, one BUFx2 ahead of
+``u_pair_global``'s branch then moved the reading from 211.3 to 234.5 ps.
+
 The first routing session stopped on the same pin as signoff-6's ECO and
 eco-6 (``u_crossbar.g_output[2].control_q[0]_reg/SE``, DRT-1231, 4 min
 54 s into the 0th pass) and exited with code 3, naming ``net11485``. The

@@ -364,6 +364,17 @@ the tree and its repair.
      - not run
      - not counted
      - ``partition_branch_mid.rst``
+   * - eco-7 (first start)
+     - 8f92da5 (partitions on the midway arrival, read without a timing update)
+     - ``group_switch``
+     - routing ECO on signoff-6's routed top, stopped in the branch balance
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not counted
+     - ``eco_trials.rst``
    * - eco-7
      - 46df996 (ECO routing in sessions of its own, partitions on the midway arrival)
      - ``group_switch``
