@@ -245,7 +245,7 @@ midway arrival (``runs/partition_branch_mid.rst``): the two partitions at
 9.4 ps after the top's 426.5 ps, since the buffer added 24 ps where 12 to
 15 ps had been assumed.
 
-A first start at 8f92da5 stopped in the branch balance, before any repair::
+A first start at f54b6ee stopped in the branch balance, before any repair::
 
     5_3_eco clock: top registers 426.5 ps, latest partition registers 426.3 ps
     Error: eco.tcl, 85 u_pair_global is still early after 20 delay buffers

@@ -365,7 +365,7 @@ the tree and its repair.
      - not counted
      - ``partition_branch_mid.rst``
    * - eco-7 (first start)
-     - 8f92da5 (partitions on the midway arrival, read without a timing update)
+     - f54b6ee (partitions on the midway arrival, read without a timing update)
      - ``group_switch``
      - routing ECO on signoff-6's routed top, stopped in the branch balance
      - not reached
