@@ -95,7 +95,7 @@ PP_GRT_INPUTS := $(PP)/4_cts.odb flow/global_route.tcl flow/worst_paths.tcl flow
 PP_ROUTE_INPUTS := $(PP)/5_1_grt.odb flow/detail_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_ECO_INPUTS := $(PP)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
 PP_FINAL_INPUTS := $(PP)/5_3_eco.odb flow/final.tcl flow/worst_paths.tcl flow/settings_port_pair.tcl $(SESSION) constraints/port_pair.sdc
-PP_VIEW_INPUTS := $(PP)/6_final.odb $(PP)/6_final.spef $(PP)/6_final.v flow/views.tcl $(SESSION) constraints/port_pair.sdc
+PP_VIEW_INPUTS := $(PP)/6_final.odb $(PP)/6_final.spef $(PP)/6_final.v flow/views.tcl flow/lib_slew_tables.py $(SESSION) constraints/port_pair.sdc
 
 $(PP)/4_1_cts.hash: $(PP)/3_place.odb FORCE
 	@$(call stamp,$@,$(PP_CTS_INPUTS),$(THREADS))

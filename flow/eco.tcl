@@ -93,8 +93,12 @@ if {!$violations && $clock_cells == 0} {
 # Repair
 # Slew and capacitance first, since repair at global route judged long nets
 # on estimated wires, then setup and hold with the level's margins. The
-# small margins cover the change that rerouting the repaired nets brings.
-repair_design -slew_margin 10 -cap_margin 10
+# margins (the level's eco_repair_design_args) cover the change that
+# rerouting the repaired nets brings.
+if {![info exists eco_repair_design_args]} {
+    set eco_repair_design_args {-slew_margin 10 -cap_margin 10}
+}
+repair_design {*}$eco_repair_design_args
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
@@ -212,6 +216,12 @@ dict for {name output} $suspects {
     }
 }
 puts "5_3_eco: [dict size $swapped] hold buffers on failing setup paths swapped"
+
+# Slew and capacitance again, where the level asks for it, since timing
+# repair resizes drivers and adds loads after the first pass.
+if {[info exists eco_final_repair_design_args]} {
+    repair_design {*}$eco_final_repair_design_args
+}
 
 # Legalize the new and resized cells only
 set locked {}

@@ -81,6 +81,12 @@ set hold_margin 5
 # of 15 ps on every path took 268 hold buffers, mostly on the crossbar's
 # scan inputs.
 set port_hold_margin 25
+# The routing ECO's slew repair on extracted wires, with 10% to spare, left
+# two pins at 325 ps against 320 once its nets were rerouted (signoff-7).
+# It keeps 20% now, and runs once more after timing repair, whose resized
+# drivers and hold buffers change the loads that the first pass judged.
+set eco_repair_design_args {-slew_margin 20 -cap_margin 10}
+set eco_final_repair_design_args {-slew_margin 20 -cap_margin 10}
 
 # Legalization after repair
 # Repair can put a buffer over a partition, which lies further than the
