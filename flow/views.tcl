@@ -18,6 +18,18 @@ puts $channel [format "clock_latency_ps %.1f" $latency]
 close $channel
 puts [format "views: clock latency %.1f ps at %s" $latency $corner]
 
+# The abstract, the SDC and the netlist, before the constraints change below
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/port_pair.lef
+    write_sdc $out_dir/port_pair.sdc
+    # A copy keeps its source's date, which left the netlist older than the
+    # views' stamp, so that make wrote the slow views again on every call.
+    file copy -force $out_dir/6_final.v $out_dir/port_pair.v
+    file copy -force $out_dir/6_final.spef $out_dir/port_pair.spef
+    file mtime $out_dir/port_pair.v [clock seconds]
+    file mtime $out_dir/port_pair.spef [clock seconds]
+}
+
 # write_timing_model gives each input's setup and hold as one figure, found
 # at the input slew of its session. With the ideal slew alone, the view was
 # 52 to 83 ps optimistic where the top drove a pin at 221 ps (signoff-7,
@@ -33,21 +45,55 @@ foreach slew $slew_points {
     write_timing_model -library_name port_pair_$corner $part
     lappend parts $slew $part
 }
-set_input_transition 0 [all_inputs -no_clocks]
+
+# write_timing_model leaves out the timing derates: a view written with
+# the SDC's derates, without them or with other figures is the same. At
+# 160 ps of input slew, output_ready[5]'s setup then read 296.7 ps where
+# the derated partition needs 328.8 ps, and its hold -43.6 ps where it needs
+# -21.1 ps (signoff-7's partition). The view's constraints are the port's
+# slack without derates taken from the period, so each constraint is moved
+# by the port's slack without derates less its slack with them, both timed
+# from an input delay of 0 at the same input slew.
+set data_inputs [all_inputs -no_clocks]
+set_input_delay 0 -clock clk $data_inputs
+proc port_slacks {ports} {
+    set slacks {}
+    foreach port $ports {
+        set row {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend row [get_property $port $property]
+        }
+        dict set slacks [get_full_name $port] $row
+    }
+    return $slacks
+}
+set derated {}
+foreach slew $slew_points {
+    set_input_transition $slew $data_inputs
+    dict set derated $slew [port_slacks $data_inputs]
+}
+unset_timing_derate
+set corrections $out_dir/port_pair_${corner}_derates.tsv.tmp
+set channel [open $corrections w]
+puts $channel "# port slew constraint edge correction_ps (written by flow/views.tcl)"
+foreach slew $slew_points {
+    set_input_transition $slew $data_inputs
+    dict for {name plain} [port_slacks $data_inputs] {
+        set with [dict get $derated $slew $name]
+        foreach kind {setup_rising setup_rising hold_rising hold_rising} edge {rise fall rise fall} \
+            a $plain b $with {
+            if {abs($a) > 1e6 || abs($b) > 1e6} continue
+            puts $channel [format "%s %s %s %s %.5f" $name $slew $kind $edge [expr {$a - $b}]]
+        }
+    }
+}
+close $channel
 exec python3 [file dirname [info script]]/lib_slew_tables.py \
+    --corrections $corrections \
     $out_dir/port_pair_$corner.lib.tmp {*}$parts >@ stdout 2>@ stderr
+file delete $corrections
 foreach {slew part} $parts {
     file delete $part
 }
 file rename -force $out_dir/port_pair_$corner.lib.tmp $out_dir/port_pair_$corner.lib
 
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/port_pair.lef
-    write_sdc $out_dir/port_pair.sdc
-    # A copy keeps its source's date, which left the netlist older than the
-    # views' stamp, so that make wrote the slow views again on every call.
-    file copy -force $out_dir/6_final.v $out_dir/port_pair.v
-    file copy -force $out_dir/6_final.spef $out_dir/port_pair.spef
-    file mtime $out_dir/port_pair.v [clock seconds]
-    file mtime $out_dir/port_pair.spef [clock seconds]
-}
