@@ -46,6 +46,7 @@ step reset_xcheck make check-reset
 step own_checks_bad make check-misc-bad
 step flat_checks_bad make check-flat-bad
 step abstract_check_bad make check-abstract-bad
+step lib_tables make check-lib-tables
 
 echo
 for name in "${failures[@]}"; do
