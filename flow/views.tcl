@@ -88,10 +88,36 @@ foreach slew $slew_points {
     }
 }
 close $channel
+
+# write_timing_model gives every output the latest clock latency of any
+# register (224.5 ps at SS) and uses the one table for early and late
+# arrivals: request_port[15], whose register is clocked at 197.9 ps, read
+# 370.2 ps at 10 fF where the partition's late arrival is 343.5 ps and its
+# early one 323.3 ps (signoff-7's partition). Each output's table is moved to
+# the port's arrival without derates, as the top derates the arc itself:
+# the late arrival in the slow and typical views, which time setup, and the
+# early one in the fast view, which times hold. The slow view's hold and
+# the fast view's setup through an output are then optimistic by the
+# spread between the two arrivals, which flat timing covers.
+set output_load 10.0
+set_load $output_load [all_outputs]
+set arrival_kind [expr {$corner eq "FF" ? "min" : "max"}]
+set arrivals $out_dir/port_pair_${corner}_arrivals.tsv.tmp
+set channel [open $arrivals w]
+puts $channel "# port edge load_fF arrival_ps, $arrival_kind (written by flow/views.tcl)"
+foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${arrival_kind}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        puts $channel [format "%s %s %.3f %.5f" [get_full_name $port] $edge $output_load $arrival]
+    }
+}
+close $channel
 exec python3 [file dirname [info script]]/lib_slew_tables.py \
-    --corrections $corrections \
+    --corrections $corrections --output-arrivals $arrivals \
     $out_dir/port_pair_$corner.lib.tmp {*}$parts >@ stdout 2>@ stderr
-file delete $corrections
+file delete $corrections $arrivals
 foreach {slew part} $parts {
     file delete $part
 }
