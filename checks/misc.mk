@@ -103,15 +103,16 @@ check-metrics-bad:
 	    && echo "bad metric inputs rejected as expected"
 
 # The partition view's constraint tables (flow/lib_slew_tables.py): two
-# views of a small case joined with corrections give the expected tables,
-# and views that differ outside their constraints, or a missing correction,
-# stop the joiner.
+# views of a small case joined with corrections and output arrivals give the
+# expected tables, and views that differ outside their constraints, a missing
+# correction or a missing arrival stop the joiner.
 LIB_CASES := tests/cases/lib_tables
 .PHONY: check-lib-tables
 check-lib-tables:
 	mkdir -p $(MISC_OUT)/lib_tables
 	python3 flow/lib_slew_tables.py $(MISC_OUT)/lib_tables/plain.lib 0 $(LIB_CASES)/slew0.lib 320 $(LIB_CASES)/slew320.lib
-	python3 flow/lib_slew_tables.py --corrections $(LIB_CASES)/corrections.txt $(MISC_OUT)/lib_tables/moved.lib \
+	python3 flow/lib_slew_tables.py --corrections $(LIB_CASES)/corrections.txt \
+	    --output-arrivals $(LIB_CASES)/arrivals.txt $(MISC_OUT)/lib_tables/moved.lib \
 	    0 $(LIB_CASES)/slew0.lib 320 $(LIB_CASES)/slew320.lib
 	{ grep 'values(' $(MISC_OUT)/lib_tables/plain.lib; echo --; grep 'values(' $(MISC_OUT)/lib_tables/moved.lib; } \
 	    | diff $(LIB_CASES)/expected.txt -
@@ -120,4 +121,7 @@ check-lib-tables:
 	    320 $(LIB_CASES)/slew320_other_table.lib
 	! python3 flow/lib_slew_tables.py --corrections $(LIB_CASES)/corrections_missing.txt \
 	    $(MISC_OUT)/lib_tables/bad.lib 0 $(LIB_CASES)/slew0.lib 320 $(LIB_CASES)/slew320.lib
-	@echo "lib tables: joined as expected, mismatched views and a missing correction rejected"
+	! python3 flow/lib_slew_tables.py --corrections $(LIB_CASES)/corrections.txt \
+	    --output-arrivals $(LIB_CASES)/arrivals_missing.txt \
+	    $(MISC_OUT)/lib_tables/bad.lib 0 $(LIB_CASES)/slew0.lib 320 $(LIB_CASES)/slew320.lib
+	@echo "lib tables: joined as expected; mismatched views, a missing correction and a missing arrival rejected"
