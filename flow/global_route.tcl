@@ -30,8 +30,12 @@ detailed_placement {*}$detailed_placement_args
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+if {![info exists route_repair_setup_args]} {
+    set route_repair_setup_args {}
+}
 if {$route_repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$route_repair_setup_args \
+        -max_utilization [expr {100 * $utilization_limit}]
 }
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]

@@ -51,6 +51,13 @@ set route_end_iteration 64
 # extracted. A slew margin of 25% buffers or upsizes them at global route.
 set route_repair_design_args {-max_wire_length 200 -slew_margin 25}
 set route_repair_setup 1
+# Each buffer that setup repair inserts at global route reroutes its nets
+# before the next move. With the partition's views exact (views-1), signoff-8
+# started its global route at -102.9 ps on 310 endpoints, and that repair was
+# stopped after 100 minutes without an end. Sizing and threshold swaps alone
+# took it to -2.1 ps on 3 endpoints in 533 s on the same database; the
+# routing ECO still buffers, on extracted wires.
+set route_repair_setup_args {-skip_buffering -skip_gate_cloning}
 
 # Clock tree
 # The register tree is built from the clk port and then moved onto the
