@@ -419,6 +419,39 @@ the tree and its repair.
      - not run
      - not counted
      - ``partition_branch_mid.rst``
+   * - views-1
+     - scratch sessions on signoff-7's databases; views.tcl at 6503354
+     - ``port_pair`` views, ``group_switch`` timed on them
+     - timing only
+     - -49.1 (flat -48.9; old view +34.1)
+     - not compared
+     - +4.9
+     - not run
+     - not run
+     - not counted
+     - ``timing_views.rst``
+   * - grt-probe-1
+     - global route of signoff-8's tree database, setup repair without buffering or cloning, 6 threads
+     - ``group_switch``
+     - global route
+     - -2.1 (from -102.9)
+     - -2.1
+     - +5.1
+     - 0
+     - not run
+     - not counted
+     - ``signoff.rst`` (signoff-8)
+   * - signoff-8
+     - 6503354 (views, top from floorplan; global route from grt-probe-1), command and own checks at 6503354
+     - ``group_switch``
+     - GDS, SIGNOFF OPEN
+     - setup passes (flow +12.8; flat +11.9)
+     - 0
+     - passes (flat +4.0)
+     - 0
+     - 0
+     - 22,516 cells
+     - ``signoff.rst``
 
 place-115 is the same flow as place-125 with ``QUEUE_DEPTH`` at 115, run by
 ``make pp-place pp-views top-place`` at 6 threads. The partition's outline
@@ -426,4 +459,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``handoff_signoff-3.rst``, ``handoff_signoff-6.rst`` and ``handoff_signoff-7.rst`` (the hand-off views of signoff-3, signoff-6 and signoff-7), ``model_compare_signoff-3.rst``, ``model_compare_signoff-6.rst`` and ``model_compare_signoff-7.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-7, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route), ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads) and ``partition_branch_mid.rst`` (clock-5 and clock-6, why the partitions ran early flat in signoff-6, and the tree stage's clock slew).
+Other records: ``handoff_signoff-3.rst``, ``handoff_signoff-6.rst`` and ``handoff_signoff-7.rst`` (the hand-off views of signoff-3, signoff-6 and signoff-7), ``model_compare_signoff-3.rst``, ``model_compare_signoff-6.rst`` and ``model_compare_signoff-7.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-7, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route), ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads) ``partition_branch_mid.rst`` (clock-5 and clock-6, why the partitions ran early flat in signoff-6, and the tree stage's clock slew) and ``timing_views.rst`` (views-1, what the partition's Liberty view left out).
