@@ -51,6 +51,37 @@ estimate_parasitics -placement
 report_stage 3_1_global
 write_db $out_dir/3_1_global.odb
 
+# Top taps on shared link nets
+# A shared link net stays untouched between the partition's output and the
+# tile's port, so its top loads get one buffer beside the partition pin,
+# which repair may then buffer onwards. Left to repair, the tap stood about
+# 100 um away, and the partition's output drove 36 fF at 327 ps of slew
+# (signoff-8, local_b0_rx_ready and term0_rx_ready).
+foreach name $shared_link_nets {
+    set db_net [[ord::get_db_block] findNet $name]
+    set location {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "port_pair"} {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {$found} {
+                    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$location eq "" || [llength $loads] == 0} {
+        error "place: shared link net $name has no partition output or no top load"
+    }
+    puts [format "place: tap for %d top loads of %s at (%.1f, %.1f)" [llength $loads] $name {*}$location]
+    insert_buffer -net $name -load_pins $loads -buffer_cell $buffer_cell -buffer_name link_tap -location $location
+}
+
 # Electrical repair
 repair_design
 report_stage 3_2_repair
