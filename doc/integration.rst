@@ -241,6 +241,14 @@ separately.
 Timing views against flat
 -------------------------
 
+The partition's Liberty views changed after signoff-7 (``runs/timing_views.rst``):
+input constraints are now tables over the input slew with the timing
+derates folded in, and each output arc carries its own register's clock
+latency (late in the SS and TT views, early in the FF view). On
+signoff-7's routed top the two crossing paths below that had disagreed
+most read within 0.6 ps of flat timing on the new views. The comparison
+below is of signoff-7's views, which the die should no longer use.
+
 The die will time the tile on the partition's Liberty and the top's netlist.
 ``runs/model_compare_signoff-7.rst`` times the top's worst crossing paths on
 those views and again flat (``make model-compare``), at SS and FF, on

@@ -441,6 +441,17 @@ the tree and its repair.
      - not run
      - not counted
      - ``signoff.rst`` (signoff-8)
+   * - place-probe-1
+     - f372933's placement on signoff-8's power-grid database, 6 threads
+     - ``group_switch``
+     - placement
+     - -6.7
+     - -89.5
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``signoff.rst`` (signoff-8)
    * - signoff-8
      - 6503354 (views, top from floorplan; global route from grt-probe-1), command and own checks at 6503354
      - ``group_switch``
