@@ -287,8 +287,10 @@ coarser, the tile's drop must be checked again.
    * - Tile power at SS on the ``workload`` run (*estimate*)
      - 183.7 mW: four partitions at 40.9 mW each, the route tables 11.7 mW
        and the top's own cells 8.4 mW, as the sign-off command's power
-       analysis counts them (30.1 mW of each partition is its four queue
-       SRAMs)
+       analysis counts them in signoff-7 (30.1 mW of each partition is its
+       four queue SRAMs); in signoff-8 the command (signoff 1.6d) reported
+       20.1 mW for the top, which matches the route tables and the top's own
+       cells without the partitions
    * - Current per rail (*estimate*)
      - 292 mA, 65 mA into each partition's M6 pins
    * - Static IR-drop limit per rail at SS
