@@ -452,6 +452,17 @@ the tree and its repair.
      - not run
      - not counted
      - ``signoff.rst`` (signoff-8)
+   * - rel-1
+     - 6503354, ``make signoff RECORD=1`` from a clean clone, 8 threads
+     - both
+     - stopped at the top's global route (session time), partition built
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - not counted
+     - ``signoff.rst`` (signoff-8)
    * - signoff-8
      - 6503354 (views, top from floorplan; global route from grt-probe-1), command and own checks at 6503354
      - ``group_switch``
