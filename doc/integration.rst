@@ -7,31 +7,28 @@ above M7. It has one clock, a synchronous reset, eight link ports on the
 north and south edges, and an AHB-Lite configuration port and the scan ports
 at mid-west. These notes give what the fabric die must provide and what it
 can rely on. The signals and registers are specified in :doc:`interface`.
-
-Every figure here is from run signoff-4 (``runs/signoff.rst``), which is not
-signed off, unless it is marked as signoff-3's because signoff-4 did not
-measure it again. The clock section gives signoff-7's figures, whose top
-was rebuilt with its partitions balanced on their clock pins' midway arrival. The release run replaces them. A figure marked *estimate*
-rests on the partition's abstract or on the SRAMs' typical-only models.
+Every figure here is from run signoff-8 (``runs/signoff.rst``) unless another
+run is named. A figure marked *estimate* rests on the partition's abstract or
+timing views, or on the SRAMs' typical-only models.
 
 Outline and pins
 ----------------
 
-The four ``port_pair`` copies sit in two rows against the north and south
-edges, 1.296 um in, with a 70 um strip between the rows for the crossbar,
-the allocator and the two route tables, and a 12 um channel between west
-and east (``doc/images/group_switch_routed.png``). Each link port is placed
-on the die edge exactly opposite the partition pin that it is wired to, so
-its pins follow the partition's own order. The die and the pin positions
-are those of signoff-4's routed top. Its partition came out narrower and
-taller than in signoff-3 (168.912 x 53.460 um), which moved every pin. In
-``u_pair_term`` and ``u_pair_global`` each port's pins run from west to east
-as ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``,
-``rx_data[0:127]``, ``tx_credit``, ``tx_credit_vc``, ``tx_ready``,
-``rx_credit``, ``rx_credit_vc``, ``rx_ready``, ``tx_valid``, ``tx_vc``,
-``tx_head``, ``tx_tail`` and ``tx_data[0:127]``, and the mirrored
-``u_pair_ring_a`` and ``u_pair_ring_b`` run from east to west. The top's
-routed DEF gives every position.
+The four ``port_pair`` copies (168.912 x 53.460 um each) sit in two rows
+against the north and south edges, 1.296 um in, with a 70.038 um strip
+between the rows for the crossbar, the allocator and the two route tables,
+and an 11.976 um channel between west and east
+(``doc/images/group_switch_routed.png``). ``u_pair_global`` and
+``u_pair_ring_a`` form the north row, ``u_pair_term`` and ``u_pair_ring_b``
+the south row, each from west to east. Each link port is placed on the die
+edge exactly opposite the partition pin that it is wired to, so its pins
+follow the partition's own order. In ``u_pair_term`` and ``u_pair_global``
+each port's pins run from west to east as ``rx_valid``, ``rx_vc``,
+``rx_head``, ``rx_tail``, ``rx_data[0:127]``, ``tx_credit``,
+``tx_credit_vc``, ``tx_ready``, ``rx_credit``, ``rx_credit_vc``,
+``rx_ready``, ``tx_valid``, ``tx_vc``, ``tx_head``, ``tx_tail`` and
+``tx_data[0:127]``, and the mirrored ``u_pair_ring_a`` and ``u_pair_ring_b``
+run from east to west. The top's routed DEF gives every position.
 
 .. list-table:: Pins by edge (x from the west edge, y from the south edge, um)
    :header-rows: 1
@@ -63,9 +60,24 @@ routed DEF gives every position.
      - x 267.804 to 349.932
      - 0.288 at least
    * - South
-     - ``term0_*``, ``term1_*``, ``local_b1_*``, ``local_b0_*`` (274 each)
+     - ``term0_*`` (274)
      - M5
-     - the same x spans as the north edge, in that order
+     - x 2.460 to 84.588
+     - 0.288 at least
+   * - South
+     - ``term1_*`` (274)
+     - M5
+     - x 86.892 to 169.068
+     - 0.288 at least
+   * - South
+     - ``local_b1_*`` (274)
+     - M5
+     - x 183.324 to 265.500
+     - 0.288 at least
+   * - South
+     - ``local_b0_*`` (274)
+     - M5
+     - x 267.804 to 349.932
      - 0.288 at least
    * - West
      - ``clk``
@@ -83,15 +95,26 @@ routed DEF gives every position.
      - y 93.228
      -
    * - West
-     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``scan_en``
      - M4
-     - y 93.516 to 114.252
+     - y 93.516
+     -
+   * - West
+     - ``scan_in[35:0]`` (36)
+     - M4
+     - y 93.804 to 103.884
+     - 0.288
+   * - West
+     - ``scan_out[35:0]`` (36)
+     - M4
+     - y 104.172 to 114.252
      - 0.288
    * - Top
      - ``VDD``, ``VSS``
      - M7
-     - 33 straps each, north to south over the whole die
-     - 10.8 each net
+     - 33 straps each, 0.544 wide, north to south over the whole die,
+       ``VDD`` at x 4.320 to 349.920, ``VSS`` at x 3.296 to 348.896
+     - 10.800 each net
 
 Link pins are 0.024 x 0.192 um on M5 at the die edge, and the west pins
 0.192 x 0.024 um on M4.
@@ -101,9 +124,10 @@ Clock
 
 ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in ``shift``. It enters at
 mid-west, runs along a trunk to a tap at the die centre and from there to the
-four partition clock pins and the top's own tree. The figures below are the
-flat arrival of the rising edge at each sink from the ``clk`` pin, with
-extracted parasitics (``doc/clock_report.rst``), from signoff-7.
+four partition clock pins and the top's own tree. The table gives the flat
+arrival of the rising edge at each sink from the ``clk`` pin, with extracted
+parasitics, midway between the early and the late arrival
+(``make check-clock-report``).
 
 .. list-table:: Insertion from ``clk`` (ps)
    :header-rows: 1
@@ -116,64 +140,121 @@ extracted parasitics (``doc/clock_report.rst``), from signoff-7.
      - FF mean
      - FF max
      - FF skew
-   * - Registers of each partition copy
-     - 454.6 to 463.6
-     - 481.3
+   * - ``u_pair_term`` registers
+     - 420.4
+     - 438.1
      - 26.4
-     - 297.0 to 299.7
-     - 309.5
+     - 273.8
+     - 283.6
      - 20.4
-   * - Queue SRAMs of each copy (*estimate*)
-     - 462.4 to 471.4
-     - 474.1
+   * - ``u_pair_ring_a`` registers
+     - 434.0
+     - 451.6
+     - 26.4
+     - 285.4
+     - 295.2
+     - 20.4
+   * - ``u_pair_ring_b`` registers
+     - 420.6
+     - 438.3
+     - 26.4
+     - 273.9
+     - 283.7
+     - 20.4
+   * - ``u_pair_global`` registers
+     - 434.0
+     - 451.7
+     - 26.4
+     - 285.5
+     - 295.3
+     - 20.4
+   * - ``u_pair_term`` queue SRAMs (*estimate*)
+     - 428.2
+     - 430.8
      - 5.2
-     - 301.7 to 304.3
-     - 306.4
+     - 278.4
+     - 280.4
+     - 3.6
+   * - ``u_pair_ring_a`` queue SRAMs (*estimate*)
+     - 441.7
+     - 444.4
+     - 5.2
+     - 290.1
+     - 292.1
+     - 3.6
+   * - ``u_pair_ring_b`` queue SRAMs (*estimate*)
+     - 428.4
+     - 431.1
+     - 5.2
+     - 278.6
+     - 280.6
+     - 3.6
+   * - ``u_pair_global`` queue SRAMs (*estimate*)
+     - 441.8
+     - 444.4
+     - 5.2
+     - 290.1
+     - 292.2
      - 3.6
    * - Top registers
-     - 455.8
-     - 475.6
-     - 31.8
-     - 291.5
-     - 308.0
-     - 28.7
+     - 424.6
+     - 455.4
+     - 50.3
+     - 271.5
+     - 296.8
+     - 44.0
    * - Route tables (*estimate*)
-     - 481.9
-     - 489.3
-     - 14.9
-     - 318.7
-     - 322.7
-     - 8.1
+     - 453.9
+     - 477.6
+     - 47.4
+     - 299.9
+     - 321.1
+     - 42.4
    * - All 17,838 sinks (*estimate* for max and skew)
-     - 458.7
-     - 489.3
-     - 45.6
-     - 297.5
-     - 322.7
-     - 43.4
+     - 426.9
+     - 477.6
+     - 72.5
+     - 278.6
+     - 321.1
+     - 68.3
 
 Every sink is within the specification's 595 ps and the skew over all sinks
-within its 100 ps at both corners. The tree stage and the routing ECO
-balance each partition's clock pin, taken midway between its early and late
-arrival, plus the partition's published latency against the top's mean, so
-that flat timing finds the partitions' registers within 1.2 ps before and
-7.8 ps after the top's at SS. The route tables hang on copies of leaf
-buffers and come 26 ps after the top's mean.
+within its 100 ps at both corners. The latest sink at both corners is the
+east route table's SRAM (``u_rt_east.u_store.u_sram/clk``). The two route
+tables hang on copies of leaf buffers, and at SS the west one's SRAM sees
+the edge at 430.2 ps and the east one's at 477.6 ps.
+
+The partition publishes its mean register arrival from its own ``clk`` pin as
+its clock latency, 197.9 ps at SS, 156.0 ps at TT and 132.4 ps at FF. Timed
+flat at SS, the edge reaches the clock pins of ``u_pair_term`` and
+``u_pair_ring_b`` at 220.3 ps and those of the north row, ``u_pair_ring_a``
+and ``u_pair_global``, at 233.8 ps. At FF the south pins see 140.5 and
+140.6 ps and the north ones 152.1 and 152.2 ps. Each copy's registers and
+SRAMs then sit 200.2 to 200.3 ps after its pin at SS and 133.3 ps at FF,
+within 2.4 ps and 0.9 ps of the published figures. The partitions' register
+means lie 4.2 ps before to 9.4 ps after the top registers' mean at SS, and
+the route tables come 29.3 ps after it on average.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 458.7 ps at SS. With the neighbouring tiles and
+register nearest our mean, 426.9 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 458.7 = 136.3 ps later than to the neighbours' clock
-pins. At FF our mean is 297.5 ps, and the die's offset there must equal the
-neighbours' FF mean less 297.5 ps. The link registers sit in the partitions,
-whose register means lie 4.1 ps before to 4.9 ps after our mean at SS.
+``clk`` to our pin 595 - 426.9 = 168.1 ps later than to the neighbours' clock
+pins. At FF our mean is 278.6 ps, and the die's offset there must equal the
+neighbours' FF mean less 278.6 ps. The link registers sit in the partitions,
+whose register means lie 6.5 ps before to 7.1 ps after our mean at SS and
+4.8 ps before to 6.9 ps after it at FF. The 2,590 port registers lie within
+28.4 ps of our mean at SS and 24.6 ps at FF, so at SS they miss the
+specification's 25 ps target, which the clock report does not judge. Flat
+timing of the link ports against their budgets counts each register's own
+arrival and passes (see below).
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(455.8 ps at SS in signoff-7), 2.9 ps before the flat mean. A die that times
-the tile on the views must move the budgets' reference to the flat mean.
+(*estimate*, 424.6 ps at SS and 271.5 ps at FF in the top's sign-off run),
+2.3 ps at SS and 7.1 ps at FF before the flat mean. A die that times the
+tile on the views must move the budgets' reference to the flat mean.
 
 Port budgets
 ------------
