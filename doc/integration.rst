@@ -259,9 +259,9 @@ tile on the views must move the budgets' reference to the flat mean.
 Port budgets
 ------------
 
-The budgets are external delays at SS against our mean clock arrival: an
-input delay is the time the outside takes up to our pin, an output delay the
-time it needs after our pin. Every minimum is 0 ps. The SDCs in
+The budgets are external delays at SS against our mean clock arrival. An
+input delay is the time the outside takes up to our pin, and an output delay
+the time it needs after our pin. Every minimum is 0 ps. The SDCs in
 ``build/handoff`` hold them per mode with the reference register resolved.
 Every link input and output is registered at the partition's edge with only
 a port buffer between pin and flop. Inputs are driven by the equivalent of
@@ -309,85 +309,105 @@ The minimum of 0 ps assumes that no neighbour's data reaches our pin before
 our mean clock edge, and that the neighbour holds for itself against our
 outputs, which change no earlier than that edge.
 
-The top's own sign-off ran on the partition's timing model (*estimate*) and
-missed AHB-Lite setup by 63.9 ps at SS and hold by 4.9 ps at FF in signoff-4.
-In signoff-3, timed flat, the worst setup was -50.3 ps, in the allocator's
-own loop and then at
-``ahb_hrdata``, and the worst hold -69.4 ps at FF, at the AHB-Lite inputs into
-``u_regs``, whose registers arrive late (see above). ``signoff/pending``
-gives signoff-4's flat figures as -66.4 ps setup at SS and -3.5 ps hold at
-FF, both at AHB-Lite inputs. The link ports' own slack was not looked at
-separately.
+With these budgets the tile passes setup and hold in both modes at SS and
+FF. The partition is timed by its own sign-off command, the top by its command on the partition's
+timing views, and the tile flat on the routed netlists and extracted
+parasitics of both levels (``make check-flat-timing``).
+
+.. list-table:: Worst slack in ``func`` (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Timing
+     - Setup at SS
+     - Hold at FF
+   * - Partition, its own command
+     - +16.1
+     - +9.3
+   * - Top on the partition's views (*estimate*)
+     - +12.8
+     - +3.6
+   * - Tile, flat
+     - +11.9
+     - +4.0
+
+The worst setup path is the same on the views and flat. It runs from
+``u_pair_global/request_port[1]`` into the allocator's wait counter
+``u_allocator.g_output[4].g_region[1].g_entry.wait_count_q[5]_reg``. On the
+views the worst hold is the link input ``global1_tx_ready`` into
+``u_pair_global``. Flat, it is a scan path inside the allocator, from
+``u_allocator.input_free_q[1]_reg`` into
+``u_allocator.g_output[0].g_region[0].count_q[4]_reg``.
 
 Timing views against flat
 -------------------------
 
-The partition's Liberty views changed after signoff-7 (``runs/timing_views.rst``):
-input constraints are now tables over the input slew with the timing
-derates folded in, and each output arc carries its own register's clock
-latency (late in the SS and TT views, early in the FF view). On
-signoff-7's routed top the two crossing paths below that had disagreed
-most read within 0.6 ps of flat timing on the new views. The comparison
-below is of signoff-7's views, which the die should no longer use.
+The die will time the tile on the partition's Liberty views and the top's
+netlist. The views changed after signoff-7 (``runs/timing_views.rst``). An
+input's setup and hold constraints are now tables over the input slew with
+the timing derates folded in, and each output arc carries its own register's
+clock latency (late in the SS and TT views, early in the FF view). On
+signoff-7's routed top the two crossing paths that had disagreed most with
+flat timing read within 0.6 ps of it on the new views, where the old views
+had been 27.5 and 83.0 ps off.
 
-The die will time the tile on the partition's Liberty and the top's netlist.
-``runs/model_compare_signoff-7.rst`` times the top's worst crossing paths on
-those views and again flat (``make model-compare``), at SS and FF, on
-signoff-7. On setup the model is pessimistic by 15 to 28 ps on the request
-paths out of the partitions at SS (the top's command reads -15.0 ps on
-``u_pair_term/request_port[15]``, flat timing +12.5 ps), but optimistic by
-52 to 83 ps on the allocator's ready outputs into the partitions at SS
-(+34.1 ps on the views, -48.9 ps flat, where the top drives the partition's
-pin at 221 ps of slew; the model's setup and hold constraints are scalars,
-written with an ideal slew at the partition's inputs, so it charges nothing
-for a slow input) and by 25 to 27 ps on the route-table read data into
-the partitions' ``lookup_entry`` pins at FF. On hold it is optimistic on
-every path compared, by 7 to 37 ps, and by 63.8 ps on
-``u_pair_ring_a/lookup_dest[15]`` into the east route table's address at FF
-(77.9 ps on the views, 14.1 ps flat). Paths between the partitions and the
-top's allocator and route tables must therefore be timed flat, with the
-partition's netlist and SPEF from the hand-off
-(``runs/model_compare_signoff-6.rst`` and ``runs/model_compare_signoff-3.rst``
-give the same comparison on earlier runs).
+In signoff-8 the views and flat timing find the same worst setup path, at
++12.8 and +11.9 ps (above). The comparison of the top's worst crossing paths
+on the new views against flat (``make model-compare``) was not made on
+signoff-8, and the comparison on a full run is the release run's. The new
+views still leave out the spread between an output's early and late arrival
+(about 20 ps at SS on ``request_port[15]``), by which the SS view's hold and
+the FF view's setup through a partition output are optimistic. Paths between
+the partitions and the top's allocator and route tables should therefore be
+signed off flat, with the partition's netlist and SPEF from the hand-off.
+``runs/model_compare_signoff-7.rst`` compares the old views, which the die
+should no longer use.
 
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS`` at 0.63 V at SS. We assume that the
 die's M8 grid runs east and west at a pitch of 50 um and lands on every M7
-strap it crosses, which gives three or four landing rows over the tile. Those
-landing points are the sources of our IR-drop analysis. If the die's pitch is
-coarser, the tile's drop must be checked again.
+strap it crosses, which gives three or four landing rows over the tile. If
+the die's pitch is coarser, the tile's drop must be checked again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 45 55
 
    * - Item
      - Value
-   * - Tile power at SS on the ``workload`` run (*estimate*)
-     - 183.7 mW: four partitions at 40.9 mW each, the route tables 11.7 mW
-       and the top's own cells 8.4 mW, as the sign-off command's power
-       analysis counts them in signoff-7 (30.1 mW of each partition is its
-       four queue SRAMs); in signoff-8 the command (signoff 1.6d) reported
-       20.1 mW for the top, which matches the route tables and the top's own
-       cells without the partitions
+   * - Partition power at SS on the ``workload`` run (*estimate*)
+     - 40.86 mW, of which 30.10 mW is its four queue SRAMs
+   * - Top's own cells and route tables (*estimate*)
+     - 20.07 mW, of which 11.68 mW is the two route tables and 8.39 mW
+       the top's own cells
+   * - Tile, four partitions and the top summed (*estimate*)
+     - 183.5 mW
    * - Current per rail (*estimate*)
-     - 292 mA, 65 mA into each partition's M6 pins
+     - 291 mA for the tile, 64.9 mA into each partition's M6 pins and
+       31.9 mA for the top's own cells and route tables
    * - Static IR-drop limit per rail at SS
      - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
-   * - Drop inside a partition
+   * - Drop inside a partition (*estimate*)
      - 0.43% (VDD), 0.77% (VSS)
    * - Drop of the top's own grid (*estimate*)
      - 0.48% (VDD), 0.47% (VSS)
    * - Summed (``make check-ir-sum``)
      - 0.91% (VDD), 1.24% (VSS)
 
-The top's figure is read from the node voltages of the sign-off command's
-analysis without the four partition nodes, because the command puts each
-partition's whole current on one node (4.30% there). The power and current
-rows are signoff-3's, since the top's sign-off run had not reported its
-power when these notes were written. The die's drop up to the
+Power and current come from each level's sign-off command on the
+``workload`` run, with the SRAMs' power from their typical-only models. The
+top's command counts no power inside the partitions, so the tile's figure
+adds the four partitions to the top's. The same holds for the top's IR-drop
+analysis, which loads the 20.1 mW of the top's own cells and route tables
+and gives the partition copies 0.0 mW. The partitions' 163.5 mW, which flows
+through the top's M7 straps and the vias down to their M6 pins, is therefore
+not in the top's drop. Neither is the drop along the straps, because the
+analysis takes the 33 straps of each net as ideal sources over their whole
+length. The top's figure and the sum are therefore optimistic. A top
+analysis with the partitions' current spread over their outlines and sources
+at the die's landing points has not been run. The die's drop up to the
 landing points is not part of the 3%.
 
 Reset
