@@ -418,7 +418,9 @@ least 8 consecutive cycles and meet its 500 ps budget. It is registered once
 in the top and once more in each partition, so the partitions leave reset one
 cycle after the top. It may be asserted for one tile alone while its
 neighbours run: the tile then loses the packets held in it and in flight to
-it, and its neighbours recover through the ready rules below.
+it, and its neighbours recover through the ready rules below. The
+four-state reset simulation (``make check-reset``) finds none of the tile's
+60 control outputs X or Z in the 300 cycles after an 8-cycle reset.
 
 Let edge R be the first rising edge that samples ``rst_n`` high. The AHB-Lite
 port accepts an access in the first cycle after reset (edge R + 1). The tile
@@ -503,9 +505,10 @@ stage, and a chain of odd length delivers its input inverted.
      - ``scan_chains_group_switch.txt``
 
 The order files go out in ``build/handoff`` with the netlists they belong
-to. The lengths above are signoff-4's, and the top's chains had 504 flops
-in signoff-3. ``runs/scan_chains_*.txt`` are the copies from run signoff-1,
-with an older order and the top's old length.
+to. Every chain shifts through the routed netlists of both levels
+(``make check-scan``), with 22,212 bits compared and 0 failures.
+``runs/scan_chains_*.txt`` are the copies from run signoff-1, with an older
+order and the top's old length.
 
 Link rules for a neighbour
 --------------------------
@@ -552,7 +555,7 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``port_pair_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the partition's timing model, one session a corner, from constraints
        without drivers; ``port_pair_clock_CORNER.txt`` holds its published
-       clock latency (204.3 ps at SS, 138.9 ps at FF)
+       clock latency (see Clock)
    * - ``port_pair.v``, ``group_switch.v``
      - the routed netlists with scan stitched
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -567,10 +570,11 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-Read back from ``build/handoff`` alone (``make handoff-readback``),
-signoff-3's views gave the sign-off figures of both levels in ``func``. In
-``shift`` they differed from the sign-off figures by 1.2 to 15.1 ps
-(``runs/handoff_signoff-3.rst``). The read-back was not run on signoff-4.
+``make handoff`` was not run on signoff-8. On signoff-7's views, read back
+from ``build/handoff`` alone (``make handoff-readback``), both levels gave the
+sign-off command's figures in ``func``, and in ``shift`` the partition's setup
+differed by 2.0 ps (``runs/handoff_signoff-7.rst``).
+
 OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
 a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
 (as ``checks/flat_timing.tcl`` does), or the registers behind them go
@@ -579,22 +583,40 @@ untimed.
 Open items
 ----------
 
-These are open in signoff-4 and listed in ``signoff/pending``:
+These items are open in signoff-8 and listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 28 50
 
    * - Item
      - Figure
      - Cause
-   * - AHB-Lite setup and hold
-     - -63.9 and -4.9 ps on the views, -66.4 and -3.5 ps flat
-     - hold buffers from repair on every AHB-Lite input take the setup
-       budget, and the routed wires took about 10 ps off the hold margin
    * - Clock-pin slew, flat
-     - 101.0 ps at SS (80 ps)
-     - a buffer below the partition's input-stage data clock gate
-   * - Crossbar output slew
-     - 5 pins up to 335 ps (320 ps)
-     - pins that the routing ECO's repair left within its 5% margin
+     - 92.5 ps at SS on 5 pins (SDC limit 80 ps), 85.9 ps at TT,
+       85.0 ps at FF
+     - The worst pin is ``clock_macro_1/A``, the east route table's copy of
+       its leaf buffer, which the tree stage places two thirds of the way to
+       the leaf. Its routed input net is slower than the tree stage's
+       estimate. Next come two of the crossbar's output clock gates
+       (88.4 ps at ``u_crossbar.g_output[5].u_gate.u_icg/CLK`` and 87.7 ps
+       at ``g_output[4]``) and one register leaf buffer (87.5 ps at
+       ``clkbuf_leaf_41_clk_regs/A``).
+   * - Link-net slew (*estimate*)
+     - 2 pins over 320 ps at SS, 327.7 ps at ``place10200/A`` and
+       327.2 ps at ``place9743/A``
+     - These are the top's taps on the link nets ``local_b0_rx_ready`` and
+       ``term0_rx_ready``. Each runs from a partition output straight to
+       the tile's port and is dont_touch in the flow, so repair cannot
+       buffer it. The tap stands about 100 um from the partition pin, and
+       the partition's output buffer drives 36 fF. Commit f372933 places a
+       tap buffer at each such pin during placement, 42 to 55 um from it on
+       signoff-8's floorplan (run place-probe-1), and no routed run has it
+       yet.
+   * - Port buffers (``tool:`` row)
+     - 2,192 link ports with no buffer at the top's level
+     - The command looks for a port buffer at the top's own level. Each link
+       port is wired straight to a partition pin and meets its port buffer
+       inside the partition, whose own ``port_buffers`` item passes. The top
+       has no row between a partition and the die edge to hold a second
+       buffer.
