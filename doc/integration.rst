@@ -252,7 +252,7 @@ arrival and passes (see below).
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(*estimate*, 424.6 ps at SS and 271.5 ps at FF in the top's sign-off run),
+(*estimate*, 424.6 ps at SS and 271.5 ps at FF by the top's command),
 2.3 ps at SS and 7.1 ps at FF before the flat mean. A die that times the
 tile on the views must move the budgets' reference to the flat mean.
 
@@ -310,9 +310,10 @@ our mean clock edge, and that the neighbour holds for itself against our
 outputs, which change no earlier than that edge.
 
 With these budgets the tile passes setup and hold in both modes at SS and
-FF. The partition is timed by its own sign-off command, the top by its command on the partition's
-timing views, and the tile flat on the routed netlists and extracted
-parasitics of both levels (``make check-flat-timing``).
+FF. The partition is timed by its own sign-off command, the top by its
+command on the partition's timing views, and the tile flat on the routed
+netlists and extracted parasitics of both levels
+(``make check-flat-timing``).
 
 .. list-table:: Worst slack in ``func`` (ps)
    :header-rows: 1
@@ -335,8 +336,8 @@ The worst setup path is the same on the views and flat. It runs from
 ``u_pair_global/request_port[1]`` into the allocator's wait counter
 ``u_allocator.g_output[4].g_region[1].g_entry.wait_count_q[5]_reg``. On the
 views the worst hold is the link input ``global1_tx_ready`` into
-``u_pair_global``. Flat, it is a scan path inside the allocator, from
-``u_allocator.input_free_q[1]_reg`` into
+``u_pair_global/port1_tx_ready``. Flat, it is a scan path inside the
+allocator, from ``u_allocator.input_free_q[1]_reg`` into
 ``u_allocator.g_output[0].g_region[0].count_q[4]_reg``.
 
 Timing views against flat
@@ -356,10 +357,11 @@ In signoff-8 the views and flat timing find the same worst setup path, at
 on the new views against flat (``make model-compare``) was not made on
 signoff-8, and the comparison on a full run is the release run's. The new
 views still leave out the spread between an output's early and late arrival
-(about 20 ps at SS on ``request_port[15]``), by which the SS view's hold and
-the FF view's setup through a partition output are optimistic. Paths between
-the partitions and the top's allocator and route tables should therefore be
-signed off flat, with the partition's netlist and SPEF from the hand-off.
+(about 20 ps at SS on ``request_port[15]`` in signoff-7), by which the SS
+view's hold and the FF view's setup through a partition output are
+optimistic. Paths between the partitions and the top's allocator and route
+tables should therefore be signed off flat, with the partition's netlist and
+SPEF from the hand-off.
 ``runs/model_compare_signoff-7.rst`` compares the old views, which the die
 should no longer use.
 
@@ -393,7 +395,7 @@ the die's pitch is coarser, the tile's drop must be checked again.
      - 0.43% (VDD), 0.77% (VSS)
    * - Drop of the top's own grid (*estimate*)
      - 0.48% (VDD), 0.47% (VSS)
-   * - Summed (``make check-ir-sum``)
+   * - Summed (``make check-ir-sum``, *estimate*)
      - 0.91% (VDD), 1.24% (VSS)
 
 Power and current come from each level's sign-off command on the
@@ -405,7 +407,7 @@ and gives the partition copies 0.0 mW. The partitions' 163.5 mW, which flows
 through the top's M7 straps and the vias down to their M6 pins, is therefore
 not in the top's drop. Neither is the drop along the straps, because the
 analysis takes the 33 straps of each net as ideal sources over their whole
-length. The top's figure and the sum are therefore optimistic. A top
+length. The top's figure and the sum are optimistic for both reasons. A top
 analysis with the partitions' current spread over their outlines and sources
 at the die's landing points has not been run. The die's drop up to the
 landing points is not part of the 3%.
@@ -554,19 +556,19 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
      - the partition's abstract, pins on M5 and M6, obstructions on M1 to M6
    * - ``port_pair_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the partition's timing model, one session a corner, from constraints
-       without drivers; ``port_pair_clock_CORNER.txt`` holds its published
-       clock latency (see Clock)
+       without drivers, with its published clock latency (see Clock) in
+       ``port_pair_clock_CORNER.txt``
    * - ``port_pair.v``, ``group_switch.v``
      - the routed netlists with scan stitched
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the sign-off command's extraction of each level; the kit has one set
-       of extraction rules, so the three corners hold the same figures
+     - the sign-off command's extraction of each level, the same figures in
+       all three files because the kit has one set of extraction rules
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each level and mode as sign-off reads them
    * - ``port_pair.gds``, ``group_switch.gds``, ``group_switch_flat.gds``
      - the partition, the top with the partitions as empty cells, and the
-       tile with the partition's layout merged in; the SRAMs stay empty
-       cells, since the kit has no layout for them
+       tile with the partition's layout merged in, the SRAMs staying empty
+       cells because the kit has no layout for them
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
@@ -600,8 +602,8 @@ These items are open in signoff-8 and listed in ``signoff/pending``:
        the leaf. Its routed input net is slower than the tree stage's
        estimate. Next come two of the crossbar's output clock gates
        (88.4 ps at ``u_crossbar.g_output[5].u_gate.u_icg/CLK`` and 87.7 ps
-       at ``g_output[4]``) and one register leaf buffer (87.5 ps at
-       ``clkbuf_leaf_41_clk_regs/A``).
+       at ``u_crossbar.g_output[4].u_gate.u_icg/CLK``) and one register
+       leaf buffer (87.5 ps at ``clkbuf_leaf_41_clk_regs/A``).
    * - Link-net slew (*estimate*)
      - 2 pins over 320 ps at SS, 327.7 ps at ``place10200/A`` and
        327.2 ps at ``place9743/A``
