@@ -419,7 +419,7 @@ Reset
 least 8 consecutive cycles and meet its 500 ps budget. It is registered once
 in the top and once more in each partition, so the partitions leave reset one
 cycle after the top. It may be asserted for one tile alone while its
-neighbours run: the tile then loses the packets held in it and in flight to
+neighbours run. The tile then loses the packets held in it and in flight to
 it, and its neighbours recover through the ready rules below. The
 four-state reset simulation (``make check-reset``) finds none of the tile's
 60 control outputs X or Z in the 300 cycles after an 8-cycle reset.
