@@ -55,3 +55,59 @@ The own sum is checked on a bad case in CI (``tests/cases/metrics_ir_grid``),
 where a grid with one node over the limit outside the excluded pattern must
 fail. The command's row stays open in ``signoff/pending`` with a ``tool:``
 reason.
+
+signoff-8's passing figure and the M8 landing points (ir-probe-1)
+-----------------------------------------------------------------
+
+signoff-8's top command read 0.482% (VDD) and 0.470% (VSS) and passed its
+``ir`` items, and the two ``tool:`` rows were taken out of
+``signoff/pending`` on the belief that signoff 1.6d had changed its loads.
+It had not. That run's ``power/instances.tsv`` and ``ir/VDD.tcl`` give each
+partition copy 0.0 W, because the top's command ran before the partition's
+own command had judged the rewritten partition GDS, so it had no partition
+power to take. The passing figure left the partitions' 163.5 mW out.
+
+ir-probe-1 ran the top's ``ir`` group again (``--only ir``, own folders) on
+signoff-8's build, after the partition's run, once with the configuration
+as committed and once with ``power.sources`` at assumed landing points of
+the die's M8 rows (three rows a rail, 50 um apart, VDD at y = 40, 90 and
+140 um and VSS at 65, 115 and 165 um, on every M7 strap). Both runs loaded
+40.86 mW on each copy, and the voltage files again hold one row a copy, on
+M1 at the copy's centre::
+
+    Instance,Terminal,Layer,X location,Y location,Voltage
+    u_pair_term,VDD,M1,85.7520,27.0330,0.602938      (whole straps as sources)
+    u_pair_term,VDD,M1,85.7520,27.0330,0.565663      (landing points)
+    u_pair_ring_b,VSS,M1,266.6400,26.6490,0.154959   (landing points)
+    FILLER_204_1605,VSS,M1,88.0200,56.1600,0.043722  (landing points, worst top cell)
+
+.. list-table:: Top ``ir`` on signoff-8's build, signoff 1.6d
+   :header-rows: 1
+
+   * - Sources
+     - Partition loads
+     - Command (VDD, VSS)
+     - Own grid without the four nodes (VDD, VSS)
+   * - M7 straps, whole length (signoff-8's run)
+     - 0.0 mW
+     - 0.482%, 0.470% (pass)
+     - 0.482%, 0.470%
+   * - M7 straps, whole length
+     - 40.86 mW each
+     - 4.296%, 4.147% (fail)
+     - 0.482%, 0.470%
+   * - landing points
+     - 40.86 mW each
+     - 10.273%, 24.597% (fail)
+     - 2.719%, 6.940%
+
+With whole straps as ideal sources, the partition current stays on the few
+vias next to its node, and the rest of the top reads as it does without it.
+With landing points, each copy's 65 mA is drawn along the top's M1 rails
+into its one node, so that the worst top cells are the filler cells in the
+strip's first row right above the south copies' centres. Neither figure is
+the drop of the top's grid with the partitions' current spread over their
+M6 pins. The own sum (``make check-ir-sum``) reads the whole-strap case and
+is therefore optimistic by the drop along the straps, which the project has
+not measured. The ``tool:`` rows go back into ``signoff/pending``, and the
+integration notes state the assumption.
