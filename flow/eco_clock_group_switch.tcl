@@ -48,6 +48,99 @@ if {[llength $partitions] != 4} {
     error "expected 4 partitions, found [llength $partitions]"
 }
 
+# Clock nets with slow far loads
+# The tree stage judges its nets on the placement estimate, and a few long
+# upper nets came out of detailed routing over the SDC's 80 ps at their far
+# loads (clock_macro_1/A at 92.5 ps and two crossbar clock gates at 88 ps in
+# signoff-8, on nets of 60 to 85 um). The far loads of each such net move to
+# a repeater of the root's size at their centre, or halfway to them where
+# every load is far, so that each of the two nets carries about half the
+# wire. A routed net is judged on its extracted wires, and a repeater's own
+# nets, which are still estimated, against a lower target, since the
+# estimate read 76.2 ps where the routed net read 92.5 ps.
+set clock_slew_target 78.0
+set clock_slew_estimate_target 62.0
+set repeater_cell [get_name [lindex [get_lib_cells */$clock_root_buffer] 0]]
+proc pin_place {pin} {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_distance {pin_a pin_b} {
+    lassign [pin_place $pin_a] x_a y_a
+    lassign [pin_place $pin_b] x_b y_b
+    return [expr {abs($x_a - $x_b) + abs($y_a - $y_b)}]
+}
+set repeater_nets {}
+for {set round 1} {$round <= 3} {incr round} {
+    sta::worst_slack_cmd max
+    set repeated 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set driver [get_pins [[[$net getFirstOutput] getInst] getName]/[[[$net getFirstOutput] getMTerm] getName]]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set worst 0.0
+        set farthest 0.0
+        foreach pin $loads {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set farthest [expr {max($farthest, [pin_distance $driver $pin])}]
+        }
+        set target $clock_slew_target
+        if {[dict exists $repeater_nets [$net getName]]} {
+            set target $clock_slew_estimate_target
+        }
+        if {$worst <= $target} continue
+        set far {}
+        foreach pin $loads {
+            if {[get_property $pin slew_max] > $target - 10.0 && [pin_distance $driver $pin] > $farthest / 2.0} {
+                lappend far $pin
+            }
+        }
+        if {![llength $far]} {
+            puts [format "5_3_eco clock: %s at %.1f ps, no far loads to move" [$net getName] $worst]
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin $far {
+            lassign [pin_place $pin] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / double([llength $far])}]
+        set centre_y [expr {$sum_y / double([llength $far])}]
+        if {[llength $far] == [llength $loads]} {
+            lassign [pin_place $driver] x y
+            set centre_x [expr {($centre_x + $x) / 2.0}]
+            set centre_y [expr {($centre_y + $y) / 2.0}]
+        }
+        set centre [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+        puts [format "5_3_eco clock: %s at %.1f ps over %d loads, repeater for %d far loads at (%.1f, %.1f) (round %d)" \
+            [$net getName] $worst [llength $loads] [llength $far] {*}$centre $round]
+        insert_buffer -net [$net getName] -load_pins $far -buffer_cell $repeater_cell -location $centre \
+            -buffer_name eco_clock_repeater
+        set repeater_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+        $repeater_net setSigType CLOCK
+        dict set repeater_nets [$repeater_net getName] 1
+        dict set repeater_nets [$net getName] 1
+        incr clock_cells
+        incr repeated
+    }
+    if {$repeated == 0} break
+}
+sta::worst_slack_cmd max
+foreach name [dict keys $repeater_nets] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "5_3_eco clock: %s at %.1f ps after the repeaters" $name $worst]
+}
+
 # The latest partition sets the floor for the register tree
 set top_mean [mean_clock_arrival clk SS]
 set latest [tcl::mathfunc::max {*}[lmap name $partitions {partition_register_arrival $name}]]
