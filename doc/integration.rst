@@ -7,9 +7,9 @@ above M7. It has one clock, a synchronous reset, eight link ports on the
 north and south edges, and an AHB-Lite configuration port and the scan ports
 at mid-west. These notes give what the fabric die must provide and what it
 can rely on. The signals and registers are specified in :doc:`interface`.
-Every figure here is from run signoff-8 (``runs/signoff.rst``) unless another
-run is named. A figure marked *estimate* rests on the partition's abstract or
-timing views, or on the SRAMs' typical-only models.
+Every figure here is from the release run signoff-9 (``runs/signoff.rst``)
+unless another run is named. A figure marked *estimate* rests on the
+partition's abstract or timing views, or on the SRAMs' typical-only models.
 
 Outline and pins
 ----------------
@@ -141,119 +141,119 @@ parasitics, midway between the early and the late arrival
      - FF max
      - FF skew
    * - ``u_pair_term`` registers
-     - 420.4
-     - 438.1
+     - 439.0
+     - 456.7
      - 26.4
-     - 273.8
-     - 283.6
+     - 284.4
+     - 294.2
      - 20.4
    * - ``u_pair_ring_a`` registers
-     - 434.0
-     - 451.6
+     - 446.3
+     - 464.0
      - 26.4
-     - 285.4
-     - 295.2
+     - 290.6
+     - 300.4
      - 20.4
    * - ``u_pair_ring_b`` registers
-     - 420.6
-     - 438.3
+     - 438.8
+     - 456.5
      - 26.4
-     - 273.9
-     - 283.7
+     - 284.2
+     - 294.1
      - 20.4
    * - ``u_pair_global`` registers
-     - 434.0
-     - 451.7
+     - 446.2
+     - 463.9
      - 26.4
-     - 285.5
-     - 295.3
+     - 290.5
+     - 300.3
      - 20.4
    * - ``u_pair_term`` queue SRAMs (*estimate*)
-     - 428.2
-     - 430.8
+     - 446.8
+     - 449.4
      - 5.2
-     - 278.4
-     - 280.4
+     - 289.1
+     - 291.1
      - 3.6
    * - ``u_pair_ring_a`` queue SRAMs (*estimate*)
-     - 441.7
-     - 444.4
+     - 454.1
+     - 456.8
      - 5.2
-     - 290.1
-     - 292.1
+     - 295.2
+     - 297.2
      - 3.6
    * - ``u_pair_ring_b`` queue SRAMs (*estimate*)
-     - 428.4
-     - 431.1
+     - 446.6
+     - 449.2
      - 5.2
-     - 278.6
-     - 280.6
+     - 288.9
+     - 290.9
      - 3.6
    * - ``u_pair_global`` queue SRAMs (*estimate*)
-     - 441.8
-     - 444.4
+     - 454.0
+     - 456.7
      - 5.2
-     - 290.1
-     - 292.2
+     - 295.2
+     - 297.2
      - 3.6
    * - Top registers
-     - 424.6
-     - 455.4
-     - 50.3
-     - 271.5
-     - 296.8
-     - 44.0
+     - 438.8
+     - 468.2
+     - 57.8
+     - 281.3
+     - 307.5
+     - 49.5
    * - Route tables (*estimate*)
-     - 453.9
-     - 477.6
-     - 47.4
-     - 299.9
-     - 321.1
-     - 42.4
+     - 462.0
+     - 489.2
+     - 54.2
+     - 306.4
+     - 330.3
+     - 47.8
    * - All 17,838 sinks (*estimate* for max and skew)
-     - 426.9
-     - 477.6
-     - 72.5
-     - 278.6
-     - 321.1
-     - 68.3
+     - 442.1
+     - 489.2
+     - 78.8
+     - 286.7
+     - 330.3
+     - 72.3
 
 Every sink is within the specification's 595 ps and the skew over all sinks
 within its 100 ps at both corners. The latest sink at both corners is the
 east route table's SRAM (``u_rt_east.u_store.u_sram/clk``). The two route
 tables hang on copies of leaf buffers, and at SS the west one's SRAM sees
-the edge at 430.2 ps and the east one's at 477.6 ps.
+the edge at 434.9 ps and the east one's at 489.2 ps.
 
 The partition publishes its mean register arrival from its own ``clk`` pin as
 its clock latency, 197.9 ps at SS, 156.0 ps at TT and 132.4 ps at FF. Timed
 flat at SS, the edge reaches the clock pins of ``u_pair_term`` and
-``u_pair_ring_b`` at 220.3 ps and those of the north row, ``u_pair_ring_a``
-and ``u_pair_global``, at 233.8 ps. At FF the south pins see 140.5 and
-140.6 ps and the north ones 152.1 and 152.2 ps. Each copy's registers and
-SRAMs then sit 200.2 to 200.3 ps after its pin at SS and 133.3 ps at FF,
-within 2.4 ps and 0.9 ps of the published figures. The partitions' register
-means lie 4.2 ps before to 9.4 ps after the top registers' mean at SS, and
-the route tables come 29.3 ps after it on average.
+``u_pair_ring_b`` at 238.8 and 238.6 ps and those of the north row,
+``u_pair_ring_a`` and ``u_pair_global``, at 246.2 and 246.1 ps. At FF the
+south pins see 151.1 and 151.0 ps and the north ones 157.3 and 157.2 ps.
+Each copy's registers and SRAMs then sit 200.2 ps after its pin at SS and
+133.3 ps at FF, within 2.3 ps and 0.9 ps of the published figures. The
+partitions' register means lie 0.0 to 7.5 ps after the top registers' mean
+at SS, and the route tables come 23.2 ps after it on average.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 426.9 ps at SS. With the neighbouring tiles and
+register nearest our mean, 442.1 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 426.9 = 168.1 ps later than to the neighbours' clock
-pins. At FF our mean is 278.6 ps, and the die's offset there must equal the
-neighbours' FF mean less 278.6 ps. The link registers sit in the partitions,
-whose register means lie 6.5 ps before to 7.1 ps after our mean at SS and
-4.8 ps before to 6.9 ps after it at FF. The 2,590 port registers lie within
-28.4 ps of our mean at SS and 24.6 ps at FF, so at SS they miss the
-specification's 25 ps target, which the clock report does not judge. Flat
+``clk`` to our pin 595 - 442.1 = 152.9 ps later than to the neighbours' clock
+pins. At FF our mean is 286.7 ps, and the die's offset there must equal the
+neighbours' FF mean less 286.7 ps. The link registers sit in the partitions,
+whose register means lie 3.3 ps before to 4.2 ps after our mean at SS and
+2.5 ps before to 3.9 ps after it at FF. The 2,590 port registers lie within
+31.8 ps of our mean at SS and 28.7 ps at FF, so at both corners they miss
+the specification's 25 ps target, which the clock report does not judge. Flat
 timing of the link ports against their budgets counts each register's own
 arrival and passes (see below).
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(*estimate*, 424.6 ps at SS and 271.5 ps at FF by the top's command),
-2.3 ps at SS and 7.1 ps at FF before the flat mean. A die that times the
+(*estimate*, 438.8 ps at SS and 281.3 ps at FF by the top's command),
+3.3 ps at SS and 5.4 ps at FF before the flat mean. A die that times the
 tile on the views must move the budgets' reference to the flat mean.
 
 Port budgets
@@ -326,19 +326,18 @@ netlists and extracted parasitics of both levels
      - +16.1
      - +9.3
    * - Top on the partition's views (*estimate*)
-     - +12.8
-     - +3.6
+     - +9.7
+     - +1.7
    * - Tile, flat
-     - +11.9
-     - +4.0
+     - +9.6
+     - +1.7
 
-The worst setup path is the same on the views and flat. It runs from
-``u_pair_global/request_port[1]`` into the allocator's wait counter
-``u_allocator.g_output[4].g_region[1].g_entry.wait_count_q[5]_reg``. On the
-views the worst hold is the link input ``global1_tx_ready`` into
-``u_pair_global/port1_tx_ready``. Flat, it is a scan path inside the
-allocator, from ``u_allocator.input_free_q[1]_reg`` into
-``u_allocator.g_output[0].g_region[0].count_q[4]_reg``.
+The worst setup path is the same on the views and flat. It lies inside the
+allocator, from ``u_allocator.fit_one_q[2][0]_reg`` into
+``u_allocator.input_hold_q[2][2]_reg``. The worst hold path is also the same
+on both, a scan path inside the crossbar from
+``u_crossbar.g_output[5].data_q[5]_reg`` into the scan input of
+``u_crossbar.g_output[4].data_q[50]_reg``.
 
 Timing views against flat
 -------------------------
@@ -352,13 +351,13 @@ signoff-7's routed top the two crossing paths that had disagreed most with
 flat timing read within 0.6 ps of it on the new views, where the old views
 had been 27.5 and 83.0 ps off.
 
-In signoff-8 the views and flat timing find the same worst setup path, at
-+12.8 and +11.9 ps (above). The comparison of the top's worst crossing paths
-on the new views against flat (``make model-compare``) was not made on
-signoff-8, and the comparison on a full run is the release run's. The new
-views still leave out the spread between an output's early and late arrival
-(about 20 ps at SS on ``request_port[15]`` in signoff-7), by which the SS
-view's hold and the FF view's setup through a partition output are
+In signoff-9 the views and flat timing find the same worst setup path, at
++9.7 and +9.6 ps (above). The comparison of the top's worst crossing paths
+on the new views against flat (``make model-compare``) is not part of
+``make signoff`` and was not made on signoff-9, so no full run has it yet.
+The new views still leave out the spread between an output's early and late
+arrival (about 20 ps at SS on ``request_port[15]`` in signoff-7), by which
+the SS view's hold and the FF view's setup through a partition output are
 optimistic. Paths between the partitions and the top's allocator and route
 tables should therefore be signed off flat, with the partition's netlist and
 SPEF from the hand-off.
@@ -382,10 +381,10 @@ the die's pitch is coarser, the tile's drop must be checked again.
    * - Partition power at SS on the ``workload`` run (*estimate*)
      - 40.86 mW, of which 30.10 mW is its four queue SRAMs
    * - Top's own cells and route tables (*estimate*)
-     - 20.07 mW, of which 11.68 mW is the two route tables and 8.39 mW
+     - 20.09 mW, of which 11.68 mW is the two route tables and 8.42 mW
        the top's own cells
-   * - Tile, four partitions and the top summed (*estimate*)
-     - 183.5 mW
+   * - Tile, four partitions and the top (*estimate*)
+     - 183.6 mW
    * - Current per rail (*estimate*)
      - 291 mA for the tile, 64.9 mA into each partition's M6 pins and
        31.9 mA for the top's own cells and route tables
@@ -393,24 +392,30 @@ the die's pitch is coarser, the tile's drop must be checked again.
      - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
    * - Drop inside a partition (*estimate*)
      - 0.43% (VDD), 0.77% (VSS)
-   * - Drop of the top's own grid (*estimate*)
-     - 0.48% (VDD), 0.47% (VSS)
+   * - Drop at the top, by its command (*estimate*)
+     - 4.30% (VDD), 4.15% (VSS), at a partition's one-node load
    * - Summed (``make check-ir-sum``, *estimate*)
      - 0.91% (VDD), 1.24% (VSS)
 
 Power and current come from each level's sign-off command on the
 ``workload`` run, with the SRAMs' power from their typical-only models. The
-top's command counts no power inside the partitions, so the tile's figure
-adds the four partitions to the top's. The same holds for the top's IR-drop
-analysis, which loads the 20.1 mW of the top's own cells and route tables
-and gives the partition copies 0.0 mW. The partitions' 163.5 mW, which flows
-through the top's M7 straps and the vias down to their M6 pins, is therefore
-not in the top's drop. Neither is the drop along the straps, because the
-analysis takes the 33 straps of each net as ideal sources over their whole
-length. The top's figure and the sum are optimistic for both reasons. A top
-analysis with the partitions' current spread over their outlines and sources
-at the die's landing points has not been run. The die's drop up to the
-landing points is not part of the 3%.
+top's command counts each partition copy with the 40.86 mW of the
+partition's own run, so its total is the tile's.
+
+The top's IR-drop analysis loads that current too, but it puts each copy's
+whole current on one M1 node at the copy's centre, and the 4.30% and 4.15%
+are the drop into those four nodes (``runs/ir_partition_nodes.rst``). A
+partition draws its current through its M6 pins over its whole outline.
+``make check-ir-sum`` therefore reads the top's grid from the same analysis
+without the four nodes and adds the partition's own drop. That analysis
+takes the 33 straps of each net on M7 as ideal sources over their whole
+length, so the sum is optimistic by the drop along the straps, which has
+not been measured. With sources at assumed landing points of the die's M8
+rows, the command read 10.27% (VDD) and 24.60% (VSS) on signoff-8's build
+(run ir-probe-1), a figure dominated by the one-node loads. signoff-8's top
+figure of 0.48% had the partitions at 0 mW, because its top ran before the
+partition's run. The die's drop up to the landing points is not part of
+the 3%.
 
 Reset
 -----
@@ -572,7 +577,7 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-``make handoff`` was not run on signoff-8. On signoff-7's views, read back
+``make handoff`` was not run on signoff-9. On signoff-7's views, read back
 from ``build/handoff`` alone (``make handoff-readback``), both levels gave the
 sign-off command's figures in ``func``, and in ``shift`` the partition's setup
 differed by 2.0 ps (``runs/handoff_signoff-7.rst``).
@@ -585,7 +590,7 @@ untimed.
 Open items
 ----------
 
-These items are open in signoff-8 and listed in ``signoff/pending``:
+These items are open in signoff-9 and listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -595,26 +600,24 @@ These items are open in signoff-8 and listed in ``signoff/pending``:
      - Figure
      - Cause
    * - Clock-pin slew, flat
-     - 92.5 ps at SS on 5 pins (SDC limit 80 ps), 85.9 ps at TT,
-       85.0 ps at FF
-     - The worst pin is ``clock_macro_1/A``, the east route table's copy of
-       its leaf buffer, which the tree stage places two thirds of the way to
-       the leaf. Its routed input net is slower than the tree stage's
-       estimate. Next come two of the crossbar's output clock gates
-       (88.4 ps at ``u_crossbar.g_output[5].u_gate.u_icg/CLK`` and 87.7 ps
-       at ``u_crossbar.g_output[4].u_gate.u_icg/CLK``) and one register
-       leaf buffer (87.5 ps at ``clkbuf_leaf_41_clk_regs/A``).
-   * - Link-net slew (*estimate*)
-     - 2 pins over 320 ps at SS, 327.7 ps at ``place10200/A`` and
-       327.2 ps at ``place9743/A``
-     - These are the top's taps on the link nets ``local_b0_rx_ready`` and
-       ``term0_rx_ready``. Each runs from a partition output straight to
-       the tile's port and is dont_touch in the flow, so repair cannot
-       buffer it. The tap stands about 100 um from the partition pin, and
-       the partition's output buffer drives 36 fF. Commit f372933 places a
-       tap buffer at each such pin during placement, 42 to 55 um from it on
-       signoff-8's floorplan (run place-probe-1), and no routed run has it
-       yet.
+     - 88.9 ps at SS on 4 pins (SDC limit 80 ps), 85.1 ps at TT,
+       85.3 ps at FF
+     - The worst pins are two of the crossbar's output clock gates (88.9 ps
+       at ``u_crossbar.g_output[5].u_gate.u_icg/CLK`` and 88.2 ps at
+       ``u_crossbar.g_output[4].u_gate.u_icg/CLK``), then the east route
+       table's copy of its leaf buffer (86.0 ps at ``clock_macro_1/A``) and
+       one register leaf buffer (81.9 ps at ``clkbuf_leaf_41_clk_regs/A``).
+       In signoff-8 the same pins sat at the far end of two long clock nets
+       of the top, whose routed wire was slower than the tree stage's
+       estimate.
+       Commit a5ce541, made after the release, adds clock repeaters in the
+       routing ECO, which read 79.3 ps on signoff-8's routed top
+       (``runs/clock_slew_repeaters.rst``), and no clean run has it yet.
+   * - Top IR drop (``tool:`` rows, *estimate*)
+     - 4.30% (VDD) and 4.15% (VSS) against the top's 2.0%
+     - The top's command loads each partition copy's whole current on one
+       M1 node at the copy's centre (``runs/ir_partition_nodes.rst``).
+       ``make check-ir-sum`` stands in for it (see Power).
    * - Port buffers (``tool:`` row)
      - 2,192 link ports with no buffer at the top's level
      - The command looks for a port buffer at the top's own level. Each link
