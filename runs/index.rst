@@ -474,6 +474,17 @@ the tree and its repair.
      - 0
      - 22,516 cells
      - ``signoff.rst``
+   * - signoff-9 (release 1.0)
+     - b8a757f, ``make signoff RECORD=1`` from a clean clone, 8 threads
+     - both
+     - GDS; partition SIGNOFF PASS, top SIGNOFF FAIL (``ir``, ``electrical``)
+     - partition +16.1, top +9.7 (command); flat +9.6
+     - 0
+     - partition +9.3, top +1.7; flat +1.7
+     - 0
+     - 0
+     - top 22,525 cells
+     - ``signoff.rst``
    * - ir-probe-1
      - the top's ``ir`` group alone (``--only ir``) on signoff-8's build, at b8a757f and with landing-point sources
      - ``group_switch``
