@@ -577,10 +577,11 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-``make handoff`` was not run on signoff-9. On signoff-7's views, read back
-from ``build/handoff`` alone (``make handoff-readback``), both levels gave the
-sign-off command's figures in ``func``, and in ``shift`` the partition's setup
-differed by 2.0 ps (``runs/handoff_signoff-7.rst``).
+The views of release 1.0 were built by ``make handoff`` from signoff-9's
+clean build, and the abstract check passed on them. Read back from
+``build/handoff`` alone (``make handoff-readback``), both levels gave the
+sign-off command's figures in ``func``, and in ``shift`` the partition's
+setup differed by 2.0 ps (``runs/handoff_signoff-9.rst``).
 
 OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
 a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
