@@ -352,17 +352,18 @@ flat timing read within 0.6 ps of it on the new views, where the old views
 had been 27.5 and 83.0 ps off.
 
 In signoff-9 the views and flat timing find the same worst setup path, at
-+9.7 and +9.6 ps (above). The comparison of the top's worst crossing paths
-on the new views against flat (``make model-compare``) is not part of
-``make signoff`` and was not made on signoff-9, so no full run has it yet.
-The new views still leave out the spread between an output's early and late
-arrival (about 20 ps at SS on ``request_port[15]`` in signoff-7), by which
-the SS view's hold and the FF view's setup through a partition output are
-optimistic. Paths between the partitions and the top's allocator and route
-tables should therefore be signed off flat, with the partition's netlist and
-SPEF from the hand-off.
-``runs/model_compare_signoff-7.rst`` compares the old views, which the die
-should no longer use.
++9.7 and +9.6 ps (above). ``runs/model_compare_signoff-9.rst`` times the
+top's worst crossing paths on the views and again flat, at SS and FF. Setup
+at SS agrees within 2.1 ps on every path compared, and hold at FF within
+1.8 ps. The views are optimistic in two places. Hold at SS on paths out of
+a partition reads 22 to 29 ps better on the views than flat, and setup at FF
+on the request paths out of a partition 11 to 13 ps better. Both come from
+the spread between an output's early and late arrival, which one table per
+arc cannot hold. Neither corner is the one that binds there (hold binds at
+FF, setup at SS), but paths between the partitions and the top's allocator
+and route tables should still be signed off flat, with the partition's
+netlist and SPEF from the hand-off. ``runs/model_compare_signoff-7.rst``
+compares the old views, which the die should no longer use.
 
 Power
 -----
