@@ -61,8 +61,10 @@ if {[llength $partitions] != 4} {
 set clock_slew_target 78.0
 set clock_slew_estimate_target 62.0
 set repeater_cell [get_name [lindex [get_lib_cells */$clock_root_buffer] 0]]
+# A partition's clock pin lies 108 um from its outline's centre, so the
+# pin's own shape is used, not its cell's.
 proc pin_place {pin} {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc pin_distance {pin_a pin_b} {

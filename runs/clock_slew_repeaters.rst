@@ -74,3 +74,8 @@ buffer input, which the top's branch buffer drives through the partition
 pin, at 79.3 ps (SS) and 80.0 ps (FF), with no margin left. The link-net
 slew pins of signoff-8 stay as they were, since the probe kept signoff-8's
 placement. No clean run has this commit yet.
+
+The probe placed each repeater from its loads' cell centres. The committed
+script reads each pin's own shape instead, because a partition's clock pin
+lies 108 um from the centre of its outline; for the standard cells of the
+probe's two nets the two differ by under 1 um.
