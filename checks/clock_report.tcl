@@ -205,7 +205,8 @@ proc rst_table {header rows} {
 # partition's latency file with CORNER in place of the corner name.
 set usage "usage: tclsh clock_report.tcl insertion FOLDER REPORT SESSION...
        tclsh clock_report.tcl latency FOLDER PUBLISHED REPORT SESSION...
-       tclsh clock_report.tcl slew FOLDER SESSION..."
+       tclsh clock_report.tcl slew FOLDER SESSION...
+       tclsh clock_report.tcl ports FOLDER SESSION..."
 set check [lindex $argv 0]
 set folder [lindex $argv 1]
 switch -- $check {
@@ -218,7 +219,7 @@ switch -- $check {
         set report [lindex $argv 3]
         set sessions [lrange $argv 4 end]
     }
-    slew {
+    slew - ports {
         set sessions [lrange $argv 2 end]
     }
     default {
@@ -346,7 +347,7 @@ if {$check eq "insertion"} {
             foreach item [dict get $groups "port registers"] {
                 set spread [expr {max($spread, abs([lindex $item 0] - $overall))}]
             }
-            append text [format " The %d port registers lie within %.1f ps of the mean of all sinks (target %.0f ps, not judged here)." \
+            append text [format " The %d port registers lie within %.1f ps of the mean of all sinks (target %.0f ps)." \
                 [llength [dict get $groups "port registers"]] $spread $port_register_target_ps]
             lappend summary [format "port_registers %s %d %.1f" $corner [llength [dict get $groups "port registers"]] $spread]
         }
@@ -534,4 +535,61 @@ if {$check eq "slew"} {
     }
     puts [rst_table {Session Pins "Limit ps" "Worst ps" "Worst pin"} $rows]
     finish slew
+}
+
+# Port registers around the mean
+# Registers on link and AHB-Lite port paths must lie within
+# port_register_target_ps of the mean arrival of all sinks, flop and SRAM.
+if {$check eq "ports"} {
+    set rows {}
+    foreach session $sessions {
+        set data [read_session $folder $session]
+        if {![dict size $data]} continue
+
+        set all {}
+        set ports {}
+        foreach pin [dict get $data pins] {
+            lassign $pin kind copy at_port early late slew name
+            if {$kind ni {register sram}} continue
+            set time [arrival $pin]
+            if {$time eq ""} {
+                fail "$session: sink $name has no clock arrival"
+                continue
+            }
+            lappend all $time
+            if {$at_port} {
+                lappend ports [list $time $name]
+            }
+        }
+        if {![llength $ports]} {
+            fail "$session: no register is marked as a port register"
+            continue
+        }
+        set overall [mean $all]
+        set outside {}
+        set worst 0.0
+        set worst_name ""
+        foreach item $ports {
+            lassign $item time name
+            set offset [expr {$time - $overall}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_name $name
+            }
+            if {abs($offset) > $port_register_target_ps} {
+                lappend outside [list $offset $name]
+            }
+        }
+        if {[llength $outside]} {
+            fail [format "%s: %d port registers lie more than %.0f ps from the mean of all sinks (%.1f ps), the farthest %+.1f ps at %s" \
+                $session [llength $outside] $port_register_target_ps $overall $worst $worst_name]
+            foreach item [lrange [lsort -real -index 0 $outside] 0 4] {
+                puts [format "    %+7.1f ps  %s" {*}$item]
+            }
+        }
+        lappend rows [list $session [llength $ports] [format %.1f $overall] [format %+.1f $worst] \
+            [llength $outside] $worst_name]
+    }
+    puts [rst_table {Session Registers "Mean ps" "Farthest ps" Outside "Farthest register"} $rows]
+    finish ports
 }

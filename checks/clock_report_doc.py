@@ -160,9 +160,10 @@ def main():
         sentence = ("At %s the latest sink is ``%s`` at %.1f ps and the earliest ``%s`` at %.1f ps."
                     % (corner, latest_name, latest, earliest_name, earliest))
         if corner in ports:
+            count, spread = ports[corner]
             sentence += (" The %d registers at the link and AHB-Lite ports lie within %.1f ps of the"
-                         " mean of all sinks, against a target of 25 ps that is reported only."
-                         % ports[corner])
+                         " mean of all sinks, against a target of 25 ps (%s, make check-port-registers)."
+                         % (count, spread, "met" if spread <= 25.0 else "missed"))
         add(textwrap.fill(sentence, 78, break_long_words=False, break_on_hyphens=False))
         add("")
     add("Partition latency")

@@ -62,6 +62,7 @@ step flat_timing make check-flat-timing
 step clock_report make check-clock-report
 step clock_latency make check-clock-latency
 step clock_slew make check-clock-slew
+step port_register_spread make check-port-registers
 step scan_shift make check-scan
 step reset_xcheck make check-reset
 step hold_buffer_area make check-hold-area

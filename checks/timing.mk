@@ -55,10 +55,10 @@ $(FLAT)/%/session.log: $(FLAT)/%/inputs
 	@mv $@.tmp $@
 	@tail -n 1 $@
 
-.PHONY: FORCE check-flat check-flat-timing check-clock-report check-clock-latency check-clock-slew
+.PHONY: FORCE check-flat check-flat-timing check-clock-report check-clock-latency check-clock-slew check-port-registers
 FORCE:
 
-check-flat: check-flat-timing check-clock-report check-clock-latency check-clock-slew
+check-flat: check-flat-timing check-clock-report check-clock-latency check-clock-slew check-port-registers
 
 check-flat-timing: $(call flat_logs,$(FLAT_TIMING_SESSIONS))
 	tclsh checks/flat_timing.tcl $(FLAT) $(FLAT_TIMING_SESSIONS)
@@ -72,6 +72,9 @@ check-clock-latency: $(call flat_logs,$(FLAT_CLOCK_SESSIONS) $(FLAT_ALONE_SESSIO
 
 check-clock-slew: $(call flat_logs,$(FLAT_SLEW_SESSIONS))
 	tclsh checks/clock_report.tcl slew $(FLAT) $(FLAT_SLEW_SESSIONS)
+
+check-port-registers: $(call flat_logs,$(FLAT_CLOCK_SESSIONS))
+	tclsh checks/clock_report.tcl ports $(FLAT) $(FLAT_CLOCK_SESSIONS)
 
 # Bad inputs
 # Each check runs on the small cases under tests/cases and must fail with
@@ -90,8 +93,10 @@ expect_fail = mkdir -p $(BAD) && \
 
 .PHONY: check-flat-bad check-flat-timing-bad check-clock-report-bad check-clock-latency-bad
 .PHONY: check-clock-slew-bad check-clock-slew-nolimit-bad check-flat-missing-bad check-flat-annotation-bad
+.PHONY: check-port-registers-bad
 check-flat-bad: check-flat-timing-bad check-clock-report-bad check-clock-latency-bad \
-	check-clock-slew-bad check-clock-slew-nolimit-bad check-flat-missing-bad check-flat-annotation-bad
+	check-clock-slew-bad check-clock-slew-nolimit-bad check-flat-missing-bad check-flat-annotation-bad \
+	check-port-registers-bad
 
 check-flat-timing-bad:
 	@$(call expect_fail,timing,check-flat-timing,^FAIL setup SS_func)
@@ -104,6 +109,9 @@ check-clock-latency-bad:
 
 check-clock-slew-bad:
 	@$(call expect_fail,slew,check-clock-slew,^FAIL SS_func: [0-9]+ clock network pins over)
+
+check-port-registers-bad:
+	@$(call expect_fail,ports,check-port-registers,^FAIL SS_func: [0-9]+ port registers lie more than)
 
 check-clock-slew-nolimit-bad:
 	@$(call expect_fail,nolimit,check-clock-slew,^FAIL SS_func: the SDC sets no,FLAT_SDC=tests/cases/clock_no_limit.sdc)

@@ -121,7 +121,7 @@ Bench runs are named by their testbench run (``workload``, ``permutation``,
        the mean.
      - Minor
      - Port registers are placed within 25 ps of the mean.
-     - clock report (port register group), port budgets at sign-off
+     - ``make check-port-registers`` (flat, SS and FF), port budgets at sign-off
    * - R15
      - Two packets of room were asked only of escape VCs entering a ring, while
        the requirement asks it of every entering packet.
