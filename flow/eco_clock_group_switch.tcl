@@ -143,6 +143,90 @@ foreach name [dict keys $repeater_nets] {
     puts [format "5_3_eco clock: %s at %.1f ps after the repeaters" $name $worst]
 }
 
+# Early leaves of port registers
+# The configuration registers sit at mid-west beside the clock's entry, and
+# their leaves came out 21 to 32 ps before the mean of all sinks at SS
+# (signoff-9), where the plan keeps registers on port paths within 25 ps of
+# it. A leaf buffer whose registers are mostly port registers, and lie on
+# average more than leaf_early_limit before the top registers' mean, gets a
+# delay buffer ahead of it, in up to three rounds, while the last one
+# brought it nearer. Leaves of other registers stay as they are: delaying
+# every early leaf (69 of them, spread-probe-1) moved the allocator's and
+# the crossbar's leaves too, and the ECO's setup repair then stopped 5 ps
+# short of its margin.
+set leaf_early_limit 12.0
+proc port_registers {} {
+    set pattern {^(term|local_|global|ahb_)}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[regexp $pattern [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[regexp $pattern [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        dict set registers [get_full_name [$pin instance]] 1
+    }
+    return $registers
+}
+proc leaf_arrivals {port_registers} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set times {}
+    set ports {}
+    dict for {pin corners} $pins {
+        if {![dict exists $corners SS]} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set leaf [[$driver getInst] getName]
+        dict lappend times $leaf [sta::time_sta_ui [dict get $corners SS]]
+        dict incr ports $leaf [dict exists $port_registers [get_full_name [$pin instance]]]
+    }
+    set leaves {}
+    dict for {leaf values} $times {
+        if {2 * [dict get $ports $leaf] >= [llength $values]} {
+            dict set leaves $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return [list [sta::time_sta_ui [dict get $means SS]] $leaves]
+}
+set port_register_names [port_registers]
+lassign [leaf_arrivals $port_register_names] top_mean leaves
+puts [format "5_3_eco clock: %d port registers, %d leaves mostly of port registers" \
+    [dict size $port_register_names] [dict size $leaves]]
+set leaf_steps {}
+for {set round 1} {$round <= 3} {incr round} {
+    set before {}
+    dict for {name mean} $leaves {
+        if {$mean >= $top_mean - $leaf_early_limit} continue
+        if {[dict exists $leaf_steps $name]} {
+            set step [dict get $leaf_steps $name]
+            if {$step < 1.0 || $mean + $step / 2.0 >= $top_mean} continue
+        }
+        set leaf_input [get_pins $name/A]
+        lassign [[$block findInst $name] getLocation] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects $leaf_input]] -load_pins $leaf_input \
+            -buffer_cell $branch_delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_clock_leaf
+        [[[$block findInst $name] findITerm A] getNet] setSigType CLOCK
+        dict set before $name $mean
+        incr clock_cells
+    }
+    if {![dict size $before]} break
+    lassign [leaf_arrivals $port_register_names] top_mean leaves
+    dict for {name mean} $before {
+        dict set leaf_steps $name [expr {[dict get $leaves $name] - $mean}]
+        puts [format "5_3_eco clock: leaf %s from %.1f to %.1f ps, top registers at %.1f ps (round %d)" \
+            $name $mean [dict get $leaves $name] $top_mean $round]
+    }
+}
+
 # The latest partition sets the floor for the register tree
 set top_mean [mean_clock_arrival clk SS]
 set latest [tcl::mathfunc::max {*}[lmap name $partitions {partition_register_arrival $name}]]
@@ -197,4 +281,4 @@ foreach name $partitions {
     puts [format "5_3_eco clock: %s registers at %.1f ps, top registers at %.1f ps" $name \
         [partition_register_arrival $name] $top_mean]
 }
-puts "5_3_eco clock: $clock_cells delay buffers added"
+puts "5_3_eco clock: $clock_cells clock cells added"
