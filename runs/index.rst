@@ -485,6 +485,17 @@ the tree and its repair.
      - 0
      - top 22,525 cells
      - ``signoff.rst``
+   * - signoff-10
+     - 735a815, ``make signoff RECORD=1`` from a clean clone, 8 threads
+     - both
+     - GDS; partition SIGNOFF PASS, top SIGNOFF OPEN (``ir``, ``electrical`` on ``tool:`` rows)
+     - partition +16.1, top +12.3 (command); flat +12.8
+     - 0
+     - partition +9.3, top +5.8; flat +5.8
+     - 0
+     - 0
+     - top 22,511 cells
+     - ``signoff.rst``
    * - ir-probe-1
      - the top's ``ir`` group alone (``--only ir``) on signoff-8's build, at b8a757f and with landing-point sources
      - ``group_switch``
