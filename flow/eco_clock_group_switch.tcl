@@ -155,6 +155,8 @@ foreach name [dict keys $repeater_nets] {
 # the crossbar's leaves too, and the ECO's setup repair then stopped 5 ps
 # short of its margin.
 set leaf_early_limit 12.0
+# The same port registers as make check-port-registers counts
+# (checks/flat_timing.tcl): keep the two definitions alike.
 proc port_registers {} {
     set pattern {^(term|local_|global|ahb_)}
     set inputs {}
