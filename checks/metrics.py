@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Hold-buffer area, SLVT share and summed static IR drop, judged against the specification's limits."""
+"""Hold-buffer area and SLVT share, judged against the specification's limits."""
 
 import argparse
-import csv
-import fnmatch
-import hashlib
-import json
 import re
 import subprocess
 import sys
@@ -134,91 +130,6 @@ def slvt_share(arguments):
     return ok
 
 
-def rail_drops(report_path):
-    """{supply net: drop in % of the supply} from the ir check of one sign-off report."""
-    if not Path(report_path).is_file():
-        raise CheckFailed(f"{report_path} is missing")
-    try:
-        report = json.load(open(report_path))
-    except json.JSONDecodeError as error:
-        raise CheckFailed(f"{report_path} is not JSON: {error}")
-    for name, digest in report.get("inputs", {}).items():
-        if name.endswith(".odb"):
-            layout = ROOT / name
-            if not layout.is_file():
-                raise CheckFailed(f"{report_path} was made from {name}, which is missing")
-            if hashlib.sha256(layout.read_bytes()).hexdigest() != digest:
-                raise CheckFailed(f"{report_path} is older than {name}: run sign-off again")
-    check = report.get("checks", {}).get("ir")
-    if check is None:
-        raise CheckFailed(f"{report_path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
-    drops = {}
-    for item in check.get("items", []):
-        name = item.get("name", "")
-        if not name.startswith("drop/"):
-            continue
-        value = re.match(r"\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) %", item.get("text", ""))
-        if item.get("status") == "error" or not value:
-            raise CheckFailed(f"{report_path}: {name} has no figure ({item.get('text', '')!r})")
-        drops[name[len("drop/"):]] = float(value.group(1))
-    if not drops:
-        raise CheckFailed(f"{report_path}: the ir check gives no drop for any supply net")
-    return drops
-
-
-def grid_drops(folder, volts, excluded):
-    """{supply net: drop in %} from the node voltages that sign-off's ir check wrote for one level,
-    leaving out the nodes of the instances that match one of the excluded patterns."""
-    drops = {}
-    for table in sorted(Path(folder).glob("*.voltage.csv")):
-        rail = table.name[:-len(".voltage.csv")]
-        kept = []
-        with open(table) as channel:
-            rows = csv.DictReader(channel)
-            if rows.fieldnames is None or not {"Instance", "Voltage"} <= set(rows.fieldnames):
-                raise CheckFailed(f"{table} has no Instance and Voltage columns")
-            for row in rows:
-                if any(fnmatch.fnmatchcase(row["Instance"], pattern) for pattern in excluded):
-                    continue
-                kept.append(float(row["Voltage"]))
-        if not kept:
-            raise CheckFailed(f"{table} has no node outside {', '.join(excluded)}")
-        ground = max(kept) < volts / 2
-        worst = max(kept) if ground else volts - min(kept)
-        drops[rail] = 100.0 * worst / volts
-    if not drops:
-        raise CheckFailed(f"{folder} holds no *.voltage.csv")
-    return drops
-
-
-def ir_sum(arguments):
-    per_level = []
-    for given in arguments.report:
-        name, path = given.split("=", 1)
-        per_level.append((name, rail_drops(path)))
-    for given in arguments.grid:
-        name, folder = given.split("=", 1)
-        # The run's own report must be current and hold the ir check, though its figures are replaced.
-        rail_drops(Path(folder).parent / "report.json")
-        drops = grid_drops(folder, arguments.volts, arguments.exclude)
-        print(f"NOTE {name}: drop of its own grid, without the nodes of {', '.join(arguments.exclude)}: "
-              + ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(drops.items())))
-        per_level.append((name, drops))
-    rails = sorted({rail for _, drops in per_level for rail in drops})
-    ok = True
-    for rail in rails:
-        parts = []
-        for name, drops in per_level:
-            if rail not in drops:
-                raise CheckFailed(f"{name} gives no drop for {rail}")
-            parts.append(f"{name} {drops[rail]:.3f}%")
-        total = sum(drops[rail] for _, drops in per_level)
-        good = total <= arguments.limit
-        ok &= good
-        print(f"{'PASS' if good else 'FAIL'} {rail}: {' + '.join(parts)} = {total:.3f}% (at most {arguments.limit:g}%)")
-    return ok
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="metric", required=True)
@@ -227,16 +138,9 @@ def main():
         command.add_argument("--level", action="append", required=True, help="NAME=DATABASE (.odb or .def)")
         command.add_argument("--copies", action="append", default=[], help="NAME=N instances of a level in the tile")
         command.add_argument("--limit", type=float, default=limit, help="percent")
-    command = commands.add_parser("ir")
-    command.add_argument("--report", action="append", default=[], help="NAME=report.json of a sign-off run")
-    command.add_argument("--grid", action="append", default=[],
-                         help="NAME=FOLDER with the NET.voltage.csv files of a sign-off run's ir check")
-    command.add_argument("--exclude", action="append", default=[], help="instance pattern left out of --grid")
-    command.add_argument("--volts", type=float, default=0.63, help="supply voltage for --grid")
-    command.add_argument("--limit", type=float, default=3.0, help="percent of the supply, per rail")
     arguments = parser.parse_args()
 
-    judge = {"hold": hold_area, "slvt": slvt_share, "ir": ir_sum}[arguments.metric]
+    judge = {"hold": hold_area, "slvt": slvt_share}[arguments.metric]
     try:
         ok = judge(arguments)
     except (CheckFailed, subprocess.TimeoutExpired, OSError, ValueError) as error:

@@ -16,10 +16,10 @@ SCAN_PARTITIONS := --partition u_pair_term:0 --partition u_pair_ring_a:8 \
 	--partition u_pair_ring_b:16 --partition u_pair_global:24
 
 .PHONY: check-misc check-misc-bad check-scan check-scan-pp check-scan-top check-scan-bad \
-	check-reset check-reset-bad check-hold-area check-slvt check-ir-sum check-metrics-bad
+	check-reset check-reset-bad check-hold-area check-slvt check-ir-sum check-ir-sum-bad check-metrics-bad
 
 check-misc: check-scan check-reset check-hold-area check-slvt check-ir-sum
-check-misc-bad: check-scan-bad check-reset-bad check-metrics-bad
+check-misc-bad: check-scan-bad check-reset-bad check-metrics-bad check-ir-sum-bad
 
 # Scan shift through every chain
 check-scan: check-scan-pp check-scan-top
@@ -76,30 +76,61 @@ check-slvt:
 	python3 checks/metrics.py slvt --level port_pair=$(PP)/$(METRIC_DB) \
 	    --level group_switch=$(TOP)/$(METRIC_DB) --copies port_pair=4
 
-# The top's ir check puts each partition's whole current on one node, so
-# the top's own drop is read from its node voltages without those nodes
-# (runs/signoff.rst).
+# Static IR drop over both levels, fed from the die's M8 rows. The top's
+# ir check takes its M7 straps as ideal sources and puts each partition's
+# current on one node, so the drop from the rows along the straps to the
+# partitions' pins is solved here, and each level's own figure below the
+# straps is added. IR_M8_PITCH is the row pitch of each supply net that the
+# tile needs (doc/integration.rst); the sweep is reported, not judged.
+IR_OUT := $(MISC_OUT)/ir_straps
+IR_M8_PITCH ?= 10.8
+IR_M8_SWEEP ?= 5.4 16.2 21.6 32.4 50
+IR_CASE := tests/cases/ir_straps
+ir_straps_run = python3 checks/ir_straps.py --top-shapes $(1)/top.txt --partition-cells $(2)/partition.txt \
+	--top-ir $(3)/ir --partition-ir $(4)/ir --top-report $(3)/report.json --partition-report $(5) \
+	--top-db $(6) --partition-db $(7)
+
 check-ir-sum:
-	python3 checks/metrics.py ir --report port_pair=$(SIGNOFF_OUT)/port_pair/report.json \
-	    --grid group_switch=$(SIGNOFF_OUT)/group_switch/ir --exclude 'u_pair_*'
+	mkdir -p $(IR_OUT)
+	for level in top partition; do \
+	    database=$(TOP)/$(METRIC_DB); test $$level = partition && database=$(PP)/$(METRIC_DB); \
+	    IR_LEVEL=$$level IR_DB=$$database IR_SHAPES=$(IR_OUT)/$$level.txt \
+	        openroad -no_init -exit checks/ir_straps.tcl > $(IR_OUT)/$$level.log 2>&1 \
+	        || { tail -n 20 $(IR_OUT)/$$level.log; exit 1; }; \
+	    echo "digest $$(sha256sum $$database | cut -d' ' -f1)" >> $(IR_OUT)/$$level.txt; \
+	done
+	$(call ir_straps_run,$(IR_OUT),$(IR_OUT),$(SIGNOFF_OUT)/group_switch,$(SIGNOFF_OUT)/port_pair,$(SIGNOFF_OUT)/port_pair/report.json,$(TOP)/$(METRIC_DB),$(PP)/$(METRIC_DB)) \
+	    --pitch $(IR_M8_PITCH) --sweep $(IR_M8_SWEEP) > $(IR_OUT)/report.txt; \
+	    status=$$?; cat $(IR_OUT)/report.txt; exit $$status
+
+# The case is one strap of each net over a partition copy and a top cell,
+# with figures worked by hand: fed from one row 10.1 um below the
+# partition's via, the copy's pin reads 36.82 mV on VDD (fail); with rows
+# every 5 um, 6.13 mV (pass). A report of another database must fail too.
+check-ir-sum-bad:
+	mkdir -p $(IR_OUT)
+	$(call ir_straps_run,$(IR_CASE),$(IR_CASE),$(IR_CASE)/top,$(IR_CASE)/partition,$(IR_CASE)/partition_report.json,$(IR_CASE)/top_db.txt,$(IR_CASE)/partition_db.txt) \
+	    --pitch 200 --phases 1 > $(IR_OUT)/bad_pitch.log 2>&1 || true
+	$(call ir_straps_run,$(IR_CASE),$(IR_CASE),$(IR_CASE)/top,$(IR_CASE)/partition,$(IR_CASE)/partition_report.json,$(IR_CASE)/top_db.txt,$(IR_CASE)/partition_db.txt) \
+	    --pitch 5 --phases 1 > $(IR_OUT)/good_pitch.log 2>&1 || true
+	$(call ir_straps_run,$(IR_CASE),$(IR_CASE),$(IR_CASE)/top,$(IR_CASE)/partition,$(IR_CASE)/stale_report.json,$(IR_CASE)/top_db.txt,$(IR_CASE)/partition_db.txt) \
+	    --pitch 5 --phases 1 > $(IR_OUT)/bad_report.log 2>&1 || true
+	cat $(IR_OUT)/bad_pitch.log $(IR_OUT)/good_pitch.log $(IR_OUT)/bad_report.log
+	@grep -q '^FAIL VDD M8 pitch 200 um .*partition pins 36.82 mV' $(IR_OUT)/bad_pitch.log \
+	    && grep -q '^ir_straps: FAIL 2 rails over the limit' $(IR_OUT)/bad_pitch.log \
+	    && grep -q '^ok   VDD M8 pitch 5 um .*partition pins 6.13 mV' $(IR_OUT)/good_pitch.log \
+	    && grep -q '^ir_straps: PASS' $(IR_OUT)/good_pitch.log \
+	    && grep -q '^ir_straps: FAIL .*stale_report.json was not made from' $(IR_OUT)/bad_report.log \
+	    && echo "strap drop case rejected and solved as expected"
 
 check-metrics-bad:
 	mkdir -p $(MISC_OUT)
 	python3 checks/metrics.py hold --level case=tests/cases/metrics_bad.def > $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	python3 checks/metrics.py slvt --level case=tests/cases/metrics_bad.def >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
-	python3 checks/metrics.py ir --report port_pair=tests/cases/metrics_ir_over.json \
-	    --report group_switch=tests/cases/metrics_ir_over.json >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
-	python3 checks/metrics.py ir --report port_pair=tests/cases/metrics_ir_missing.json \
-	    --report group_switch=tests/cases/metrics_ir_over.json >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
-	python3 checks/metrics.py ir --grid case=tests/cases/metrics_ir_grid/ir --exclude 'u_pair_*' \
-	    >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	grep -E '^FAIL' $(MISC_OUT)/metrics_bad.log
-	@test "$$(grep -c '^metrics [a-z]*: FAIL' $(MISC_OUT)/metrics_bad.log)" -eq 5 \
-	    && grep -q '^FAIL VDD: case 4.762% = 4.762%' $(MISC_OUT)/metrics_bad.log \
+	@test "$$(grep -c '^metrics [a-z]*: FAIL' $(MISC_OUT)/metrics_bad.log)" -eq 2 \
 	    && grep -q '^FAIL case: 3 hold buffers' $(MISC_OUT)/metrics_bad.log \
 	    && grep -q '^FAIL case: 3 of 8 cells are SLVT' $(MISC_OUT)/metrics_bad.log \
-	    && grep -q '^FAIL VDD: ' $(MISC_OUT)/metrics_bad.log \
-	    && grep -q 'drop/VSS has no figure' $(MISC_OUT)/metrics_bad.log \
 	    && echo "bad metric inputs rejected as expected"
 
 # The partition view's constraint tables (flow/lib_slew_tables.py): two

@@ -368,10 +368,11 @@ compares the old views, which the die should no longer use.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS`` at 0.63 V at SS. We assume that the
-die's M8 grid runs east and west at a pitch of 50 um and lands on every M7
-strap it crosses, which gives three or four landing rows over the tile. If
-the die's pitch is coarser, the tile's drop must be checked again.
+The supply nets are ``VDD`` and ``VSS`` at 0.63 V at SS. The die's M8 grid
+must run east and west with rows of each net at most 10.8 um apart, one for
+each M7 strap pitch, landing on every M7 strap it crosses. The tile's drop
+grows with the square of that pitch: rows 21.6 um apart pass with almost no
+margin, and rows 50 um apart give 12% on VDD (``runs/ir_straps.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +396,11 @@ the die's pitch is coarser, the tile's drop must be checked again.
      - 0.43% (VDD), 0.77% (VSS)
    * - Drop at the top, by its command (*estimate*)
      - 4.30% (VDD), 4.15% (VSS), at a partition's one-node load
-   * - Summed (``make check-ir-sum``, *estimate*)
-     - 0.91% (VDD), 1.24% (VSS)
+   * - Drop at the top from M8 rows 10.8 um apart (``make check-ir-sum``,
+       *estimate*)
+     - 1.20% (VDD), 1.05% (VSS)
+   * - Summed over both levels (``make check-ir-sum``, *estimate*)
+     - 1.63% (VDD), 1.82% (VSS)
 
 Power and current come from each level's sign-off command on the
 ``workload`` run, with the SRAMs' power from their typical-only models. The
@@ -407,16 +411,16 @@ The top's IR-drop analysis loads that current too, but it puts each copy's
 whole current on one M1 node at the copy's centre, and the 4.30% and 4.15%
 are the drop into those four nodes (``runs/ir_partition_nodes.rst``). A
 partition draws its current through its M6 pins over its whole outline.
-``make check-ir-sum`` therefore reads the top's grid from the same analysis
-without the four nodes and adds the partition's own drop. That analysis
-takes the 33 straps of each net on M7 as ideal sources over their whole
-length, so the sum is optimistic by the drop along the straps, which has
-not been measured. With sources at assumed landing points of the die's M8
-rows, the command read 10.27% (VDD) and 24.60% (VSS) on signoff-8's build
-(run ir-probe-1), a figure dominated by the one-node loads. signoff-8's top
-figure of 0.48% had the partitions at 0 mW, because its top ran before the
-partition's run. The die's drop up to the landing points is not part of
-the 3%.
+``make check-ir-sum`` therefore solves the top's M6 and M7 straps, the
+partitions' M6 pins and the vias between them as one mesh fed from the M8
+rows, with every cell's current at its place, and adds each level's own
+drop below that mesh (``checks/README.rst``). The command's own analysis
+takes the M7 straps as ideal sources over their whole length, which leaves
+out the drop along them. With sources at assumed landing points of the
+die's M8 rows, the command read 10.27% (VDD) and 24.60% (VSS) on
+signoff-8's build (run ir-probe-1), a figure dominated by the one-node
+loads. The die's drop up to the landing points is not part of the 3%. The
+figures above are from signoff-10's layout (ir-straps-1).
 
 Reset
 -----
@@ -619,7 +623,8 @@ These items are open in signoff-9 and listed in ``signoff/pending``:
      - 4.30% (VDD) and 4.15% (VSS) against the top's 2.0%
      - The top's command loads each partition copy's whole current on one
        M1 node at the copy's centre (``runs/ir_partition_nodes.rst``).
-       ``make check-ir-sum`` stands in for it (see Power).
+       ``make check-ir-sum`` stands in for it (see Power), and holds only
+       with M8 rows of each net at most 10.8 um apart.
    * - Port buffers (``tool:`` row)
      - 2,192 link ports with no buffer at the top's level
      - The command looks for a port buffer at the top's own level. Each link

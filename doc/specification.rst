@@ -831,8 +831,10 @@ rails over a 54 um high block.
 
 A partition draws 8 mW (12.7 mA) for its four SRAMs. The logic power comes
 from the ``workload`` run's activity and is added when that run exists. The
-M8 landing points assumed in :doc:`integration` are the sources of the IR-drop
-analysis.
+tile is fed where the die's M8 rows cross its M7 straps, and
+:doc:`integration` asks for rows of each net at most 10.8 um apart. The M7
+straps then carry the tile's current at most 5.4 um to the nearest row,
+which keeps the top's share of the drop near 1.2%.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

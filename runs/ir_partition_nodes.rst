@@ -111,3 +111,7 @@ M6 pins. The own sum (``make check-ir-sum``) reads the whole-strap case and
 is therefore optimistic by the drop along the straps, which the project has
 not measured. The ``tool:`` rows go back into ``signoff/pending``, and the
 integration notes state the assumption.
+
+``make check-ir-sum`` no longer reads the top's grid this way. It now
+solves the top's straps from the die's M8 rows with the partitions' current
+at their cells (ir-straps-1, ``runs/ir_straps.rst``).

@@ -1,0 +1,2 @@
+set ::so::volts "0.63"
+set ::so::watts [list "c1" "0.00252"]
