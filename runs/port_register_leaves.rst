@@ -100,6 +100,10 @@ rises to 86.1 ps, since the route-table repeater of a5ce541 makes the east
 route table 12 ps later, and the earliest sink is now
 ``u_regs.port_enable[5]`` at 415.3 ps, a configuration register that is no
 port register. The worst clock-pin slew is the partitions' root buffer input
-behind the top's branch, at 79.3 ps at FF, 0.7 ps under the limit. Main
-carries spread-probe-2's script. No clean run has it yet: signoff-10, the
-clean run of this session, started from the commit before it.
+behind the top's branch, at 79.3 ps at FF, 0.7 ps under the limit.
+
+signoff-11, a clean run from commit 4a36e2e, carries spread-probe-2's
+script and repeats its figures exactly: 402 port registers, 38 leaves
+mostly of port registers, 33 delay cells, and the port registers within
++21.3 ps at SS and -19.2 ps at FF with none outside the band
+(``runs/signoff.rst``).

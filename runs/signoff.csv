@@ -2,18 +2,18 @@ name,figure,value
 group_switch,bench_head_latency_cycles,11
 group_switch,bench_permutation_throughput,1
 group_switch,bench_uniform_throughput,0.7924
-group_switch,cell_area_um2,3024.8
+group_switch,cell_area_um2,3028.83
 group_switch,core_area_um2,62053.2
 group_switch,die_area_um2,63274.1
 group_switch,excepted_endpoints,0
 group_switch,exceptions,1
-group_switch,hold_slack_ns,0.005837
+group_switch,hold_slack_ns,0.005977
 group_switch,period_ns,1
-group_switch,power_mw,183.566
-group_switch,setup_slack_ns,0.012339
+group_switch,power_mw,183.601
+group_switch,setup_slack_ns,0.008851
 group_switch,synth_cells,20215
 group_switch,timed_endpoints,16294
-group_switch,wire_length_um,527320
+group_switch,wire_length_um,527278
 port_pair,bench_head_latency_cycles,11
 port_pair,bench_permutation_throughput,1
 port_pair,bench_uniform_throughput,0.7924
