@@ -7,7 +7,7 @@ above M7. It has one clock, a synchronous reset, eight link ports on the
 north and south edges, and an AHB-Lite configuration port and the scan ports
 at mid-west. These notes give what the fabric die must provide and what it
 can rely on. The signals and registers are specified in :doc:`interface`.
-Every figure here is from the release run signoff-9 (``runs/signoff.rst``)
+Every figure here is from the release run signoff-11 (``runs/signoff.rst``)
 unless another run is named. A figure marked *estimate* rests on the
 partition's abstract or timing views, or on the SRAMs' typical-only models.
 
@@ -151,14 +151,14 @@ parasitics, midway between the early and the late arrival
      - 446.3
      - 464.0
      - 26.4
-     - 290.6
+     - 290.5
      - 300.4
      - 20.4
    * - ``u_pair_ring_b`` registers
      - 438.8
      - 456.5
      - 26.4
-     - 284.2
+     - 284.3
      - 294.1
      - 20.4
    * - ``u_pair_global`` registers
@@ -187,73 +187,80 @@ parasitics, midway between the early and the late arrival
      - 449.2
      - 5.2
      - 288.9
-     - 290.9
+     - 291.0
      - 3.6
    * - ``u_pair_global`` queue SRAMs (*estimate*)
      - 454.0
-     - 456.7
+     - 456.6
      - 5.2
      - 295.2
      - 297.2
      - 3.6
    * - Top registers
-     - 438.8
-     - 468.2
-     - 57.8
-     - 281.3
-     - 307.5
-     - 49.5
+     - 443.3
+     - 484.5
+     - 69.2
+     - 282.9
+     - 314.4
+     - 50.3
    * - Route tables (*estimate*)
-     - 462.0
-     - 489.2
-     - 54.2
-     - 306.4
-     - 330.3
-     - 47.8
+     - 467.9
+     - 501.5
+     - 67.2
+     - 307.9
+     - 333.6
+     - 51.4
    * - All 17,838 sinks (*estimate* for max and skew)
-     - 442.1
-     - 489.2
-     - 78.8
-     - 286.7
-     - 330.3
-     - 72.3
+     - 442.7
+     - 501.5
+     - 86.1
+     - 286.9
+     - 333.6
+     - 69.5
 
 Every sink is within the specification's 595 ps and the skew over all sinks
 within its 100 ps at both corners. The latest sink at both corners is the
 east route table's SRAM (``u_rt_east.u_store.u_sram/clk``). The two route
 tables hang on copies of leaf buffers, and at SS the west one's SRAM sees
-the edge at 434.9 ps and the east one's at 489.2 ps.
+the edge at 434.3 ps and the east one's at 501.5 ps.
 
 The partition publishes its mean register arrival from its own ``clk`` pin as
 its clock latency, 197.9 ps at SS, 156.0 ps at TT and 132.4 ps at FF. Timed
 flat at SS, the edge reaches the clock pins of ``u_pair_term`` and
-``u_pair_ring_b`` at 238.8 and 238.6 ps and those of the north row,
-``u_pair_ring_a`` and ``u_pair_global``, at 246.2 and 246.1 ps. At FF the
-south pins see 151.1 and 151.0 ps and the north ones 157.3 and 157.2 ps.
+``u_pair_ring_b`` at 238.9 and 238.7 ps and those of the north row,
+``u_pair_ring_a`` and ``u_pair_global``, at 246.1 and 246.0 ps. At FF the
+south pins see 151.2 and 151.0 ps and the north ones 157.3 and 157.2 ps.
 Each copy's registers and SRAMs then sit 200.2 ps after its pin at SS and
 133.3 ps at FF, within 2.3 ps and 0.9 ps of the published figures. The
-partitions' register means lie 0.0 to 7.5 ps after the top registers' mean
-at SS, and the route tables come 23.2 ps after it on average.
+partitions' register means lie 4.5 ps before to 3.0 ps after the top
+registers' mean at SS, and the route tables come 24.6 ps after it on
+average.
+
+Every pin of the clock network meets the SDC's clock-path slew limit of
+80 ps in both modes, at worst 78.7 ps at SS, 77.8 ps at TT and 79.3 ps at
+FF (``make check-clock-slew``). The worst pins are the partitions' root
+buffer inputs, which lie about 120 um of wire inside each partition from
+its ``clk`` pin, with 0.7 ps of margin at FF.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 442.1 ps at SS. With the neighbouring tiles and
+register nearest our mean, 442.7 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 442.1 = 152.9 ps later than to the neighbours' clock
-pins. At FF our mean is 286.7 ps, and the die's offset there must equal the
-neighbours' FF mean less 286.7 ps. The link registers sit in the partitions,
-whose register means lie 3.3 ps before to 4.2 ps after our mean at SS and
-2.5 ps before to 3.9 ps after it at FF. The 2,590 port registers lie within
-31.8 ps of our mean at SS and 28.7 ps at FF, so at both corners they miss
-the specification's 25 ps target, which the clock report does not judge. Flat
-timing of the link ports against their budgets counts each register's own
-arrival and passes (see below).
+``clk`` to our pin 595 - 442.7 = 152.3 ps later than to the neighbours' clock
+pins. At FF our mean is 286.9 ps, and the die's offset there must equal the
+neighbours' FF mean less 286.9 ps. The link registers sit in the partitions,
+whose register means lie 3.9 ps before to 3.6 ps after our mean at SS and
+2.6 ps before to 3.6 ps after it at FF. The 2,590 port registers lie within
+21.3 ps of our mean at SS and 19.2 ps at FF, inside the specification's
+25 ps (``make check-port-registers``). Flat timing of the link ports
+against their budgets counts each register's own arrival and passes (see
+below).
 
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(*estimate*, 438.8 ps at SS and 281.3 ps at FF by the top's command),
-3.3 ps at SS and 5.4 ps at FF before the flat mean. A die that times the
+(*estimate*, 443.3 ps at SS and 282.9 ps at FF by the top's command),
+0.6 ps after the flat mean at SS and 4.0 ps before it at FF. A die that times the
 tile on the views must move the budgets' reference to the flat mean.
 
 Port budgets
@@ -326,18 +333,18 @@ netlists and extracted parasitics of both levels
      - +16.1
      - +9.3
    * - Top on the partition's views (*estimate*)
-     - +9.7
-     - +1.7
+     - +8.9
+     - +6.0
    * - Tile, flat
-     - +9.6
-     - +1.7
+     - +8.5
+     - +6.0
 
-The worst setup path is the same on the views and flat. It lies inside the
-allocator, from ``u_allocator.fit_one_q[2][0]_reg`` into
-``u_allocator.input_hold_q[2][2]_reg``. The worst hold path is also the same
-on both, a scan path inside the crossbar from
-``u_crossbar.g_output[5].data_q[5]_reg`` into the scan input of
-``u_crossbar.g_output[4].data_q[50]_reg``.
+The worst setup path is the same on the views and flat. It crosses from
+``u_pair_ring_a``'s ``request_port[21]`` register into the allocator's
+entry counter ``u_allocator.g_output[2].g_region[1].g_entry.wait_count_q[5]_reg``.
+The worst hold path is also the same on both, a scan path inside the
+crossbar from ``u_crossbar.g_output[1].data_q[8]_reg`` into the scan input
+of ``u_crossbar.g_output[0].data_q[35]_reg``.
 
 Timing views against flat
 -------------------------
@@ -351,13 +358,13 @@ signoff-7's routed top the two crossing paths that had disagreed most with
 flat timing read within 0.6 ps of it on the new views, where the old views
 had been 27.5 and 83.0 ps off.
 
-In signoff-9 the views and flat timing find the same worst setup path, at
-+9.7 and +9.6 ps (above). ``runs/model_compare_signoff-9.rst`` times the
+In signoff-11 the views and flat timing find the same worst setup path, at
++8.9 and +8.5 ps (above). ``runs/model_compare_signoff-11.rst`` times the
 top's worst crossing paths on the views and again flat, at SS and FF. Setup
-at SS agrees within 2.1 ps on every path compared, and hold at FF within
+at SS agrees within 0.6 ps on every path compared, and hold at FF within
 1.8 ps. The views are optimistic in two places. Hold at SS on paths out of
 a partition reads 22 to 29 ps better on the views than flat, and setup at FF
-on the request paths out of a partition 11 to 13 ps better. Both come from
+on the request paths out of a partition 10 to 13 ps better. Both come from
 the spread between an output's early and late arrival, which one table per
 arc cannot hold. Neither corner is the one that binds there (hold binds at
 FF, setup at SS), but paths between the partitions and the top's allocator
@@ -383,13 +390,13 @@ margin, and rows 50 um apart give 12% on VDD (``runs/ir_straps.rst``).
    * - Partition power at SS on the ``workload`` run (*estimate*)
      - 40.86 mW, of which 30.10 mW is its four queue SRAMs
    * - Top's own cells and route tables (*estimate*)
-     - 20.09 mW, of which 11.68 mW is the two route tables and 8.42 mW
+     - 20.14 mW, of which 11.68 mW is the two route tables and 8.47 mW
        the top's own cells
    * - Tile, four partitions and the top (*estimate*)
      - 183.6 mW
    * - Current per rail (*estimate*)
      - 291 mA for the tile, 64.9 mA into each partition's M6 pins and
-       31.9 mA for the top's own cells and route tables
+       32.0 mA for the top's own cells and route tables
    * - Static IR-drop limit per rail at SS
      - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
    * - Drop inside a partition (*estimate*)
@@ -420,7 +427,7 @@ out the drop along them. With sources at assumed landing points of the
 die's M8 rows, the command read 10.27% (VDD) and 24.60% (VSS) on
 signoff-8's build (run ir-probe-1), a figure dominated by the one-node
 loads. The die's drop up to the landing points is not part of the 3%. The
-figures above are from signoff-10's layout (ir-straps-1).
+figures above are from signoff-11's layout.
 
 Reset
 -----
@@ -582,11 +589,12 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-The views of release 1.0 were built by ``make handoff`` from signoff-9's
+The views of release 1.1 were built by ``make handoff`` from signoff-11's
 clean build, and the abstract check passed on them. Read back from
 ``build/handoff`` alone (``make handoff-readback``), both levels gave the
 sign-off command's figures in ``func``, and in ``shift`` the partition's
-setup differed by 2.0 ps (``runs/handoff_signoff-9.rst``).
+setup differed by 2.0 ps (``runs/handoff_signoff-11.rst``). The partition's
+abstract, views and netlist are release 1.0's byte for byte.
 
 OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
 a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
@@ -596,7 +604,7 @@ untimed.
 Open items
 ----------
 
-These items are open in signoff-9 and listed in ``signoff/pending``:
+These items are open in signoff-11 and listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -605,20 +613,6 @@ These items are open in signoff-9 and listed in ``signoff/pending``:
    * - Item
      - Figure
      - Cause
-   * - Clock-pin slew, flat
-     - 88.9 ps at SS on 4 pins (SDC limit 80 ps), 85.1 ps at TT,
-       85.3 ps at FF
-     - The worst pins are two of the crossbar's output clock gates (88.9 ps
-       at ``u_crossbar.g_output[5].u_gate.u_icg/CLK`` and 88.2 ps at
-       ``u_crossbar.g_output[4].u_gate.u_icg/CLK``), then the east route
-       table's copy of its leaf buffer (86.0 ps at ``clock_macro_1/A``) and
-       one register leaf buffer (81.9 ps at ``clkbuf_leaf_41_clk_regs/A``).
-       In signoff-8 the same pins sat at the far end of two long clock nets
-       of the top, whose routed wire was slower than the tree stage's
-       estimate.
-       Commit a5ce541, made after the release, adds clock repeaters in the
-       routing ECO, which read 79.3 ps on signoff-8's routed top
-       (``runs/clock_slew_repeaters.rst``), and no clean run has it yet.
    * - Top IR drop (``tool:`` rows, *estimate*)
      - 4.30% (VDD) and 4.15% (VSS) against the top's 2.0%
      - The top's command loads each partition copy's whole current on one
