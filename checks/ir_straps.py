@@ -344,11 +344,7 @@ def landing_rows(height, pitch, phase):
     return rows
 
 
-def build(arguments, net):
-    top = read_shapes(arguments.top_shapes)
-    partition = read_shapes(arguments.partition_cells)
-    check_source(top, arguments.top_shapes, arguments.top_db)
-    check_source(partition, arguments.partition_cells, arguments.partition_db)
+def build(arguments, net, top, partition):
     top_watts, volts = read_watts(arguments.top_ir, net)
     partition_watts, partition_volts = read_watts(arguments.partition_ir, net)
     if abs(volts - partition_volts) > 1e-9:
@@ -396,10 +392,13 @@ def build(arguments, net):
 def judge(arguments):
     read_report(arguments.top_report, arguments.top_db)
     partition_report = read_report(arguments.partition_report, arguments.partition_db)
+    top = read_shapes(arguments.top_shapes)
+    partition = read_shapes(arguments.partition_cells)
+    check_source(top, arguments.top_shapes, arguments.top_db)
+    check_source(partition, arguments.partition_cells, arguments.partition_db)
     failures = []
-    table = []
     for net in ("VDD", "VSS"):
-        mesh, volts, die = build(arguments, net)
+        mesh, volts, die = build(arguments, net, top, partition)
         height = die[3] - die[1]
         below_top, below_top_node = worst_node(arguments.top_ir, net, arguments.exclude, volts)
         below_partition = level_drop(partition_report, arguments.partition_report, net)
@@ -417,7 +416,6 @@ def judge(arguments):
             _, phase, strip, pins = worst
             top_share = max(strip[0] + below_top, pins[0]) / volts * 100
             total = max(strip[0] + below_top, pins[0] + below_partition / 100 * volts) / volts * 100
-            table.append((net, pitch, phase, strip, pins, below_top, below_partition, top_share, total, mesh))
             line = (f"{net} M8 pitch {pitch:g} um (worst row at {phase:.2f} um): straps "
                     f"{strip[0] * 1e3:.2f} mV at {mesh.describe(strip[1])}, partition pins "
                     f"{pins[0] * 1e3:.2f} mV at {mesh.describe(pins[1])}; top {top_share:.3f}% "

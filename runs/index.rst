@@ -507,6 +507,17 @@ the tree and its repair.
      - 0
      - top 22,573 cells
      - ``signoff.rst``
+   * - ir-straps-1
+     - c217029's ``make check-ir-sum`` on signoff-10's layout and reports (again on signoff-11's, same figures)
+     - both
+     - IR mesh from M8 rows; fails at 50 um (12.0% summed), passes at 10.8 um (1.63% VDD, 1.82% VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``ir_straps.rst``
    * - ir-probe-1
      - the top's ``ir`` group alone (``--only ir``) on signoff-8's build, at b8a757f and with landing-point sources
      - ``group_switch``
