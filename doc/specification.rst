@@ -673,8 +673,12 @@ As built, the partition's tree is made by the tree builder from the clock pin
 (clusters of 12 sinks within 20 um, LVT buffers ``BUFx8`` to ``BUFx16f``).
 The queue SRAMs' clock pins are taken off before the build, and each then
 gets a copy of the nearest ungated leaf buffer, placed beside the pin on the
-leaf's own input net. The partition publishes its mean register arrival from
-``clk``, measured with no driver on the pin, as its clock latency.
+leaf's own input net. The builder takes the pin as its root and places its
+root buffers near the middle, about 120 um of wire from the pin at the north
+edge's east corner, so a ``BUFx16f`` entry buffer goes midway between the pin
+and those roots and splits the wire in two. The partition publishes its mean
+register arrival from ``clk``, measured with no driver on the pin, as its
+clock latency.
 
 At the top, the builder first makes the register tree from the ``clk`` port,
 and the route tables are hung on it in the same way. A trunk of ``BUFx24``
@@ -682,8 +686,8 @@ buffers 60 um apart then runs from the port to a tap at the die centre, and
 the register tree's roots move onto the tap. Where a clock buffer drives
 eight or more buffers over more than 40 um, its leaf buffers take
 ``BUFx8``, so that the wide net sees a small load. Each partition clock pin
-gets a ``BUFx24`` branch from the tap, since the partition's own wire from
-its pin to its root buffers gives 65 ps of slew there from an ideal source.
+gets a ``BUFx24`` branch from the tap, since the pin carries up to 60 um of the partition's own wire to its
+entry buffer.
 Delay buffers then balance the two sides. A partition's registers are taken
 at its clock pin's arrival, midway between early and late as the top's mean
 and the published latency are, plus that latency. While the top registers'
