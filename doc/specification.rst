@@ -680,21 +680,28 @@ and those roots and splits the wire in two. The partition publishes its mean
 register arrival from ``clk``, measured with no driver on the pin, as its
 clock latency.
 
-At the top, the builder first makes the register tree from the ``clk`` port,
-and the route tables are hung on it in the same way. A trunk of ``BUFx24``
+At the top, the builder first makes the register tree from the ``clk`` port.
+Each route table lies up to 100 um beyond the nearest leaf, at the strip's
+end, and gets a chain of ``BUFx16f`` buffers of its own, at most 60 um
+apart, the first beside a tree buffer and the last 3 um in front of the
+table's clock pin. The chain is tried from each tree net on the way up from
+the nearest leaf to the tree's root and kept on the lowest one from which
+the table is no later than the registers' mean, or else on the one that
+gives the earliest table. A trunk of ``BUFx24``
 buffers 60 um apart then runs from the port to a tap at the die centre, and
 the register tree's roots move onto the tap. Where a clock buffer drives
 eight or more buffers over more than 40 um, its leaf buffers take
 ``BUFx8``, so that the wide net sees a small load. Each partition clock pin
-gets a ``BUFx24`` branch from the tap, since the pin carries up to 60 um of the partition's own wire to its
-entry buffer.
-Delay buffers then balance the two sides. A partition's registers are taken
+gets a ``BUFx24`` branch from the tap, since the pin carries up to 60 um of
+the partition's own wire to its entry buffer. Delay buffers then balance
+the two sides. A partition's registers are taken
 at its clock pin's arrival, midway between early and late as the top's mean
 and the published latency are, plus that latency. While the top registers'
 mean arrival is more than 8 ps under the latest partition, a ``BUFx12f`` goes between
 the tap and the register tree. Then each partition that is more than 8 ps
-early gets ``BUFx2`` buffers ahead of its branch buffer. Neither side is
-revisited, so the two never chase each other. The builder's repeater on the
+early gets ``BUFx2`` buffers ahead of its branch buffer, and each route
+table that is more than 6 ps early gets them ahead of its chain. Neither
+side is revisited, so the two never chase each other. The builder's repeater on the
 old wire from the port to the tree's root is removed once the root hangs on
 the tap, since it would send the root's wire back towards the port. The
 top's clock nets route on M4 to M7, where the tree's estimate (M5) holds.

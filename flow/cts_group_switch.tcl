@@ -55,7 +55,123 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
     -distance_between_buffers $clock_buffer_distance
-hang_on_register_tree $table_pins
+
+# Route tables on chains of their own
+# A route table lies up to 100 um beyond the nearest leaf, at the strip's
+# end. Hung on a copy of that leaf (signoff-11), the east table's clock pin
+# was the latest sink of all, 58 ps after the top registers' mean in flat
+# timing at SS: its clock ran 118 um from a level-3 buffer, over that
+# buffer's net of 12 loads, a repeater and the copy. Each table now gets a
+# chain of its own: the first buffer beside the driver of a tree net, so
+# that the shared net carries no long wire, the last 3 um in front of the
+# table's clock pin, which loads its net with 31 fF, and at most a trunk
+# step between buffers. The chain is tried on each net on the way up from
+# the nearest leaf to the tree's root, on the placement estimate, and kept
+# on the lowest net from which the table is not later than the registers'
+# mean; with none, on the net that gives the earliest table. Delay buffers
+# ahead of the chain then bring it level with the top's mean once the tree
+# is balanced. On signoff-11's placement, at global route, the east table
+# came 14.7 ps after the top registers' mean, not 59.5 ps, and its clock
+# pin's slew fell from 103.4 to 23.5 ps (runs/route_table_chains.rst).
+set table_chains {}
+set chain_master [[ord::get_db] findMaster $clock_root_buffer]
+set leaves [ungated_leaf_buffers]
+if {[llength $leaves] == 0} {
+    error "no ungated leaf buffer in the register tree"
+}
+proc build_chain {iterm net prefix} {
+    global chain_master trunk_step dbu
+    set block [ord::get_db_block]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [iterm_centre $iterm] pin_x pin_y
+    lassign [$driver getLocation] driver_x driver_y
+    set toward [expr {$driver_x < $pin_x ? -1 : 1}]
+    set end_x [expr {$pin_x + $toward * 3 * $dbu}]
+    set start_x [expr {$driver_x - $toward * 2 * $dbu}]
+    set length [expr {(abs($end_x - $start_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    set count [expr {$length <= 2 * $trunk_step / 3 ? 1 : 1 + int(ceil($length / $trunk_step))}]
+    set feed $net
+    set cells {}
+    for {set index 1} {$index <= $count} {incr index} {
+        if {$count == 1} {
+            set fraction 0.5
+        } else {
+            set fraction [expr {($index - 1.0) / ($count - 1)}]
+        }
+        set buffer [odb::dbInst_create $block $chain_master ${prefix}_$index]
+        $buffer setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+            [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${prefix}_net_$index]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        lappend cells $buffer
+    }
+    $iterm connect $feed
+    return [list $cells $length]
+}
+proc remove_chain {iterm cells} {
+    $iterm disconnect
+    foreach buffer $cells {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+set_propagated_clock [all_clocks]
+foreach iterm $table_pins {
+    set name [[$iterm getInst] getName]
+    set prefix clock_table_[lindex [split $name .] 0]
+    lassign [iterm_centre $iterm] pin_x pin_y
+    set nearest ""
+    foreach buffer $leaves {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    # The nets that the builder's tree buffers drive; its delay buffers and
+    # repeaters above the tree give way to the trunk.
+    set candidates {}
+    set net [[$nearest findITerm A] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_* [$driver getName]]} break
+        lappend candidates $net
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $candidates]} {
+        error "no buffered net above the leaf [$nearest getName] for $name"
+    }
+    set chosen ""
+    set earliest ""
+    foreach net $candidates {
+        lassign [build_chain $iterm $net $prefix] cells length
+        estimate_parasitics -placement
+        set arrival [pin_arrival $name/clk]
+        set mean [mean_clock_arrival clk]
+        remove_chain $iterm $cells
+        puts [format "clock: %s from %s, %d buffers over %.1f um, at %.1f ps, registers at %.1f ps" \
+            $name [$net getName] [llength $cells] $length $arrival $mean]
+        if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+            set earliest [list $net $arrival]
+        }
+        if {$arrival <= $mean} {
+            set chosen $net
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen [lindex $earliest 0]
+    }
+    lassign [build_chain $iterm $chosen $prefix] cells length
+    dict set table_chains $name ${prefix}_1
+    puts [format "clock: %s on a chain of %d buffers from %s" $name [llength $cells] [$chosen getName]]
+}
+unset_propagated_clock [all_clocks]
 
 # Wide nets of leaf buffers
 # Below two crossbar output gates the builder let one buffer drive all 16
@@ -145,31 +261,6 @@ foreach net [$block getNets] {
         puts [format "clock: %s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
             [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
     }
-}
-
-# A route table lies up to 100 um from the nearest leaf. Its copy of the
-# leaf moves two thirds of the way to that leaf, which splits the long wire
-# between the net that feeds the leaves and the copy's own net. Left at the
-# table, the copy loaded the feeding net with all of it, and the registers
-# on that net reached 130 ps of clock slew at SS. Moved to the leaf, the
-# table's own clock pin reached 148 ps. Halfway, the copy's input read
-# 84.3 ps flat at SS and the east table's clock pin 48.0 ps (signoff-7).
-foreach inst [$block getInsts] {
-    if {![string match clock_macro_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set nearest ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} continue
-        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest [$iterm getInst]
-            set nearest_distance $distance
-        }
-    }
-    lassign [$nearest getLocation] leaf_x leaf_y
-    $inst setLocation [expr {round($leaf_x + ($x - $leaf_x) / 3.0)}] [expr {round($leaf_y + ($y - $leaf_y) / 3.0)}]
-    puts [format "clock: %s moved %.1f um towards %s" [$inst getName] [expr {$nearest_distance * 2.0 / 3.0 / $dbu}] [$nearest getName]]
 }
 
 # Trunk from the port to the tap at the centre
@@ -362,9 +453,37 @@ foreach iterm $partition_pins {
         detailed_placement {*}$detailed_placement_args
     }
 }
+# Each early route table gets delay buffers ahead of its chain while the
+# next one brings it nearer the top's mean
+proc delay_table {name} {
+    global table_chains branch_delay_buffer dbu
+    set first [dict get $table_chains $name]
+    lassign [[[ord::get_db_block] findInst $first] getLocation] x y
+    set input [get_pins $first/A]
+    insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+        -buffer_cell $branch_delay_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_table_delay
+}
 estimate_parasitics -placement
 set top_mean [mean_clock_arrival clk]
+dict for {name first} $table_chains {
+    set step 12.0
+    for {set count 0} {[pin_arrival $name/clk] + $step / 2 < $top_mean} {incr count} {
+        if {$count == 20} {
+            error "$name is still early after 20 delay buffers"
+        }
+        set before [pin_arrival $name/clk]
+        delay_table $name
+        detailed_placement {*}$detailed_placement_args
+        estimate_parasitics -placement
+        set step [expr {max(1.0, [pin_arrival $name/clk] - $before)}]
+    }
+}
+set top_mean [mean_clock_arrival clk]
 puts [format "clock: top registers at %.1f ps" $top_mean]
+dict for {name first} $table_chains {
+    puts [format "clock: %s/clk at %.1f ps" $name [pin_arrival $name/clk]]
+}
 foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     puts [format "clock: %s/clk at %.1f ps, its registers at %.1f ps" $name [pin_arrival $name/clk] \
@@ -520,8 +639,36 @@ for {set round 0} {1} {incr round} {
         dict set steps $name [expr {max(1.0, [dict get $after $name] - [dict get $arrivals $name])}]
     }
 }
+# Each early route table the same way
+set steps {}
+for {set round 0} {1} {incr round} {
+    set top_mean [mean_clock_arrival clk]
+    set requests {}
+    set before {}
+    dict for {name first} $table_chains {
+        set arrival [pin_arrival $name/clk]
+        dict set before $name $arrival
+        set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 12.0}]
+        if {$arrival + $step / 2 < $top_mean} {
+            lappend requests [list $first/A $branch_delay_buffer clock_table_delay]
+        }
+    }
+    if {![llength $requests]} break
+    if {$round == 20} {
+        error "a route table is still early after 20 delay buffers at global route"
+    }
+    insert_delays $requests
+    dict for {name first} $table_chains {
+        if {[lsearch -index 0 $requests $first/A] >= 0} {
+            dict set steps $name [expr {max(1.0, [pin_arrival $name/clk] - [dict get $before $name])}]
+        }
+    }
+}
 set top_mean [mean_clock_arrival clk]
 puts [format "clock: global route, top registers at %.1f ps" $top_mean]
+dict for {name first} $table_chains {
+    puts [format "clock: global route, %s/clk at %.1f ps" $name [pin_arrival $name/clk]]
+}
 puts "clock: global route, subtree means [dict map {name mean} [subtree_means $tree_children] {format %.1f $mean}]"
 dict for {name arrival} [partition_arrivals] {
     puts [format "clock: global route, %s registers at %.1f ps" $name $arrival]
