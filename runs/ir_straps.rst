@@ -131,3 +131,42 @@ the landing points is outside the 3%. Nothing here changes the layout.
 A coarser die grid would need wider M7 straps, whose drop falls with their
 width; that means a new power grid for the top and a full top run, which
 has not been tried.
+
+ir-wide-1 is a what-if on the same inputs (signoff-11's shape dump and
+reports), with every M7 strap in the dump widened about its centre before
+the mesh is solved; the layout, its vias and the cells' currents are as
+built. It only estimates what such a grid would give, and is not a check of
+any layout. Signals use 4.45% of the top's M7 at global route
+(table-chain-2's global route), against 10% that the two nets' straps take
+at 0.544 um.
+
+.. list-table:: Summed drop against the M7 strap width and the M8 row pitch (ir-wide-1, worst of eight offsets)
+   :header-rows: 1
+
+   * - M7 strap width
+     - M8 pitch
+     - VDD top / summed
+     - VSS top / summed
+   * - 0.544 um (as built)
+     - 21.6 um
+     - 1.955% / 2.383%
+     - 1.706% / 2.474%
+   * - 1.088 um
+     - 21.6 um
+     - 1.443% / 1.871%
+     - 1.247% / 2.015%
+   * - 1.088 um
+     - 32.4 um
+     - 2.555% / 2.983% (top over 2%)
+     - 2.277% / 3.045% (fail)
+   * - 2.176 um
+     - 32.4 um
+     - 1.749% / 2.177%
+     - 1.524% / 2.292%
+   * - 2.176 um
+     - 50 um
+     - 3.840% / 4.268% (fail)
+     - 3.436% / 4.204% (fail)
+
+Straps of 2.176 um, 40% of M7, would let the die's rows stand 32.4 um
+apart; no width tried here serves rows 50 um apart.
