@@ -159,6 +159,14 @@ at 0.544 um.
      - 32.4 um
      - 2.555% / 2.983% (top over 2%)
      - 2.277% / 3.045% (fail)
+   * - 1.6 um
+     - 21.6 um
+     - 1.269% / 1.697%
+     - 1.091% / 1.859%
+   * - 1.6 um
+     - 32.4 um
+     - 2.046% / 2.474% (top over 2%)
+     - 1.802% / 2.570%
    * - 2.176 um
      - 32.4 um
      - 1.749% / 2.177%
