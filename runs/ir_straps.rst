@@ -177,4 +177,8 @@ at 0.544 um.
      - 3.436% / 4.204% (fail)
 
 Straps of 2.176 um, 40% of M7, would let the die's rows stand 32.4 um
-apart; no width tried here serves rows 50 um apart.
+apart; no width tried here serves rows 50 um apart. The kit's deck, which
+signoff runs, caps an M7 wire at 0.64 um wide (M7.W.2 in
+``platforms/asap7/drc/asap7.lydrc``), so such metal would have to come as
+more straps of at most that width, four of each net where one stands now,
+which the widened straps of this estimate only approximate.
