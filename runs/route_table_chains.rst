@@ -156,3 +156,16 @@ judged further than global route in these trials. signoff-11's columns come
 from its own run at 8 threads, and the trials ran at 4, so the timing rows
 compare runs at different thread counts. signoff-12 is the first full run
 with the change (``runs/signoff.rst``).
+
+In signoff-12
+-------------
+
+signoff-12 (``runs/signoff.rst``) ran the chains on its own placement,
+which differs from signoff-11's since the partition's views changed. The
+east table's chain hung on ``clk_regs`` (5 buffers over 202.8 um) and the
+west table's on ``clknet_0_clk_regs`` (3 buffers over 103.5 um). At SS in
+flat timing the east table came 31.9 ps after the top registers' mean (58.2
+in signoff-11) and the west table 0.6 ps after it, with 22.0 and 24.2 ps of
+slew at their clock pins (74.0 ps at the east pin in signoff-11). The run
+fails on other causes, in the routing ECO's clock repeaters and a hold
+path, which the record gives.
