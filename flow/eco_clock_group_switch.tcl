@@ -115,8 +115,18 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set centre_x [expr {$sum_x / double([llength $far])}]
         set centre_y [expr {$sum_y / double([llength $far])}]
-        if {[llength $far] == [llength $loads]} {
-            lassign [pin_place $driver] x y
+        # Where every load is far, or the far loads lie close together
+        # against their distance from the driver, the repeater goes halfway
+        # to them, so that it splits the wire. At the centre of one far
+        # load it left the whole wire on the driver's net (signoff-12).
+        set spread 0.0
+        foreach pin $far {
+            lassign [pin_place $pin] x y
+            set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+        }
+        lassign [pin_place $driver] x y
+        set reach [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {[llength $far] == [llength $loads] || $spread < $reach / 2.0} {
             set centre_x [expr {($centre_x + $x) / 2.0}]
             set centre_y [expr {($centre_y + $y) / 2.0}]
         }

@@ -79,3 +79,52 @@ The probe placed each repeater from its loads' cell centres. The committed
 script reads each pin's own shape instead, because a partition's clock pin
 lies 108 um from the centre of its outline; for the standard cells of the
 probe's two nets the two differ by under 1 um.
+
+A lone far load (slew-probe-2)
+------------------------------
+
+In signoff-12 the rule failed on ``clknet_3_4_0_clk_regs`` (17 loads,
+88.0 ps at its far load): the one far load was a leaf, the repeater stood
+at the centre of the far loads, which is that leaf, and the long wire stayed
+on the driver's net. Each of three rounds then put another repeater at the
+same place in front of the last (``runs/signoff.rst``), and the first read
+93.9 ps at SS.
+
+The rule now puts the repeater halfway between the driver and the far loads
+where every load is far, as before, and also where the far loads lie within
+half their distance from the driver of their own centre. slew-probe-2 ran
+the routing ECO with that rule on signoff-12's routed top (its
+``5_2_route.odb`` and ``5_3_before_eco.spef``, with signoff-12's partition),
+at 4 threads for the ECO and 6 for its routing, then the final stage and the
+flat checks:
+
+.. list-table:: signoff-12 against slew-probe-2 (flat, own checks)
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12
+     - slew-probe-2
+   * - Clock repeaters (rounds)
+     - 5 (3 rounds on one net)
+     - 3 (one round), estimated after them at 44.0, 32.6 and 51.9 ps
+   * - Worst clock-pin slew SS, TT, FF (80 ps)
+     - 93.9, 89.7, 90.0 ps
+     - 76.3, 70.1, 70.6 ps (a partition's gated-clock buffer)
+   * - Skew over all sinks SS, FF (100 ps, 80 aimed at)
+     - 97.9, 76.9 ps
+     - 56.1, 47.9 ps
+   * - Latest sink at SS
+     - 538.8 ps (``u_crossbar.g_output[1].valid_q_reg``)
+     - 495.3 ps (the same register)
+   * - Port registers from the mean, SS and FF (25 ps)
+     - 26.1, 19.1 ps
+     - 20.8, 15.8 ps
+   * - Flat setup SS, hold FF
+     - +11.4, -1.9 ps
+     - +12.4, -0.4 ps
+
+Hold still misses on one scan path, now
+``u_crossbar.g_output[1].data_q[127]_reg`` to ``u_regs.port_enable[4]_reg``
+(SI), which the flow's final report shows too: the ECO's rerouting moves
+hold after its repair, and the flow has no later round. That is the next
+work. The latency match and scan checks were not run in this probe.

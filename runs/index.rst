@@ -540,6 +540,17 @@ the tree and its repair.
      - 0
      - top 22,546 cells
      - ``signoff.rst``
+   * - slew-probe-2
+     - the routing ECO with the lone-far-load repeater rule on signoff-12's routed top, 4 and 6 threads, final, flat checks
+     - ``group_switch``
+     - ECO, final, flat checks
+     - flow +6.5; flat +12.4
+     - 0
+     - flat -0.4
+     - not run
+     - 0
+     - not counted
+     - ``clock_slew_repeaters.rst``
    * - ir-wide-1
      - ``checks/ir_straps.py`` on signoff-11's shape dump with the M7 straps widened in the dump
      - ``group_switch``
