@@ -83,8 +83,10 @@ def levels(arguments):
     return found
 
 
-# repair_timing -hold names each buffer that it inserts hold<N> (RepairHold::makeHoldDelay).
-HOLD_BUFFER = re.compile(r"hold\d+")
+# repair_timing -hold names its buffers hold<N>, the routing ECO eco_hold<N> and
+# eco_port_hold<N>, and its hold round eco_hold_round<N>. Names are matched
+# whole, and no other stage names a cell this way (registers end in _reg).
+HOLD_BUFFER = re.compile(r"(hold|eco_hold|eco_port_hold|eco_hold_round)\d+")
 
 
 def hold_area(arguments):

@@ -123,14 +123,16 @@ check-ir-sum-bad:
 	    && grep -q '^ir_straps: FAIL .*stale_report.json was not made from' $(IR_OUT)/bad_report.log \
 	    && echo "strap drop case rejected and solved as expected"
 
+# The case holds one buffer under each hold-buffer name. With the
+# repair_timing name alone it would pass at 7.14%.
 check-metrics-bad:
 	mkdir -p $(MISC_OUT)
 	python3 checks/metrics.py hold --level case=tests/cases/metrics_bad.def > $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	python3 checks/metrics.py slvt --level case=tests/cases/metrics_bad.def >> $(MISC_OUT)/metrics_bad.log 2>&1 || true
 	grep -E '^FAIL' $(MISC_OUT)/metrics_bad.log
 	@test "$$(grep -c '^metrics [a-z]*: FAIL' $(MISC_OUT)/metrics_bad.log)" -eq 2 \
-	    && grep -q '^FAIL case: 3 hold buffers' $(MISC_OUT)/metrics_bad.log \
-	    && grep -q '^FAIL case: 3 of 8 cells are SLVT' $(MISC_OUT)/metrics_bad.log \
+	    && grep -q '^FAIL case: 4 hold buffers' $(MISC_OUT)/metrics_bad.log \
+	    && grep -q '^FAIL case: 3 of 9 cells are SLVT' $(MISC_OUT)/metrics_bad.log \
 	    && echo "bad metric inputs rejected as expected"
 
 # The partition view's constraint tables (flow/lib_slew_tables.py): two
