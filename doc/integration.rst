@@ -545,19 +545,37 @@ link:
 * Send packets of exactly five flits on one VC in five consecutive cycles,
   with head and tail marked and the destination in ``data[7:0]`` of the head.
 * Keep three counters for our input, for VC1, VC3 and the shared pool of VC0
-  and VC2, loaded to 10, 10 and 95 flits. Start a packet only when its
-  counter holds 5 flits (10 for a tile moving a packet onto a ring), take 5
-  per packet and add 1 for each credit.
-* Start no packet while our ``P_rx_ready`` is 0, finish a packet already
-  begun, and reload the three counters to full when ``P_rx_ready`` rises.
+  and VC2. Start a packet only when its counter holds 5 flits (10 for a tile
+  moving a packet onto a ring), take 5 per packet and add 1 for each credit.
+* Hold the counters at 0 after its own reset. Load them to 10, 10 and 95
+  only when its view of our ``P_rx_ready`` has been 0 at least once since
+  that reset and then 1 for two consecutive cycles. A ``P_rx_ready`` that
+  stayed 1 through its reset, or one that is 1 for a single cycle (our
+  notice), loads nothing. Any cycle in which its view is 0 unloads the
+  counters, and the next load needs a new 0 and two 1s.
+* Start no packet while its counters are not loaded, finish a packet already
+  begun, and ignore our credits while its counters are not loaded. A head
+  must reach our pins no later than 11 cycles after our ``P_rx_ready`` fell
+  at the pin, and its tail no later than 15, register stages and any
+  serializer included, since we take flits for 16 cycles after a fall.
 * Return one credit for every flit that leaves its own queue, with the VC the
   packet arrived on, and never more than one per cycle.
 * Drive our ``P_tx_ready`` low in reset and while disabled, and also when its
-  own view of our ``P_rx_ready`` falls. Raise it only when its queue is
-  empty, every credit has been sent and it has been low for at least 16
-  cycles.
-* Put at most two register stages in each direction of the link. The 8-cycle
-  reset and the 16 cycles of low ready are sized for that.
+  own view of our ``P_rx_ready`` falls, which includes the end of our
+  notice. Raise it only when its queue is empty, every credit has been sent,
+  it has been low for at least 16 cycles, and it has seen our
+  ``P_rx_ready`` at 0 at least once since its own reset.
+* Accept our flits for 16 cycles after our ``P_tx_ready`` falls, as the tile
+  does for its own inputs. The tile starts no packet after the second edge
+  after the fall at its pin, so the last tail reaches the neighbour in the
+  11th cycle after the fall, plus one cycle for each register stage.
+* After its own reset, if our ``P_rx_ready`` has been 1 in every cycle
+  since the reset began, send a notice as the tile does: our ``P_tx_ready``
+  at 1 for exactly one cycle, once it has been low for 16 cycles. Our
+  ``P_rx_ready`` then falls and rises again once our queue holds none of its
+  flits, which gives it the rise to load on.
+* Put at most two register stages in each direction of the link. The 16
+  cycles of low ready are sized for that.
 
 A neighbour that breaks the framing rules loses the affected packets but not
 the credit count, as given in :doc:`interface`.

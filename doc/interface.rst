@@ -237,14 +237,15 @@ Credits
 ~~~~~~~
 
 Every flit read out of an input queue returns one credit on ``P_rx_credit``,
-with ``P_rx_credit_vc`` set to the VC the packet arrived on. A port returns at
-most one credit per cycle. Exactly five credits return for every head
+with ``P_rx_credit_vc`` set to the VC the packet arrived on. The credit is on
+the pins in the cycle after the flit's queue read, three cycles before the
+flit leaves on its output. A port returns at most one credit per cycle. Exactly five credits return for every head
 accepted with room, whatever happens to the packet afterwards. The cases are
 listed under framing below.
 
 On the send side the tile keeps three counters per output (VC1, VC3, and the
 shared pool of VC0 and VC2), loaded to 10, 10 and 95 when the downstream's
-ready rises. A credit at the ``P_tx_credit`` pin reaches its counter two
+ready rises (see Ready for the exact condition). A credit at the ``P_tx_credit`` pin reaches its counter two
 cycles later. The tile starts a packet that enters a ring only when its
 counter holds 10 flits, and every other packet when it holds 5, so seen from
 the pins no region of the downstream ever holds more than its size.
@@ -254,26 +255,52 @@ Ready
 
 ``P_rx_ready`` follows these rules:
 
-* It is 0 in reset and for at least 16 cycles after reset ends.
-* It falls within 4 edges after the data phase of a ``CTRL`` write that
+* It is 0 from the third edge of reset and for at least 16 cycles after
+  reset ends.
+* It falls at the second edge after the data phase of a ``CTRL`` write that
   clears the port's bit, and at the edge after the port's registered
-  ``P_tx_ready`` falls (the link partner was reset or disabled).
-* It rises only when the port is enabled, at least 16 cycles have passed
-  since it fell or since reset ended, the port's queue is empty with no packet
-  open, and every credit owed to the upstream has been sent.
-* While it is 0, an open packet is completed with filler and queued packets
-  still drain and return their credits.
+  ``P_tx_ready`` falls (the link partner was reset or disabled, or ended a
+  notice). A fall of the registered ``P_tx_ready`` in a cycle in which
+  ``P_rx_ready`` would rise keeps it at 0.
+* It rises at the next edge once all of these hold, whatever the port's own
+  ``P_tx_ready``: the port is enabled, at least 16 cycles have passed since it
+  fell, since the registered ``P_tx_ready`` last fell, since a notice or since
+  reset ended, the registered ``P_tx_ready`` has been 0 at least once since
+  reset, the port's queue is empty with no packet open, and every credit owed
+  to the upstream has been sent. A ``CTRL`` write that sets the port's bit
+  takes effect at the second edge after its data phase, so with the other
+  conditions met ``P_rx_ready`` is 1 from the third cycle after the data
+  phase.
+* It is 1 for exactly one cycle, a notice, when it is 0, the 16 cycles have
+  passed and the registered ``P_tx_ready`` has been 1 in every sample since
+  reset. A notice is sent whether or not the port is enabled, repeats every
+  17 cycles until the registered ``P_tx_ready`` is seen at 0, and accepts no
+  flit.
+* A flit presented in the 16 cycles after a fall is still accepted, so a
+  packet that the upstream started before it saw the fall arrives whole.
+  Outside that window a flit presented while it is 0 is ignored and an open
+  packet is completed with filler. Queued packets still drain and return
+  their credits.
 
 An upstream must stop starting packets while ``P_rx_ready`` is 0, finish a
 packet it has begun, and reload its counters to 10, 10 and 95 when
-``P_rx_ready`` rises. Credits sent while ``P_rx_ready`` is 0 belong to flits
-sent before it fell.
+``P_rx_ready`` has been 1 for two consecutive cycles after being 0. It must
+treat a notice (1 for one cycle) as a fall and never reload on it. Credits
+sent while ``P_rx_ready`` is 0 belong to flits sent before it fell.
 
 On the send side, ``P_tx_ready`` is registered twice before the allocator
-sees it, one register more than a credit, so a rising ready reloads the
-counters after every credit sent before it. While the registered ready is 0,
-nothing is granted to the output and its credits are ignored. A packet that
-is being sent when ``P_tx_ready`` falls is finished (all five flits go out).
+sees it, one register more than a credit. After reset the counters of every
+output are 0, and they load to full only when the registered ``P_tx_ready``
+has been 0 at least once since reset and then 1 in two consecutive samples.
+Until then nothing is granted to the output and its credits are ignored.
+Only samples of the pin count, since the first register is not reset, and
+any sample at 0 unloads the counters again until the next 0 and two 1s. A packet that is being sent when
+``P_tx_ready`` falls is finished (all five flits go out).
+
+For a ``P_tx_ready`` that rises at the pin in cycle n and stays 1, the
+counters load at the edge that ends cycle n + 2, so a waiting head can be on
+the ``P_tx`` pins in cycle n + 8. A credit at the pin in cycle n + 1 or
+earlier is ignored, and one in cycle n + 2 counts.
 
 Framing and overflow
 ~~~~~~~~~~~~~~~~~~~~
@@ -332,10 +359,15 @@ with no accepted flit.
      - the body is written into the VC0 packet
      - 5 on VC0
      - 1 framing
-   * - ready falls mid-packet
-     - H B, then ``P_rx_ready`` 0
-     - filler at positions 2 to 4, and flits presented while ready is 0
-       are ignored
+   * - ready falls mid-packet, upstream finishes it
+     - H B, then ``P_rx_ready`` 0, then B B T within 16 cycles of the fall
+     - stored and sent
+     - 5
+     - none
+   * - packet still open 16 cycles after ready fell
+     - H B, then ``P_rx_ready`` 0 and no more flits
+     - filler at positions 2 to 4, and flits presented after the 16
+       cycles while ready is 0 are ignored
      - 5
      - 1 framing
    * - no room
@@ -356,7 +388,10 @@ Because a head is only accepted with room for all five flits, a body flit
 never finds the queue full.
 
 Events set the port's bit in ``ERR`` and, for framing and invalid route,
-increment the port's ``COUNT`` field.
+increment the port's ``COUNT`` field. A framing, overflow or credit-overflow
+event shows in ``ERR`` and ``COUNT`` from the second edge after the flit or
+credit that causes it is sampled at the pins, and an invalid route from the
+edge that ends the cycle of the packet's first credit.
 
 Reset
 -----
@@ -375,11 +410,13 @@ reset.
   is accepted and completes normally.
 * The route tables are cleared from edge R + 1 to edge R + 256, and
   ``STATUS[0]`` reads 1 until then.
-* A link port accepts its first flit in the first cycle in which its
+* A link port accepts its first flit in the first cycle, other than a notice, in which its
   ``P_rx_ready`` is 1. That is never before the clear has ended and ``CTRL``
   enables the port, and never within 16 cycles of edge R.
-* Counters for every output are 0 after reset and load to full when the
-  registered ``P_tx_ready`` is first seen high.
+* Counters for every output are 0 after reset and load to full only after
+  the registered ``P_tx_ready`` has been seen at 0 and then at 1 in two
+  consecutive samples (see Ready). A ``P_tx_ready`` that stays 1 through our
+  reset loads nothing; the port's notice then makes the neighbour lower it.
 
 Registers
 ---------
@@ -412,14 +449,17 @@ ignored with OKAY.
      - ``CTRL``
      - RW
      - 0
-     - ``[7:0]`` port enable, bit p for port p
+     - ``[7:0]`` port enable, bit p for port p. It opens and closes input p
+       only, and output p keeps sending while its counters are loaded.
    * - 0x008
      - ``STATUS``
      - RO
      - 0x0000_0001
      - ``[0]`` table clear busy, ``[15:8]`` ``P_rx_ready`` per port as it
        was one cycle earlier,
-       ``[23:16]`` registered ``P_tx_ready`` per port as the allocator sees it
+       ``[23:16]`` ``P_tx_ready`` per port as it was at the pin two cycles
+       earlier, also in the first access after reset, since the first of
+       its two registers is not reset
    * - 0x00C
      - ``ERR``
      - RW1C
@@ -520,9 +560,10 @@ Where requests meet
    * - A credit at a full counter, without a grant
      - The counter stays full and the output's credit-overflow bit in
        ``ERR`` is set.
-   * - A credit while the output's registered ready is 0
+   * - A credit while the output's counters are not loaded (registered ready
+       0, or not yet loaded since reset)
      - Ignored, no error.
-   * - A rising registered ready and a credit in one cycle
+   * - The counters' load and a credit in one cycle
      - The counters load to full, and the credit is not added.
    * - Several inputs request one output, or one input has several eligible
        VCs

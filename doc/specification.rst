@@ -153,10 +153,14 @@ continuing traffic into a region once an entering packet has waited too long.
 
 For each ring output (``local_a0``, ``local_a1``, ``local_b0``, ``local_b1``)
 and each of its three regions, the allocator keeps an entry wait counter, an
-idle counter, a pause bit and a pause timer. A request is waiting to enter the
-region when it is valid, is not a drain, goes to that output on a VC of that
-region, is entering by the bubble rule, and the region's 10-flit room flag is
-low. Whether its input is free or busy does not matter.
+idle counter, a pause bit, a pause timer and a turn bit for continuing
+traffic. A request is waiting to enter the region when it is valid, is not a
+drain, goes to that output on a VC of that region, is entering by the bubble
+rule, and the region's counter held fewer than 10 flits at the last edge.
+That last condition is a registered flag of the count alone, so an entering
+request at an output that is only busy with another grant, or closed for one
+cycle after it, is not waiting and takes its turn in the round robin. Whether
+the request's input is free or busy does not matter.
 
 .. list-table::
    :header-rows: 1
@@ -165,33 +169,70 @@ low. Whether its input is free or busy does not matter.
    * - Event, at a clock edge
      - Effect
    * - a request of any input was waiting to enter in the cycle
-     - the wait counter counts up and the idle counter returns to 0
-   * - no request was waiting to enter, 8 cycles in a row (``ENTRY_IDLE_LIMIT``)
+     - the wait counter counts up, stopping at 32
+   * - an entering request for the region was present in the cycle, with
+       or without room
+     - the idle counter returns to 0
+   * - no entering request for the region was present, 8 cycles in a row
+       (``ENTRY_IDLE_LIMIT``)
      - the wait counter returns to 0 and a pause ends
-   * - the wait counter reaches 32 (``ENTRY_WAIT_LIMIT``)
-     - the pause begins and its timer starts from 0
+   * - a request is waiting, the wait counter has reached 31 or more, and
+       no turn is owed to continuing traffic
+     - the pause begins (the 32nd waiting cycle, ``ENTRY_WAIT_LIMIT``) and
+       its timer starts from 0
+   * - an entering packet was granted into the region at the previous edge
+     - the pause ends and the wait counter returns to 0
    * - during a pause, a credit for the region is counted
      - the pause timer returns to 0
    * - during a pause, 64 cycles (``ENTRY_PAUSE_LIMIT``) pass without such a credit
-     - the pause ends and the wait counter restarts at 24, so the next pause
-       can begin after 8 more waiting cycles
-   * - the output's registered ready is low
-     - every counter and the pause of that output return to 0
+     - the pause ends and the wait counter restarts at 24
+   * - a pause ends, for any of the reasons above
+     - a turn is owed to continuing traffic, and no pause begins until a
+       continuing packet has been granted into the region (seen at the edge
+       after its grant, from the registered grant)
+   * - the output's counters are not loaded (Ready protocol)
+     - every counter, the pause and the turn of that output return to 0
 
 While a pause lasts, a continuing request for that output and region is not
 eligible, even when the region has room, so the next 10 free flits go to an
-entering packet. Drains are never paused and never counted. Reset clears all
-counters and pause bits. A port disabled in ``CTRL`` raises no requests, so
-its waiting ends through the idle counter.
+entering packet. An entering request that has its 10 flits but loses the
+round robin for a while is not waiting, yet it keeps the pause alive, since
+the idle counter looks only at whether such a request is present. The pause
+acts on the allocator's own eligibility flag, not on the room levels
+broadcast to route selection, so it never moves a packet to another VC. Drains are never paused and never counted. Reset clears all
+counters, pause bits and turns. Packets queued at a port that is disabled in
+``CTRL`` still drain and request like any others, so they wait and pause as
+entering or continuing packets do.
 
 For example, ``term0`` VC1 waits to enter ring A on ``local_a0`` behind a
 stream of ``local_a1`` VC1 packets that continue on ``local_a0``. After 32
 waiting cycles the continuing stream is held. The downstream tile drains the
 two packets that it holds in about 25 cycles (two packets and the credit
 return), the region shows 10 free flits, and the ``term0`` packet is granted.
-Its request then disappears, and 8 cycles later the pause ends and the
-continuing stream resumes. A downstream that drains slowly keeps the pause
-alive with each credit, however slow, until the 10 flits are free.
+The pause ends at the next edge, and the next continuing packet goes as soon
+as the region has 5 free flits. A second entering packet starts its wait
+from 0 and can pause the stream again only after that continuing packet has
+been granted. A downstream that drains slowly keeps the pause alive with each
+credit, however slow, until the 10 flits are free.
+
+Both kinds of traffic therefore have a bound:
+
+* An entering packet at the head of its VC waits at most 32 waiting cycles,
+  then at most one continuing packet's grant, and then the time for the
+  downstream to free 10 flits of the region. Each pause admits one entering
+  packet, so with several entering inputs each waits at most one pause per
+  input ahead of it in the round robin.
+* A continuing packet whose region has room is held by at most one pause for
+  each continuing VC into the region: one for an escape region, and two for
+  the shared pool, where VC0 and VC2 of the same input both continue. A pause
+  lasts until the region has 10 free flits and an entering packet is granted,
+  or until 64 cycles pass without a credit. The count only rises during a
+  pause, so a pause lasts at most 10 credit gaps of up to 63 cycles each plus
+  the grant, about 640 cycles, and much less with a downstream that drains
+  (about 25 cycles in the example above). Between pauses the continuing
+  packet competes only in the ordinary round robin of its input (at most
+  three other VCs) and its output (at most seven other inputs), each of
+  which takes one packet (5 cycles) ahead of it.
 
 The idle counter is there for adaptive packets. A VC0 head whose candidates
 alternate between a shared pool and an escape region requests each of them
@@ -200,13 +241,14 @@ wait counter. With it, both regions keep counting and both can pause.
 
 A pause cannot deadlock a ring. It ends once 64 cycles pass without a credit
 for its region, which is what a region that can no longer drain looks like,
-and the continuing traffic then gets at least 8 cycles before the next pause.
-If every tile of a ring holds one continuing packet in each region and has an
+and the continuing traffic then has its turn before the next pause. If every
+tile of a ring holds one continuing packet in each region and has an
 entering packet waiting, every tile pauses, nothing drains, and after 64
 cycles every tile forwards one continuing packet. The ring then moves one hop
 in about every 72 cycles until continuing packets leave it, which is slow but
 never stops. The pause state is held in registers and reaches the
-continuing-room flag through its next-state logic, so grant, decrement and
+continuing-room flag through its next-state logic, and the entering grant
+that ends a pause is taken from the registered grant, so grant, decrement and
 bubble compare still close in one cycle and that loop gains no gate. The
 pause is not visible at the tile's ports or registers, apart from the order
 of grants that it changes.
@@ -403,16 +445,15 @@ a reset against. The testbench resets the tile in mid-traffic, at the minimum
 length from a random start state, and in each cycle of a packet's transfer on
 a link.
 
-The minimum reset length is 8 cycles low at the pin. A tile can be reset alone
-while its neighbours run, and the length must let a neighbour notice before we
-look at it again. Our ``P_rx_ready`` is low after the third edge of reset, and
-the neighbour's own ``P_rx_ready`` falls two edges after that. Our
-``P_tx_ready`` register samples the pin again at the second edge after
-``rst_n`` is sampled high. If it still saw the neighbour's old high ready, we
-would reload full credits against a neighbour queue that still holds our old
-flits. Without link registers 3 cycles of reset are enough. Each register
-stage on the link adds one cycle per direction, and 8 cycles allow two
-stages in each direction.
+The minimum reset length is 8 cycles low at the pin. Our registers need 3
+(two reset register stages and the edge that clears them), and our
+``P_rx_ready`` is low from the third edge of reset. A tile can be reset alone
+while its neighbours run. The neighbours learn of it through the ready
+protocol below, whatever state either ready bit is in when the reset begins,
+so the length is not what protects their queues. After reset our counters for
+an output stay at 0 until the neighbour has shown an empty queue with a rise
+of its ready, so we never count on room that the neighbour may still fill
+with our old flits.
 
 A reset of the tile alone loses the packets held in it and in flight to it.
 The neighbours stop sending while our ready is low, reload their counters when
@@ -421,7 +462,7 @@ it rises, and keep their own ready low until their queues have drained.
 Let edge R be the first rising edge that samples ``rst_n`` high. The AHB-Lite
 port accepts an address phase sampled at edge R + 1, which is an access in the
 first cycle after reset. A link port accepts its first flit in the first cycle
-in which its ``P_rx_ready`` is 1. That needs the table clear to have ended
+in which its ``P_rx_ready`` is 1, other than a notice. That needs the table clear to have ended
 (256 cycles) and the port to be enabled, so with ``CTRL`` written early a link
 port accepts no earlier than about 258 cycles after edge R.
 
@@ -429,33 +470,94 @@ Ready protocol
 --------------
 
 Each direction of a link has a ready bit. Our ``P_rx_ready`` tells the
-upstream that this input is out of reset, enabled and holds no stale state.
-The upstream stops granting to the link while it is low and reloads the link's
-three counters to full when it rises. The rules are:
+upstream that this input is enabled, holds none of its flits and owes it no
+credit, so the upstream may load its three counters for our input to full.
+The upstream stops granting to the link while our ready is low. Two things
+must hold for the counters to stay exact:
 
-* ``P_rx_ready`` falls when the port is disabled, or when the port's own
-  registered ``P_tx_ready`` falls (the link partner was reset or disabled).
-* It rises only when the port is enabled, at least 16 cycles
-  (``READY_QUIET_CYCLES``) have passed since it fell or since reset, the
-  queue is empty with no packet open in the input stage, and every credit
-  has been sent.
-* While it is low, presented flits are ignored, an open packet is completed
-  with filler, and queued packets drain normally with their credits.
+* Every rise of ``P_rx_ready`` comes after every flit that the upstream sent
+  before it, with our queue empty and every credit sent.
+* An upstream loads full counters only on a rise that came after its own last
+  reset, so it never counts on room that may still hold flits it sent
+  before that reset.
+
+The first is the quiet time and the empty condition. For the second, an
+upstream loads its counters only when its registered ready has been low at
+least once since its reset and has then been high for two consecutive
+samples. Only samples of the pin count, and the first register is not reset,
+so a register's reset value is never taken for a low. Any low sample unloads
+the counters again, and the next load needs a new low and two high
+samples. A neighbour that was reset must therefore see our ready fall and
+rise again. Our reset lowers our ready, which reaches the neighbour as a fall
+when our ready was high. When it was already low (our queue still held the
+neighbour's flits, the quiet time ran, or the port was disabled), there is no
+fall to see, so we send a notice instead: ready high for exactly one cycle.
+The fall that ends the notice makes the neighbour lower its own ready, and it
+raises it again once its queue holds none of our flits. The upstream never
+loads on a notice, because a notice is high for one sample only.
+
+Our ``P_rx_ready`` follows these rules:
+
+* It falls when the port is disabled, and at the edge after the port's
+  registered ``P_tx_ready`` falls, which includes the fall at the end of a
+  neighbour's notice. A fall of the registered ``P_tx_ready`` also restarts
+  the quiet time when our ready is already low, and it wins over a rise in
+  the same cycle.
+* It rises when the port is enabled, at least 16 cycles
+  (``READY_QUIET_CYCLES``) have passed since it fell, since the registered
+  ``P_tx_ready`` last fell, since a notice or since reset, the registered
+  ``P_tx_ready`` has been low at least once since reset, the queue is empty
+  with no packet open in the input stage, and every credit has been sent.
+* It pulses high for one cycle as a notice when it is low, the quiet time has
+  passed, and the registered ``P_tx_ready`` has been high in every sample
+  since reset. This does not depend on the port's enable. A notice repeats
+  every 17 cycles until the registered ``P_tx_ready`` is seen low, and no
+  flit is accepted in its cycle.
+* Flits are still accepted in the 16 quiet cycles that follow a fall, so a
+  packet that the upstream started before it saw the fall is stored whole.
+  Outside that window, while it is low (in reset, after reset until the
+  first rise, after a notice), presented flits are ignored and an open packet
+  is completed with filler. Queued packets drain normally with their credits.
 
 The 16 cycles cover a packet that the upstream granted just before it saw our
-ready fall. Its ``output_ready`` register changes at the second edge after our
-pin, the last grant can be registered at that same edge, and the tail reaches
-our pins 8 edges later, in the 11th cycle after our ready fell. Two register
-stages in each direction of the link add 4 cycles, which still fits in 16.
-The condition on an empty queue and sent credits makes the reload exact,
-because the upstream then has no flits in our queue and no credit on the
-way.
+ready fall. Its ``P_tx_ready`` register pair passes the fall to the allocator
+at the second edge after our pin, the last grant can be registered at that
+same edge, and the tail reaches our pins 8 edges later, in the 11th cycle
+after our ready fell. Two register stages in each direction of the link add
+4 cycles, which still fits in 16, so that packet is taken in the window and
+the rise that follows waits until it has drained. The condition on an empty queue and sent
+credits makes the reload exact, because the upstream then has no flits in
+our queue and no credit on the way.
 
 On the sending side, ``P_tx_ready`` is registered at the partition's link
-edge and again in the top, one register more than the credit path, so a
-rising ready reloads the counters after every credit sent before it. While
-the registered ready is low, credits for that output are ignored and nothing
-is granted to it. A packet that is being sent when ready falls is finished.
+edge and again in the allocator, one register more than the credit path.
+After reset an output's counters are 0. They load to full at the edge at
+which the registered ready has been high for two samples after a low one
+since reset, so a rising ready reloads the counters after every credit sent
+before it, and neither a notice nor a ready that stayed high through our
+reset loads them. Credits for an output count only while its counters are
+loaded, and nothing is granted to it while they are not or while its
+registered ready is low. A packet that is being sent when ready falls is
+finished.
+
+``CTRL`` opens and closes a port's input only. Output p keeps sending while
+its counters are loaded, also while input p is disabled. After a reset with
+port p disabled, output p loads its counters as any output does, through the
+notice of a disabled port if the neighbour's ready stayed high.
+
+Some cases that the ring model and the testbench cover:
+
+* We are reset while our ready is low because our queue holds packets for a
+  blocked output, and the neighbour holds 10 of our flits in its VC1 region.
+  Its ready stays high, so 16 cycles after reset we send a notice. The
+  neighbour lowers its ready and keeps it low until its VC1 region has
+  drained, and only then do our counters load.
+* The neighbour is reset while its ready is already low and ours is high
+  with its flits in our queue. The neighbour sends a notice, our ready falls,
+  and it rises again only when our queue is empty. The neighbour loads its
+  counters on that rise and sends nothing before it.
+* The neighbour lowers its ready in the cycle in which ours would rise. Ours
+  stays low and waits 16 more cycles.
 
 Clocking and test
 -----------------

@@ -4,7 +4,8 @@
 // then picks, round robin, one of the inputs that chose it. Grant, counter decrement and the new
 // room flags are all registered at the same edge, so the next cycle's compare sees the new count.
 // On a ring output, an entering request that has waited too long pauses the continuing requests
-// into its region, through the registered room flag for one packet.
+// into its region, through the registered room flag for one packet, until an entering packet is
+// granted there. The next pause then waits for a continuing packet to be granted into the region.
 module gsw_allocator
   import gsw_pkg::*;
 (
@@ -50,6 +51,9 @@ module gsw_allocator
 
   // Output state
   logic [NUM_PORTS-1:0] ready_q;
+  logic [NUM_PORTS-1:0] armed_q;
+  logic [NUM_PORTS-1:0] loaded_q;
+  logic [NUM_PORTS-1:0] reload;
   logic [NUM_PORTS-1:0] output_granted;
   logic [NUM_PORTS-1:0] output_open;
   logic [NUM_PORTS-1:0] fit_one_q [3];
@@ -62,6 +66,7 @@ module gsw_allocator
   logic [NUM_PORTS-1:0] input_free_q;
   logic [NUM_PORTS-1:0] input_granted;
   logic [NUM_PORTS-1:0] pick_drop;
+  logic [NUM_PORTS-1:0] pick_entering;
   logic [NUM_PORTS-1:0] pick_class [3];
   logic [NUM_VCS-1:0]   pick [NUM_PORTS];
   logic [NUM_PORTS-1:0] won_by_input [NUM_PORTS];
@@ -128,6 +133,7 @@ module gsw_allocator
     );
 
     assign pick_drop[i] = |(pick[i] & request_drop[NUM_VCS*i +: NUM_VCS]);
+    assign pick_entering[i] = |(pick[i] & entering[NUM_VCS*i +: NUM_VCS]);
     assign pick_class[1][i] = |(pick[i] & escape_one_vc[NUM_VCS*i +: NUM_VCS]);
     assign pick_class[2][i] = |(pick[i] & escape_three_vc[NUM_VCS*i +: NUM_VCS]);
     assign pick_class[0][i] = !pick_class[1][i] && !pick_class[2][i];
@@ -151,7 +157,6 @@ module gsw_allocator
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     logic [VC_W-1:0] returned_vc;
     logic            counted;
-    logic            reload;
     logic [2:0]      overflow;
 
     // A granted output is closed in the next cycle, so its pointer can
@@ -169,15 +174,15 @@ module gsw_allocator
 
     assign output_granted[o] = |output_request[o];
 
-    // Next cycle's room flags carry the busy window and ready, so that the
-    // requests see one registered bit per output, region and need. A grant
-    // always closes the output, which keeps the decrement off that path.
-    assign output_open[o] = !output_granted[o] && (output_hold_q[o] <= 3'd1) && downstream_ready[o];
+    // Next cycle's room flags carry the busy window and the loaded counters, so
+    // that the requests see one registered bit per output, region and need. A
+    // grant always closes the output, which keeps the decrement off that path.
+    assign output_open[o] = !output_granted[o] && (output_hold_q[o] <= 3'd1) && downstream_ready[o] &&
+                            (loaded_q[o] || reload[o]);
 
-    // Credits only count while the downstream is ready; a rising ready reloads
+    // Credits only count while the counters are loaded
     assign returned_vc = credit_vc[VC_W*o +: VC_W];
-    assign counted = credit_valid[o] && ready_q[o];
-    assign reload = downstream_ready[o] && !ready_q[o];
+    assign counted = credit_valid[o] && loaded_q[o];
 
     // Region counters: shared pool, VC1, VC3
     for (genvar c = 0; c < 3; c++) begin : g_region
@@ -189,8 +194,10 @@ module gsw_allocator
 
       logic             credit;
       logic             take;
+      logic             entry_take;
       logic             at_full;
       logic             pause_next;
+      logic             room_two_q;
       logic [WIDTH-1:0] count_q;
       logic [WIDTH-1:0] after_take;
       logic [WIDTH-1:0] after_credit;
@@ -204,11 +211,21 @@ module gsw_allocator
 
       // A credit at a full counter is dropped and flagged, even in a grant cycle
       assign take = |(winner[o] & pick_class[c]);
+      assign entry_take = |(winner[o] & pick_class[c] & pick_entering);
       assign at_full = count_q == FULL_COUNT;
       assign after_take = count_q - PACKET + WIDTH'(credit && !at_full);
       assign after_credit = (credit && !at_full) ? count_q + 1'b1 : count_q;
-      assign kept = reload ? FULL_COUNT : after_credit;
+      assign kept = reload[o] ? FULL_COUNT : after_credit;
       assign overflow[c] = credit && at_full;
+
+      // The count alone, for the entry wait
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          room_two_q <= 1'b0;
+        end else begin
+          room_two_q <= take ? (after_take >= TWO_PACKETS) : (kept >= TWO_PACKETS);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -224,57 +241,75 @@ module gsw_allocator
 
       // Entry pause
       // The wait and the pause come from registers and the registered
-      // requests and credits alone, so the pause reaches the continuing
-      // requests through fit_one_q and adds nothing to the grant loop.
+      // requests, credits and grants alone, so the pause reaches the
+      // continuing requests through fit_one_q and adds nothing to the grant loop.
       if (is_ring_port(PORT_W'(o))) begin : g_entry
+        logic       present;
         logic       waiting;
         logic       idle_done;
         logic       timed_out;
         logic       pause_q;
+        logic       entry_taken_q;
+        logic       continuing_taken_q;
+        logic       continuing_owed_q;
         logic [5:0] wait_count_q;
         logic [2:0] idle_count_q;
         logic [5:0] pause_timer_q;
 
         // Busy inputs count as well, since an input that keeps sending on
         // its other VCs would otherwise clear the wait at each grant.
+        // An entering request with room that only lost arbitration keeps the
+        // pause alive without counting as waiting.
         always_comb begin
-          waiting = 1'b0;
+          present = 1'b0;
           for (int r = 0; r < REQUESTS; r++) begin
-            waiting = waiting | (entering[r] && port_hit[r][o] && region_hit[r][c]);
+            present = present | (entering[r] && port_hit[r][o] && region_hit[r][c]);
           end
-          waiting = waiting && !fit_two_q[c][o];
         end
 
-        assign idle_done = !waiting && (idle_count_q == 3'(ENTRY_IDLE_LIMIT - 1));
+        assign waiting = present && !room_two_q;
+        assign idle_done = !present && (idle_count_q == 3'(ENTRY_IDLE_LIMIT - 1));
         assign timed_out = !credit && (pause_timer_q == 6'(ENTRY_PAUSE_LIMIT - 1));
 
         always_comb begin
-          if (!ready_q[o] || idle_done) begin
+          if (!loaded_q[o] || idle_done || entry_taken_q) begin
             pause_next = 1'b0;
           end else if (pause_q) begin
             pause_next = !timed_out;
           end else begin
-            pause_next = waiting && (wait_count_q == 6'(ENTRY_WAIT_LIMIT - 1));
+            pause_next = waiting && !continuing_owed_q && (wait_count_q >= 6'(ENTRY_WAIT_LIMIT - 1));
           end
         end
 
         always_ff @(posedge clk) begin
-          if (!rst_n || !ready_q[o]) begin
+          if (!rst_n || !loaded_q[o]) begin
             pause_q <= 1'b0;
+            entry_taken_q <= 1'b0;
+            continuing_taken_q <= 1'b0;
+            continuing_owed_q <= 1'b0;
             wait_count_q <= '0;
             idle_count_q <= '0;
             pause_timer_q <= '0;
           end else begin
             pause_q <= pause_next;
+            entry_taken_q <= entry_take;
+            continuing_taken_q <= take && !entry_take;
 
-            if (waiting) begin
+            // After a pause, continuing traffic gets one packet in first
+            if (pause_q && !pause_next) begin
+              continuing_owed_q <= 1'b1;
+            end else if (continuing_taken_q) begin
+              continuing_owed_q <= 1'b0;
+            end
+
+            if (present) begin
               idle_count_q <= '0;
             end else if (!idle_done) begin
               idle_count_q <= idle_count_q + 3'd1;
             end
 
             // A pause that times out leaves the wait close to its limit
-            if (idle_done) begin
+            if (idle_done || entry_taken_q) begin
               wait_count_q <= '0;
             end else if (pause_q && !pause_next) begin
               wait_count_q <= 6'(ENTRY_WAIT_RESTART);
@@ -323,14 +358,24 @@ module gsw_allocator
   logic [2:0] input_hold_q [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_hold
+    // Counters load when ready has been high for two samples after a low one
+    // since reset. A one-cycle notice never loads them, and neither does a
+    // ready that stayed high through our reset, since the downstream may still
+    // hold flits that we sent before it.
+    assign reload[p] = downstream_ready[p] && ready_q[p] && armed_q[p] && !loaded_q[p];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         output_hold_q[p] <= '0;
         input_hold_q[p] <= '0;
         input_free_q[p] <= 1'b1;
         ready_q[p] <= 1'b0;
+        armed_q[p] <= 1'b0;
+        loaded_q[p] <= 1'b0;
       end else begin
         ready_q[p] <= downstream_ready[p];
+        armed_q[p] <= armed_q[p] || !downstream_ready[p];
+        loaded_q[p] <= downstream_ready[p] && (loaded_q[p] || reload[p]);
 
         if (output_granted[p]) begin
           output_hold_q[p] <= HOLD_CYCLES;

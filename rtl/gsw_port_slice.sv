@@ -58,6 +58,7 @@ module gsw_port_slice (
 
   import gsw_pkg::*;
 
+  logic                  accept_ready;
   logic                  write_enable;
   logic [VC_W-1:0]       write_vc;
   logic [DATA_W-1:0]     write_data;
@@ -89,7 +90,7 @@ module gsw_port_slice (
     .rx_head       (rx_head),
     .rx_tail       (rx_tail),
     .rx_data       (rx_data),
-    .rx_ready      (rx_ready),
+    .rx_ready      (accept_ready),
     .room          (room),
     .write_enable  (write_enable),
     .write_vc      (write_vc),
@@ -275,7 +276,8 @@ module gsw_port_slice (
     .packet_open     (packet_open),
     .owed_valid      (owed_valid),
     .credit_pending  (rx_credit),
-    .rx_ready        (rx_ready)
+    .rx_ready        (rx_ready),
+    .accept_ready    (accept_ready)
   );
 
   // Link output
