@@ -1019,20 +1019,25 @@ throughput and the worst head latency, and its rules are the testbench's
 scoreboard rules. Its own short tests check the sizes against ``gsw_pkg``
 and the 8-cycle latency without contention.
 
-Two Murphi models, run by ``make model``, check the credit, ready and bubble
-protocol:
+Three Murphi models, run by ``make model``, check the credit, ready and
+bubble protocol:
 
-* The ring model holds three tiles on one direction of one ring, with room
-  counted in whole packets, a terminal input and output at every tile, a
-  global loop-back at one tile and a reset of another. It checks that no
-  counter exceeds the free room, no region overflows, packets of one flow stay
-  in order and the ring does not deadlock. Switches turn off the bubble rule,
-  the quiet time and the reset length to show each check failing without
-  them. It leaves out flit timing, the second ring and direction, and the
-  other adaptive candidates.
-* The allocator model runs one output's grant, decrement, credit return and
-  ready reload cycle by cycle with the pipeline delays above, and checks that
-  the count never exceeds the free room and never lags a grant.
+* The ring model holds tiles on one direction of one ring, with room counted
+  in whole packets, a terminal input and output at every tile and a global
+  loop-back at one tile. It checks that no counter exceeds the free room, no
+  region overflows, packets of one flow stay in order and the ring does not
+  deadlock. In its reset configurations every link also carries its other
+  direction, a tile can be reset and a port disabled or enabled in any ready
+  state, and a liveness property checks that every link can return to idle
+  with loaded counters. Switches turn off the bubble rule, the quiet time,
+  the two-sample load, the low seen since reset and the notice to show each
+  check failing without them. It leaves out flit timing, the second ring and
+  direction, and the other adaptive candidates.
+* The allocator model runs one output's grant, decrement, credit return,
+  counter load and notice cycle by cycle with the pipeline delays above, and
+  checks that the count never exceeds the free room and never lags a grant.
+* The pause model runs one ring-output region with one or two continuing VCs
+  and checks the continuing bound of the entry pause.
 
 .. list-table:: Model and bench results
    :header-rows: 1

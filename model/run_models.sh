@@ -74,23 +74,38 @@ check() {
 }
 
 # Models of the design
+R="USE_RESET=true WATCH=0"
 check ring_core ring pass
 check ring_global ring pass USE_GLOBAL=true WATCH=0 LOCAL_TRAFFIC=false
-check ring_reset ring pass TILES=2 USE_RESET=true WATCH=0
-check ring_reset_escape ring pass USE_RESET=true WATCH=0 ADAPTIVE=false
+check ring_reset ring pass TILES=2 $R ADAPTIVE=false
+check ring_reset_twice ring pass TILES=2 $R ADAPTIVE=false RESETS=2 DISABLES=0 IDLE_CHECK=false
+check ring_reset_adaptive ring pass TILES=2 $R DISABLES=0 IDLE_CHECK=false
+check ring_reset_escape ring pass $R ADAPTIVE=false RESET_ANY=false DISABLES=0 IDLE_CHECK=false
 check allocator allocator pass
-check ring_starvation ring pass STARVE_CHECK=true WATCH=0
-check ring_starvation_late ring pass STARVE_CHECK=true WATCH=0 PAUSE_AFTER=3 STARVE_PASSES=8
+check ring_starvation ring pass STARVE_CHECK=true WATCH=0 STARVE_PASSES=2
+check ring_starvation_late ring pass STARVE_CHECK=true WATCH=0 PAUSE_AFTER=3 STARVE_PASSES=3
+check pause_escape pause pass
+check pause_shared pause pass CONTINUING=2 HOLDS=2
+
+# The bounds above are exact
+check ring_starvation_bound ring "entering packet starves behind continuing traffic" STARVE_CHECK=true WATCH=0 STARVE_PASSES=1
+check ring_starvation_late_bound ring "entering packet starves behind continuing traffic" STARVE_CHECK=true WATCH=0 PAUSE_AFTER=3 STARVE_PASSES=2
+check pause_shared_bound pause "continuing packet held by one pause too many" CONTINUING=2 HOLDS=1
 
 # Order of adaptive packets
 check ring_adaptive_order ring "packet overtook an earlier packet of its flow" WATCH=2
 
 # Each design rule removed in turn must give a counterexample
 check ring_no_bubble ring "deadlock" WATCH=0 BUBBLE_RULE=false
-check ring_no_quiet ring "counter never exceeds free room" TILES=2 USE_RESET=true WATCH=0 QUIET_RULE=false
-check ring_short_reset ring "counter never exceeds free room" TILES=2 USE_RESET=true WATCH=0 RESET_LENGTH_RULE=false
+check ring_no_quiet ring "exceeds free room" TILES=2 $R ADAPTIVE=false DISABLES=0 QUIET_RULE=false
+check ring_first_sample_load ring "exceeds free room" TILES=2 $R ADAPTIVE=false DISABLES=0 LOAD_RULE=false
+check ring_no_notice ring "deadlock" TILES=2 $R ADAPTIVE=false DISABLES=0 NOTICE_RULE=false
+check ring_no_low_seen ring "liveness property \"links return to idle\" violated" TILES=2 $R ADAPTIVE=false DISABLES=0 LOW_SEEN_RULE=false
 check ring_no_entry_pause ring "entering packet starves behind continuing traffic" STARVE_CHECK=true WATCH=0 ENTRY_PAUSE=false
+check ring_no_turn ring "continuing packet held by a second pause" STARVE_CHECK=true WATCH=0 TURN_RULE=false
+check pause_no_turn pause "continuing packet held by one pause too many" TURN_RULE=false
 check allocator_quiet_6 allocator "counter never exceeds the free room downstream" QUIET=6
+check allocator_first_sample_load allocator "counter never exceeds the free room downstream" LOAD_RULE=false
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
