@@ -91,4 +91,16 @@ plusargs = [
   "+test=reset_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
   "+test=reset_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=reset_flit +seed=1",
+  "+test=reset_low +seed=1",
+  "+test=reset_disabled +seed=1",
+  "+test=neighbour_reset +seed=1",
+  "+test=pause_room +seed=1",
+  "+test=pause_continuing +seed=1",
+  "+test=ready_race +seed=1",
+  "+test=reset_input_off +seed=1",
+  "+test=reset_quiet +seed=1",
+  "+test=reset_queued +seed=1",
+  "+test=reset_twice +seed=1",
+  "+test=reset_credit +seed=1",
+  "+test=reset_grant +seed=1",
 ]

@@ -667,7 +667,7 @@ module group_switch_tb;
                          credits_returned[port][vc], credits_expected[port][vc]));
         end
       end
-      if (rx_ready[port] === 1'b1 && (sender_credits[port][0] != SHARED_ROOM ||
+      if (sender_loaded[port] && (sender_credits[port][0] != SHARED_ROOM ||
           sender_credits[port][1] != ESCAPE_ROOM || sender_credits[port][2] != ESCAPE_ROOM)) begin
         fail($sformatf("port %0d: upstream counters at %0d, %0d, %0d after draining", port,
                        sender_credits[port][0], sender_credits[port][1], sender_credits[port][2]));
@@ -2147,7 +2147,7 @@ module group_switch_tb;
   // Entry pause: an entering packet behind a stream of continuing packets into its region
   localparam int ENTRY_WAIT_LIMIT = 32;
   localparam int ENTRY_PAUSE_LIMIT = 64;
-  localparam int ENTRY_IDLE_LIMIT = 8;
+  localparam int ENTRY_WAIT_RESTART = 24;
   localparam int ENTRY_BOUND = NOMINAL_LATENCY + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 16;
   localparam int PAUSE_SLACK = 6;
   localparam int LINGER_CYCLES = 16;
@@ -2273,14 +2273,14 @@ module group_switch_tb;
         fail($sformatf("%s: continuing packets did not resume within %0d cycles", name, RESUME_CYCLES));
       end else begin
         $display("%s: continuing packets resumed %0d cycles after it", name, heads[0] - leave);
-        if (heads[0] - leave < ENTRY_IDLE_LIMIT - 1) begin
-          fail($sformatf("%s: continuing packets resumed %0d cycles after it, before %0d idle cycles ended the pause",
-                         name, heads[0] - leave, ENTRY_IDLE_LIMIT));
+        if (heads[0] - leave > FLITS) begin
+          fail($sformatf("%s: continuing packets resumed %0d cycles after it, not behind it once its grant ended the pause",
+                         name, heads[0] - leave));
         end
       end
     end else begin
       // The region never shows 10 free flits. Each pause ends 64 cycles after its last credit,
-      // and the next one begins after 8 more waiting cycles.
+      // one continuing packet takes its turn, and the next pause begins after 8 more waiting cycles.
       heads_between(continuing_port, output_port, accept, accept + STREAM_CYCLES, heads);
       widest = widest_gap(heads);
       pauses = 0;
@@ -2296,9 +2296,9 @@ module group_switch_tb;
             fail($sformatf("%s: continuing traffic resumed %0d cycles after the region's last credit, expected %0d to %0d",
                            name, heads[index] - credit, ENTRY_PAUSE_LIMIT + 6, ENTRY_PAUSE_LIMIT + 14));
           end
-          if (last_end >= 0 && heads[index - 1] - last_end > ENTRY_IDLE_LIMIT + usual_gap + 6) begin
+          if (last_end >= 0 && heads[index - 1] - last_end > ENTRY_WAIT_LIMIT - ENTRY_WAIT_RESTART + usual_gap + 6) begin
             fail($sformatf("%s: a pause began %0d cycles after the last one ended, expected within %0d waiting cycles",
-                           name, heads[index - 1] - last_end, ENTRY_IDLE_LIMIT));
+                           name, heads[index - 1] - last_end, ENTRY_WAIT_LIMIT - ENTRY_WAIT_RESTART));
           end
           last_end = heads[index];
         end
@@ -2330,6 +2330,953 @@ module group_switch_tb;
     final_checks();
   endtask
 
+  // Helpers for the link runs
+
+  // Power-on start: every neighbour is reset with the tile and leaves reset with it, so that
+  // each ready is low after reset and no notice is due
+  task automatic bring_up_together(logic [7:0] ports = 8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      neighbour_reset[port] = 1'b1;
+    end
+    rst_n <= 1'b0;
+    step(8);
+    rst_n <= 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      neighbour_reset[port] = 1'b0;
+    end
+    post_uniform_routes();
+    if (ports != 0) begin
+      enable_ports(ports);
+    end
+  endtask
+
+  task automatic wait_accepted(send_item item, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(item.sent && accepted_at.exists(item.serial)) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!item.sent || !accepted_at.exists(item.serial)) begin
+      fail($sformatf("%s: packet not accepted within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_loaded(int port, longint after, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(tile_loaded[port] && tile_load_cycle[port] > after) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!tile_loaded[port] || tile_load_cycle[port] <= after) begin
+      fail($sformatf("%s: the counters of output %0d did not load within %0d cycles", what, port, limit));
+    end
+  endtask
+
+  task automatic reset_neighbour(int port, int cycles);
+    neighbour_reset[port] = 1'b1;
+    step(cycles);
+    neighbour_reset[port] = 1'b0;
+  endtask
+
+  // The tile alone is reset for the minimum length, CTRL is written in the first accepted cycle
+  // and the route entries again once the clear has ended. A head for `destination`, presented
+  // on port `eager_port` from the middle of the reset on, waits for the tile to take it.
+  task automatic reset_alone(logic [7:0] ports, int eager_port, int destination, output send_item eager,
+                             output longint released);
+    ahb_request first_write;
+    rst_n <= 1'b0;
+    step(4);
+    eager = null;
+    if (eager_port >= 0) begin
+      drop_items(eager_port);
+      eager = send_packet(eager_port, 0, destination);
+      eager.eager = 1'b1;
+    end
+    step(4);
+    rst_n <= 1'b1;
+    released = cycle + 1;
+    first_write = ahb_post(1'b1, ADDR_CTRL, {24'h0, ports}, 3'd2, 1'b0, released);
+    post_uniform_routes();
+    ahb_wait(first_write);
+    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
+      fail("CTRL write after the reset was not in the first accepted cycle");
+    end
+    wait_posted();
+  endtask
+
+  // Reset of the tile while a neighbour holds 10 of its flits and our rx_ready is already low,
+  // because the queue holds a packet for a disabled neighbour. The notice makes the neighbour
+  // lower its ready, and output 0 must not load until it has drained.
+  task automatic test_reset_low();
+    send_item blocked;
+    send_item kept [2];
+    send_item third;
+    send_item eager;
+    longint released;
+    int notices;
+
+    bring_up_together();
+    ready_mode[5] = READY_LOW;
+    step(20);
+    blocked = send_packet(0, 1, 5);
+    wait_accepted(blocked, 60, "term0 packet for local_b1");
+    step(30);
+
+    // The term0 neighbour is reset, our ready falls and the queued packet keeps it low
+    reset_neighbour(0, 12);
+    if (rx_ready[0] !== 1'b0) begin
+      fail("term0 rx_ready high after its neighbour's reset with a packet queued");
+    end
+    wait_loaded(0, cycle - 12, 60, "term0 neighbour ready after its reset");
+
+    // Two packets that the neighbour keeps, since its own output is blocked
+    hold_flits[0][1] = 1000;
+    kept[0] = send_packet(1, 1, 0);
+    kept[1] = send_packet(1, 1, 0);
+    wait_delivered(kept[0], 80, "first VC1 packet for term0");
+    wait_delivered(kept[1], 80, "second VC1 packet for term0");
+    wait_stored(0, 1, ESCAPE_ROOM, 40);
+    if (rx_ready[0] !== 1'b0 || tx_ready[0] !== 1'b1) begin
+      fail("term0 link not in the planned state before the tile reset");
+    end
+
+    // The tile alone is reset, with a head presented on term0 that the notice must not take. The
+    // port opens before the entries are written again, so the head is for entry 100, which stays
+    // invalid, and it is drained and counted.
+    notices = notices_seen[0];
+    reset_alone(8'hFF, 0, 100, eager, released);
+    ready_mode[5] = READY_FOLLOW;
+    third = send_packet(1, 1, 0);
+    wait_ready(8'h02, 100);
+    expect_held(third, 100, "third VC1 packet for a neighbour that holds 10 flits from before the reset");
+    if (notices_seen[0] == notices) begin
+      fail("no notice on term0 after the reset");
+    end
+    if (tile_loaded[0]) begin
+      fail("output 0 loaded its counters while its neighbour still held 10 flits");
+    end
+    wait_accepted(eager, 100, "term0 head presented from reset on");
+    if (accepted_at.exists(eager.serial) && (accepted_at[eager.serial] != last_rise[0] ||
+                                             last_notice[0] < released)) begin
+      fail("term0 head presented from reset on not taken in the first cycle of the rise after the notice");
+    end
+
+    // The neighbour drains, raises its ready, and the counters load
+    hold_flits[0][1] = 0;
+    wait_delivered(third, 200, "third VC1 packet after the neighbour drained");
+    drain();
+    final_checks();
+  endtask
+
+  // The same with term1 disabled: its output keeps sending, and its notice is sent while disabled
+  task automatic test_reset_disabled();
+    send_item kept [2];
+    send_item third;
+    send_item eager;
+    longint released;
+    longint written;
+    int notices;
+
+    bring_up_together();
+    ahb_write(ADDR_CTRL, 32'hFD);
+    written = cycle;
+    wait_loaded(1, written, 100, "term1 neighbour ready after the disable");
+    hold_flits[1][2] = 1000;
+    kept[0] = send_packet(0, 3, 1);
+    kept[1] = send_packet(0, 3, 1);
+    wait_delivered(kept[0], 80, "first VC3 packet for disabled term1");
+    wait_delivered(kept[1], 80, "second VC3 packet for disabled term1");
+    wait_stored(1, 2, ESCAPE_ROOM, 40);
+    if (rx_ready[1] !== 1'b0 || tx_ready[1] !== 1'b1) begin
+      fail("term1 link not in the planned state before the tile reset");
+    end
+
+    notices = notices_seen[1];
+    reset_alone(8'hFD, -1, 0, eager, released);
+    third = send_packet(0, 3, 1);
+    wait_ready(8'h01, 100);
+    expect_held(third, 100, "third VC3 packet for a neighbour that holds 10 flits from before the reset");
+    if (notices_seen[1] == notices) begin
+      fail("no notice on disabled term1 after the reset");
+    end
+    if (tile_loaded[1]) begin
+      fail("output 1 loaded its counters while its neighbour still held 10 flits");
+    end
+    hold_flits[1][2] = 0;
+    wait_delivered(third, 200, "third VC3 packet after the neighbour drained");
+    drain();
+    final_checks();
+  endtask
+
+  // A neighbour reset while its own ready is already low and ours is high with two of its
+  // packets queued. Its notice makes our ready fall, it loads only on our next rise, and the
+  // tile loads nothing on the notice.
+  task automatic test_neighbour_reset();
+    send_item waiting;
+    send_item kept [2];
+    send_item carried;
+    longint notice;
+    logic [31:0] errors;
+
+    bring_up_together();
+    ready_mode[3] = READY_LOW;
+    ready_mode[6] = READY_LOW;
+    step(5);
+    waiting = send_packet(1, 0, 6);
+    wait_accepted(waiting, 60, "term1 packet for global0");
+    wait_ready(8'h40, 2 * QUIET_CYCLES);
+    if (tx_ready[6] !== 1'b0) begin
+      fail("global0 tx_ready rose before the planned reset");
+    end
+
+    // Two packets for the blocked local_a1 fill global0's VC1 region
+    kept[0] = send_packet(6, 1, 3);
+    kept[1] = send_packet(6, 1, 3);
+    wait_accepted(kept[0], 60, "first VC1 packet for local_a1");
+    wait_accepted(kept[1], 60, "second VC1 packet for local_a1");
+    step(10);
+    if (outstanding_credits(6) != ESCAPE_ROOM || rx_ready[6] !== 1'b1) begin
+      fail($sformatf("global0 queue holds %0d flits with rx_ready %b, expected 10 and high", outstanding_credits(6),
+                     rx_ready[6]));
+    end
+
+    // The neighbour's reset, with its ready already low, so it owes us a notice
+    ready_mode[6] = READY_FOLLOW;
+    reset_neighbour(6, 12);
+    carried = send_packet(6, 1, 0);
+    notice = -1;
+    for (int waited = 0; waited < 3 * QUIET_CYCLES && notice < 0; waited++) begin
+      step(1);
+      if (tx_ready[6] === 1'b1) begin
+        notice = cycle;
+      end
+    end
+    step(2);
+    if (notice < 0 || tx_ready[6] !== 1'b0) begin
+      fail("the global0 neighbour sent no notice after its reset");
+    end
+    step(3);
+    if (rx_ready[6] !== 1'b0) begin
+      fail("global0 rx_ready did not fall on the neighbour's notice");
+    end
+    step(8);
+    if (delivered(waiting) || tile_loaded[6]) begin
+      fail("output 6 loaded its counters on the neighbour's notice");
+    end
+    if (carried.sent) begin
+      fail("the global0 neighbour sent a packet without a rise of rx_ready after its reset");
+    end
+
+    // local_a1 drains, our ready rises, and the neighbour loads and sends
+    ready_mode[3] = READY_FOLLOW;
+    wait_delivered(carried, 300, "VC1 packet for term0 after the neighbour's reset");
+    wait_delivered(waiting, 100, "term1 packet for global0");
+    ahb_read(ADDR_ERR, errors);
+    if (errors[16 + 6]) begin
+      fail("input overflow on global0 after the neighbour's reset");
+    end
+    drain();
+    final_checks();
+  endtask
+
+  // Entry pause against plenty of room: a continuing stream and one or two entering streams of
+  // VC0 share a ring output whose shared pool always has room, with credits one cycle after
+  // each flit. No request ever waits, so the output's round robin alone orders the grants.
+  localparam int ROOM_WARM = 100;
+  localparam int ROOM_WINDOW = 600;
+  localparam int ROOM_FREE = SHARED_ROOM - 11;
+
+  task automatic room_case(int output_port, logic [7:0] entering);
+    int continuing_port;
+    logic [7:0] streams;
+    int inputs;
+    int total;
+    int count [PORTS];
+    int from_at [longint];
+    int others;
+    int longest;
+    longint last_continuing;
+    int widest;
+    longint first;
+    string name;
+
+    continuing_port = output_port ^ 1;
+    streams = entering | 8'(1 << continuing_port);
+    name = $sformatf("VC0 into port %0d from ports %b", output_port, streams);
+    credit_delay_min[output_port] = 1;
+    credit_delay_max[output_port] = 1;
+    inputs = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      count[port] = 0;
+      if (streams[port]) begin
+        fixed_destination[port] = 80 + output_port;
+        inputs++;
+      end
+    end
+    set_traffic(TRAFFIC_FIXED, streams, 4'h1);
+    step(ROOM_WARM);
+    tile_count_low[output_port][0] = 1000;
+    first = cycle;
+    step(ROOM_WINDOW);
+    set_traffic(TRAFFIC_OFF, streams);
+
+    foreach (delivered_cycle[serial]) begin
+      if (delivered_port[serial] == output_port && delivered_cycle[serial] >= first &&
+          delivered_cycle[serial] < first + ROOM_WINDOW) begin
+        from_at[delivered_cycle[serial]] = delivered_from[serial];
+      end
+    end
+    total = 0;
+    others = 0;
+    longest = 0;
+    widest = 0;
+    last_continuing = first;
+    foreach (from_at[at]) begin
+      count[from_at[at]]++;
+      total++;
+      others = from_at[at] == continuing_port ? 0 : others + 1;
+      longest = others > longest ? others : longest;
+      if (from_at[at] == continuing_port) begin
+        widest = int'(at - last_continuing) > widest ? int'(at - last_continuing) : widest;
+        last_continuing = at;
+      end
+    end
+    $display("%s: %0d packets in %0d cycles, %0d from the continuing port, at most %0d others in a row, continuing heads at most %0d cycles apart, shared pool at least %0d free",
+             name, total, ROOM_WINDOW, count[continuing_port], longest, widest, tile_count_low[output_port][0]);
+    for (int port = 0; port < PORTS; port++) begin
+      if (streams[port] && count[port] < total / inputs - 1) begin
+        fail($sformatf("%s: port %0d got %0d of %0d grants", name, port, count[port], total));
+      end
+    end
+    if (longest > inputs - 1) begin
+      fail($sformatf("%s: %0d entering packets in a row ahead of the continuing stream", name, longest));
+    end
+    if (widest > inputs * FLITS) begin
+      fail($sformatf("%s: continuing heads %0d cycles apart, more than one round of the output's round robin",
+                     name, widest));
+    end
+    if (total < ROOM_WINDOW / FLITS - 2) begin
+      fail($sformatf("%s: only %0d packets in %0d cycles", name, total, ROOM_WINDOW));
+    end
+    if (tile_count_low[output_port][0] < ROOM_FREE) begin
+      fail($sformatf("%s: the shared pool fell to %0d free flits, the run needs %0d", name,
+                     tile_count_low[output_port][0], ROOM_FREE));
+    end
+    drain();
+    credit_delay_min[output_port] = 0;
+    credit_delay_max[output_port] = 2;
+  endtask
+
+  task automatic test_pause_room();
+    bring_up_together();
+    for (int port = 2; port <= 5; port++) begin
+      post_both(80 + port, route_entry(1'b1, 8'(1 << port), port, 8'(1 << port), port));
+    end
+    wait_posted();
+    for (int port = 2; port <= 5; port++) begin
+      room_case(port, 8'h01);
+      room_case(port, 8'h41);
+    end
+    final_checks();
+  endtask
+
+  // Continuing traffic against three entering streams into one escape region, whose downstream
+  // returns each credit three cycles after its flit. A continuing packet is held by at most one
+  // pause, which lasts at most ENTRY_PAUSE_LIMIT cycles, and then waits behind at most three
+  // other VCs of its input and seven other inputs, one packet each.
+  localparam int CONTINUE_BOUND = NOMINAL_LATENCY + ENTRY_PAUSE_LIMIT + (3 + 7) * FLITS;
+  localparam int CONTINUE_START = 150;
+  localparam int CONTINUE_STREAM = 400;
+
+  // The entering packet's pause begins after its 32 waiting cycles and times out 64 cycles later.
+  // A credit is in its counter 2 cycles after the pin, and a grant in that cycle puts the head on
+  // the pins 5 cycles later.
+  localparam int TURN_RELEASE = 2 + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 40;
+  localparam int TURN_BOUND = 2 + FLITS;
+
+  task automatic continuing_case(int output_port, int vc);
+    logic [7:0] entering;
+    int continuing_port;
+    int destination;
+    int entered;
+    int region;
+    send_item item;
+    send_item held;
+    send_item fill [2];
+    longint credit;
+    longint accept;
+    longint start;
+    longint heads [$];
+    string name;
+
+    entering = 8'h43;
+    continuing_port = output_port ^ 1;
+    destination = 72 + output_port;
+    name = $sformatf("port %0d VC%0d continuing on port %0d", continuing_port, vc, output_port);
+    credit_delay_min[output_port] = 3;
+    credit_delay_max[output_port] = 3;
+    for (int port = 0; port < PORTS; port++) begin
+      fixed_destination[port] = destination;
+    end
+    set_traffic(TRAFFIC_FIXED, entering, 1 << vc);
+    step(CONTINUE_START);
+
+    // One continuing packet
+    item = send_packet(continuing_port, vc, destination);
+    wait_accepted(item, 60, name);
+    accept = accepted_at[item.serial];
+    wait_delivered(item, CONTINUE_BOUND + 40, name);
+    if (delivered(item)) begin
+      $display("%s: one packet left %0d cycles after it arrived (bound %0d)", name,
+               delivered_cycle[item.serial] - accept, CONTINUE_BOUND);
+      if (delivered_cycle[item.serial] - accept > CONTINUE_BOUND) begin
+        fail($sformatf("%s: left %0d cycles after it arrived, more than %0d", name,
+                       delivered_cycle[item.serial] - accept, CONTINUE_BOUND));
+      end
+    end
+
+    // A continuing stream under the same entering streams
+    set_traffic(TRAFFIC_FIXED, entering | 8'(1 << continuing_port), 1 << vc);
+    start = cycle;
+    step(CONTINUE_STREAM);
+    set_traffic(TRAFFIC_OFF, 8'hFF);
+    heads_between(continuing_port, output_port, start + 20, start + CONTINUE_STREAM, heads);
+    entered = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      longint entering_heads [$];
+      if (entering[port]) begin
+        heads_between(port, output_port, start, start + CONTINUE_STREAM, entering_heads);
+        entered += entering_heads.size();
+      end
+    end
+    $display("%s: stream of %0d packets at most %0d cycles apart, %0d entering packets meanwhile", name,
+             heads.size(), widest_gap(heads), entered);
+    if (heads.size() < 2 || widest_gap(heads) > CONTINUE_BOUND) begin
+      fail($sformatf("%s: %0d continuing packets in %0d cycles, at most %0d cycles apart, bound %0d", name,
+                     heads.size(), CONTINUE_STREAM, widest_gap(heads), CONTINUE_BOUND));
+    end
+    if (entered == 0) begin
+      fail($sformatf("%s: no entering packet left while the continuing stream ran", name));
+    end
+    drain();
+
+    // A pause that times out owes continuing traffic a turn. The downstream keeps 6 flits, so
+    // the region has room for neither packet, the entering packet's pause times out, and 40
+    // cycles later the downstream frees one flit. The continuing packet must take it, with no
+    // second pause begun in between.
+    region = region_of(vc);
+    hold_flits[output_port][region] = 6;
+    fill[0] = send_packet(continuing_port, vc, destination);
+    fill[1] = send_packet(continuing_port, vc, destination);
+    wait_delivered(fill[1], 60, name);
+    wait_stored(output_port, region, 6, 40);
+    step(10);
+    item = send_packet(0, vc, destination);
+    held = send_packet(continuing_port, vc, destination);
+    wait_accepted(item, 60, name);
+    accept = accepted_at[item.serial];
+    while (cycle < accept + TURN_RELEASE) begin
+      step(1);
+    end
+    if (delivered(item) || delivered(held)) begin
+      fail($sformatf("%s: a packet left with 4 free flits in the region", name));
+    end
+    start = cycle;
+    hold_flits[output_port][region] = 5;
+    wait_delivered(held, 100, name);
+    // The receiver records a credit at the edge that drives it, one cycle before it is on the pins
+    credit = -1;
+    for (longint at = start; at < start + 10; at++) begin
+      if (credit < 0 && credit_sent_at.exists(credit_key(at, output_port, region))) begin
+        credit = at + 1;
+      end
+    end
+    if (delivered(held) && credit >= 0) begin
+      $display("%s: after a timed-out pause the continuing packet left %0d cycles after the freeing credit", name,
+               delivered_cycle[held.serial] - credit);
+      if (delivered_cycle[held.serial] - credit > TURN_BOUND) begin
+        fail($sformatf("%s: continuing packet left %0d cycles after the credit that gave it room, more than %0d",
+                       name, delivered_cycle[held.serial] - credit, TURN_BOUND));
+      end
+    end
+    hold_flits[output_port][region] = 0;
+    wait_delivered(item, 100, name);
+    drain();
+    credit_delay_min[output_port] = 0;
+    credit_delay_max[output_port] = 2;
+  endtask
+
+  task automatic test_pause_continuing();
+    bring_up_together();
+    for (int port = 2; port <= 5; port++) begin
+      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
+    end
+    wait_posted();
+    for (int port = 2; port <= 5; port++) begin
+      continuing_case(port, 1);
+      continuing_case(port, 3);
+    end
+    final_checks();
+  endtask
+
+  // rx_ready of a disabled, idle port enabled by a CTRL write whose data phase ends at edge D,
+  // so that it is due to rise in cycle D + 3, while the partner's tx_ready falls in cycle
+  // D + 1 + offset and stays low for QUIET_CYCLES. Its rise again in cycle n then loads output
+  // `port` at the edge ending n + 2: probe 0 has a head waiting for the output, due on the pins
+  // in n + 8, probe 1 sends a credit in n + 1, which is ignored, and probe 2 one in n + 2, which
+  // counts against a full counter and sets the credit overflow bit.
+  task automatic race_round(int port, int offset, int probe);
+    ahb_request write;
+    longint disabled_at;
+    longint start;
+    longint data_end;
+    longint fall;
+    longint rise;
+    send_item waiting;
+    string name;
+
+    name = $sformatf("port %0d, partner falling %0d cycles after the enable", port, offset + 1);
+    wait_posted();
+    start = cycle + 4;
+    write = ahb_post(1'b1, ADDR_CTRL, 32'hFF ^ (1 << port), 3'd2, 1'b0, start);
+    while (cycle < start + 6) begin
+      step(1);
+      if (cycle == start + 4 && rx_ready[port] !== 1'b1) begin
+        fail($sformatf("%s: rx_ready low in the second cycle after the disable", name));
+      end
+      if (cycle == start + 5 && rx_ready[port] !== 1'b0) begin
+        fail($sformatf("%s: rx_ready high in the third cycle after the disable", name));
+      end
+    end
+    if (write.done_cycle != start + 2) begin
+      fail($sformatf("%s: disable not placed as planned", name));
+    end
+    disabled_at = cycle;
+    wait_loaded(port, disabled_at, 80, name);
+    step(10);
+
+    start = cycle + 4;
+    write = ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd2, 1'b0, start);
+    data_end = start + 2;
+    fall = offset < -1 ? -1 : data_end + 1 + offset;
+    if (fall >= 0) begin
+      ready_low_from[port] = fall;
+      ready_low_until[port] = fall + QUIET_CYCLES - 1;
+      rise = fall + QUIET_CYCLES;
+      extra_credit_vc[port] = 1;
+      if (probe == 0) begin
+        waiting = send_packet((port + 4) % PORTS, 0, port, fall + 2);
+      end else begin
+        extra_credit_at[port] = rise + probe;
+      end
+    end else begin
+      rise = data_end + 3;
+    end
+
+    while (cycle < rise + 10) begin
+      step(1);
+      if (cycle == data_end + 2 && rx_ready[port] !== 1'b0) begin
+        fail($sformatf("%s: rx_ready high in the second cycle after the enable", name));
+      end
+      if (cycle == data_end + 3 && rx_ready[port] !== (fall < 0 || offset > 0)) begin
+        fail($sformatf("%s: rx_ready %b in the third cycle after the enable", name, rx_ready[port]));
+      end
+      if (fall >= 0 && cycle > data_end + 3 && cycle < rise && rx_ready[port] !== 1'b0) begin
+        fail($sformatf("%s: rx_ready high in cycle %0d while tx_ready is low", name, cycle - fall));
+      end
+      if (fall >= 0 && cycle == fall + QUIET_CYCLES + 2 && rx_ready[port] !== 1'b1) begin
+        fail($sformatf("%s: rx_ready not high %0d cycles after tx_ready fell", name, QUIET_CYCLES + 2));
+      end
+    end
+    if (write.done_cycle != data_end) begin
+      fail($sformatf("%s: enable not placed as planned", name));
+    end
+    if (fall >= 0) begin
+      if (probe == 0) begin
+        wait_delivered(waiting, 40, name);
+        if (delivered(waiting) && delivered_cycle[waiting.serial] != rise + NOMINAL_LATENCY) begin
+          fail($sformatf("%s: waiting head on the pins %0d cycles after tx_ready rose, expected %0d", name,
+                         delivered_cycle[waiting.serial] - rise, NOMINAL_LATENCY));
+        end
+      end else if (probe == 2) begin
+        credit_error[port] = 1'b1;
+      end
+      check_error_register();
+      clear_error_register(32'h1 << (24 + port));
+    end
+    ready_low_from[port] = -1;
+    ready_low_until[port] = -1;
+    extra_credit_at[port] = -1;
+    step(20);
+  endtask
+
+  // A packet whose head is taken in the last cycle before a CTRL disable lowers rx_ready of port
+  // 6. Its bodies come in the window after the fall. With a gap of `gap` cycles before the tail,
+  // the packet is completed with filler at the gap, and the late tail counts as a stray flit
+  // taken_tails the window and is ignored after it. Returns the framing events of the case.
+  localparam int WINDOW_PORT = 6;
+
+  task automatic window_round(int gap, output int events);
+    send_item item;
+    ahb_request write;
+    longint start;
+    string name;
+
+    name = $sformatf("port %0d, packet across a disable with a gap of %0d", WINDOW_PORT, gap);
+    wait_posted();
+    start = cycle + 6;
+    write = ahb_post(1'b1, ADDR_CTRL, 32'hFF ^ (1 << WINDOW_PORT), 3'd2, 1'b0, start);
+    item = send_packet(WINDOW_PORT, 0, 0, start + 3);
+    if (gap > 0) begin
+      item.gap_before = 4;
+      item.gap_cycles = gap;
+    end
+    ahb_wait(write);
+    wait_accepted(item, 40, name);
+    if (write.done_cycle != start + 2 || accepted_at[item.serial] != start + 4) begin
+      fail($sformatf("%s: head not taken in the last cycle before the fall", name));
+    end
+    step(gap + 30);
+    events = framing_count[WINDOW_PORT];
+    ahb_write(ADDR_CTRL, 32'hFF);
+    wait_ready(8'(1 << WINDOW_PORT), 3 * QUIET_CYCLES);
+    wait_delivered(item, 60, name);
+    check_error_register();
+    check_counts();
+    clear_error_register(32'h1 << WINDOW_PORT);
+    clear_count(WINDOW_PORT);
+  endtask
+
+  // The window lasts the quiet time, which the neighbour's own fall restarts, so the tail is
+  // swept from 11 to 17 cycles after the gap
+  localparam int WINDOW_GAP_FIRST = 11;
+  localparam int WINDOW_GAP_LAST = 17;
+
+  task automatic test_ready_race();
+    int notices;
+    int events;
+    int taken_tails;
+    int ignored_tails;
+    send_item eager;
+    longint released;
+
+    bring_up_together();
+    step(40);
+    race_round(2, -2, 0);
+    for (int offset = -1; offset <= 1; offset++) begin
+      for (int probe = 0; probe < 3; probe++) begin
+        race_round(offset == 0 ? 4 : offset < 0 ? 1 : 7, offset, probe);
+      end
+    end
+
+    // Flits taken in the window after a fall, and none after it
+    window_round(0, events);
+    if (events != 0) begin
+      fail($sformatf("packet finished after the fall counted %0d framing events", events));
+    end
+    taken_tails = 0;
+    ignored_tails = 0;
+    for (int gap = WINDOW_GAP_FIRST; gap <= WINDOW_GAP_LAST; gap++) begin
+      window_round(gap, events);
+      taken_tails += events == 2 ? 1 : 0;
+      ignored_tails += events == 1 ? 1 : 0;
+    end
+    $display("late tails after a fall: %0d taken as stray flits, %0d ignored", taken_tails, ignored_tails);
+    if (taken_tails == 0 || ignored_tails == 0 || taken_tails + ignored_tails != WINDOW_GAP_LAST - WINDOW_GAP_FIRST + 1) begin
+      fail("the late tails did not fall on both sides of the window's end");
+    end
+    drain();
+    final_checks();
+
+    // A neighbour that keeps its ready high through our reset and ignores our notices. With
+    // the port enabled and the clear over, rx_ready only sends notices, and none of them takes
+    // the head presented all along. It is taken at the first rise after the neighbour's low.
+    ready_mode[3] = READY_HIGH;
+    notices = notices_seen[3];
+    reset_alone(8'hFF, 3, 2, eager, released);
+    step(3 * (QUIET_CYCLES + 1));
+    $display("port 3: %0d notices in the %0d cycles after reset", notices_seen[3] - notices, cycle - released);
+    if (notices_seen[3] - notices < (cycle - released - QUIET_CYCLES - 2) / (QUIET_CYCLES + 1)) begin
+      fail($sformatf("%0d notices on port 3 in %0d cycles, expected one every %0d", notices_seen[3] - notices,
+                     cycle - released, QUIET_CYCLES + 1));
+    end
+    if (accepted_at.exists(eager.serial)) begin
+      fail("a head was taken while the neighbour's ready had stayed high since reset");
+    end
+    ready_mode[3] = READY_FOLLOW;
+    wait_delivered(eager, 3 * QUIET_CYCLES + 20, "head presented through the notices");
+    if (accepted_at.exists(eager.serial) && accepted_at[eager.serial] != last_rise[3]) begin
+      fail("head presented through the notices not taken in the first cycle of the rise");
+    end
+    wait_ready(8'hFF, 100);
+    drain();
+    final_checks();
+  endtask
+
+  // Resets that the ring model found against the old load rule, each with local_a0's neighbour
+  // holding flits that the tile sent before its reset. Every run checks, besides the scoreboard,
+  // that a packet for local_a0 offered after the reset waits until the neighbour has seen a
+  // notice, drained, and shown a fall and a rise of its ready.
+  task automatic held_after_reset(send_item late [2], int notices, string name);
+    wait_ready(8'h01, 100);
+    step(100);
+    for (int index = 0; index < 2; index++) begin
+      if (late[index] != null && late[index].sent && delivered_port.exists(late[index].serial)) begin
+        fail($sformatf("%s: packet for local_a0 granted while its neighbour held flits from before the reset", name));
+      end
+    end
+    if (notices_seen[2] == notices) begin
+      fail($sformatf("%s: no notice on local_a0 after the reset", name));
+    end
+    if (tile_loaded[2]) begin
+      fail($sformatf("%s: output 2 loaded its counters while its neighbour held flits from before the reset", name));
+    end
+    hold_flits[2][1] = 0;
+    for (int index = 0; index < 2; index++) begin
+      if (late[index] != null) begin
+        wait_delivered(late[index], 200, $sformatf("%s, packet after the neighbour drained", name));
+      end
+    end
+    drain();
+    final_checks();
+  endtask
+
+  // The neighbour's VC1 region filled by one entering and one continuing packet
+  task automatic fill_local_a0(string name);
+    send_item entering;
+    send_item continuing;
+    hold_flits[2][1] = 1000;
+    entering = send_packet(0, 1, 2);
+    wait_delivered(entering, 80, name);
+    continuing = send_packet(3, 1, 2);
+    wait_delivered(continuing, 80, name);
+    wait_stored(2, 1, ESCAPE_ROOM, 40);
+  endtask
+
+  // Reset while input local_a0 is disabled in CTRL
+  task automatic test_reset_input_off();
+    send_item late [2];
+    send_item eager;
+    longint released;
+    longint written;
+    int notices;
+
+    bring_up_together();
+    ahb_write(ADDR_CTRL, 32'hFB);
+    written = cycle;
+    wait_loaded(2, written, 100, "local_a0 neighbour ready after the disable");
+    fill_local_a0("input off");
+    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
+      fail("input off: local_a0 link not in the planned state before the reset");
+    end
+    notices = notices_seen[2];
+    reset_alone(8'hFB, -1, 0, eager, released);
+    late[0] = send_packet(0, 1, 2);
+    late[1] = null;
+    held_after_reset(late, notices, "input off");
+  endtask
+
+  // Reset in the quiet time after the neighbour's ready fell for exactly QUIET_CYCLES, in the
+  // two cycles between its rise and ours. The input stage leaves reset one edge after the top,
+  // so the reset must reach the top one edge before the neighbour's rise to hold our ready low,
+  // and the allocator is then in reset before the load. The packet that waited for the load is
+  // lost in the tile, and the neighbour's ready stays high through the reset.
+  task automatic test_reset_quiet();
+    send_item waiting;
+    send_item late [2];
+    longint fall;
+    longint released;
+    ahb_request first_write;
+    int notices;
+
+    bring_up_together();
+    fall = cycle + 4;
+    ready_low_from[2] = fall;
+    ready_low_until[2] = fall + QUIET_CYCLES - 1;
+    waiting = send_packet(0, 1, 2, fall + 2);
+    notices = notices_seen[2];
+    while (cycle < fall + QUIET_CYCLES - 2) begin
+      step(1);
+    end
+    rst_n <= 1'b0;
+    while (cycle < fall + QUIET_CYCLES + 6) begin
+      step(1);
+      if (cycle >= fall + 2 && rx_ready[2] !== 1'b0) begin
+        fail($sformatf("quiet: local_a0 rx_ready high %0d cycles after its neighbour's ready fell", cycle - fall));
+      end
+      if (cycle >= fall + QUIET_CYCLES && tx_ready[2] !== 1'b1) begin
+        fail("quiet: local_a0 neighbour did not raise its ready after its quiet time");
+      end
+    end
+    rst_n <= 1'b1;
+    released = cycle + 1;
+    first_write = ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd2, 1'b0, released);
+    post_uniform_routes();
+    wait_posted();
+    ready_low_from[2] = -1;
+    ready_low_until[2] = -1;
+    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
+      fail("quiet: CTRL write after the reset was not in the first accepted cycle");
+    end
+
+    // The neighbour, still high, does not drain, so the two packets fill its region once loaded
+    hold_flits[2][1] = 1000;
+    late[0] = send_packet(0, 1, 2);
+    late[1] = send_packet(3, 1, 2);
+    wait_delivered(late[0], 200, "quiet: entering packet after the reset");
+    wait_delivered(late[1], 200, "quiet: continuing packet after the reset");
+    if (notices_seen[2] == notices || last_notice[2] < released) begin
+      fail("quiet: no notice on local_a0 after the reset");
+    end
+    if (tile_load_cycle[2] < last_notice[2]) begin
+      fail("quiet: output 2 loaded before its neighbour answered the notice");
+    end
+    hold_flits[2][1] = 0;
+    drain();
+    final_checks();
+  endtask
+
+  // Reset while our ready is low because the neighbour's packet is queued for a stalled output
+  task automatic test_reset_queued();
+    send_item queued;
+    send_item late [2];
+    send_item eager;
+    longint released;
+    longint dropped;
+    int notices;
+
+    bring_up_together();
+    ready_mode[1] = READY_LOW;
+    step(10);
+    queued = send_packet(2, 1, 1);
+    wait_accepted(queued, 60, "queued: local_a0 packet for term1");
+    step(10);
+    dropped = cycle + 1;
+    ready_low_from[2] = dropped;
+    ready_low_until[2] = dropped + 19;
+    wait_loaded(2, dropped, 80, "queued: local_a0 neighbour ready after 20 cycles low");
+    if (rx_ready[2] !== 1'b0) begin
+      fail("queued: local_a0 rx_ready high with the neighbour's packet queued");
+    end
+    fill_local_a0("queued");
+    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
+      fail("queued: local_a0 link not in the planned state before the reset");
+    end
+    notices = notices_seen[2];
+    reset_alone(8'hFF, -1, 0, eager, released);
+    ready_mode[1] = READY_FOLLOW;
+    ready_low_from[2] = -1;
+    ready_low_until[2] = -1;
+    late[0] = send_packet(0, 1, 2);
+    late[1] = null;
+    held_after_reset(late, notices, "queued");
+  endtask
+
+  // A second reset before input local_a0 is enabled again. After the first, CTRL enables term0
+  // only, output 2 loads on the neighbour's rise and sends one packet that the neighbour keeps.
+  task automatic test_reset_twice();
+    send_item first;
+    send_item late [2];
+    send_item eager;
+    longint released;
+    int notices;
+
+    bring_up_together();
+    reset_alone(8'h01, -1, 0, eager, released);
+    wait_loaded(2, released, 100, "twice: local_a0 neighbour ready after the first reset");
+    hold_flits[2][1] = 1000;
+    first = send_packet(0, 1, 2);
+    wait_delivered(first, 80, "twice: packet between the resets");
+    wait_stored(2, 1, FLITS, 40);
+    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
+      fail("twice: local_a0 link not in the planned state before the second reset");
+    end
+    notices = notices_seen[2];
+    reset_alone(8'h09, -1, 0, eager, released);
+    late[0] = send_packet(0, 1, 2);
+    late[1] = send_packet(3, 1, 2);
+    held_after_reset(late, notices, "twice");
+  endtask
+
+  // Reset with the credits of a drained packet still on their way: they reach the pins after
+  // the reset and must be ignored, without a credit overflow, since the counters are not loaded
+  localparam int LATE_CREDIT_DELAY = 20;
+
+  task automatic test_reset_credit();
+    send_item item;
+    send_item late;
+    send_item eager;
+    longint released;
+    longint written;
+    int notices;
+
+    bring_up_together();
+    ahb_write(ADDR_CTRL, 32'hFB);
+    written = cycle;
+    wait_loaded(2, written, 100, "credit: local_a0 neighbour ready after the disable");
+    credit_delay_min[2] = LATE_CREDIT_DELAY;
+    credit_delay_max[2] = LATE_CREDIT_DELAY;
+    item = send_packet(0, 1, 2);
+    wait_delivered(item, 80, "credit: packet drained late");
+    if (pending_credits[2] != FLITS) begin
+      fail($sformatf("credit: local_a0 neighbour holds %0d credits at the reset, expected %0d", pending_credits[2], FLITS));
+    end
+    notices = notices_seen[2];
+    reset_alone(8'hFB, -1, 0, eager, released);
+    if (pending_credits[2] != 0) begin
+      fail("credit: the late credits were not sent");
+    end
+    check_error_register();
+    if (notices_seen[2] == notices) begin
+      fail("credit: no notice on local_a0 after the reset");
+    end
+    credit_delay_min[2] = 0;
+    credit_delay_max[2] = 2;
+    late = send_packet(0, 1, 2);
+    wait_delivered(late, 200, "credit: packet after the reset");
+    drain();
+    final_checks();
+  endtask
+
+  // Reset whose first edge meets the head of a packet on the local_a0 pins, about five cycles
+  // after its grant, with input local_a0 disabled. The neighbour completes the cut packet with
+  // filler and keeps its five slots.
+  task automatic test_reset_grant();
+    send_item cut;
+    send_item late [2];
+    send_item eager;
+    longint released;
+    longint written;
+    longint reset_edge;
+    int notices;
+
+    bring_up_together();
+    ahb_write(ADDR_CTRL, 32'hFB);
+    written = cycle;
+    wait_loaded(2, written, 100, "grant: local_a0 neighbour ready after the disable");
+    hold_flits[2][1] = 1000;
+    step(10);
+    reset_edge = cycle + 40;
+    cut = send_packet(0, 1, 2, reset_edge - NOMINAL_LATENCY - ACCEPT_LEAD);
+    while (cycle < reset_edge - 1) begin
+      step(1);
+    end
+    notices = notices_seen[2];
+    reset_alone(8'hFB, -1, 0, eager, released);
+    if (reset_tx_position[2] != 0) begin
+      fail($sformatf("grant: reset met flit %0d on local_a0, planned the head", reset_tx_position[2]));
+    end
+    if (stored_flits[2][1] != FLITS) begin
+      fail($sformatf("grant: local_a0 neighbour holds %0d flits of the cut packet, expected %0d",
+                     stored_flits[2][1], FLITS));
+    end
+    late[0] = send_packet(0, 1, 2);
+    late[1] = send_packet(3, 1, 2);
+    held_after_reset(late, notices, "grant");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2358,6 +3305,18 @@ module group_switch_tb;
       "routing": test_routing();
       "ready": test_ready();
       "starvation": test_starvation();
+      "reset_low": test_reset_low();
+      "reset_disabled": test_reset_disabled();
+      "neighbour_reset": test_neighbour_reset();
+      "pause_room": test_pause_room();
+      "pause_continuing": test_pause_continuing();
+      "ready_race": test_ready_race();
+      "reset_input_off": test_reset_input_off();
+      "reset_quiet": test_reset_quiet();
+      "reset_queued": test_reset_queued();
+      "reset_twice": test_reset_twice();
+      "reset_credit": test_reset_credit();
+      "reset_grant": test_reset_grant();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

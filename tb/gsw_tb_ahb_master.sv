@@ -88,6 +88,7 @@ module gsw_tb_ahb_master (
               data_phase.address == ADDR_CTRL && data_phase.size == 3'd2) begin
             ctrl_shadow = data_phase.data[7:0];
             ctrl_written_cycle = cycle;
+            record_ctrl(data_phase.data[7:0], cycle);
           end
         end
         data_phase = address_phase;

@@ -1,7 +1,8 @@
 // Upstream neighbour of one tile input. It sends packets under credit counters kept
-// the way the tile's allocator keeps them, and plays directed items with framing
-// faults. A second process models the tile's input stage from the pins alone: which
-// flits are accepted, what each stored packet holds and which credits are owed.
+// by the link rules for a neighbour, and plays directed items with framing faults. A
+// second process models the tile's input stage from the pins alone: which flits are
+// accepted, what each stored packet holds, which credits are owed, and in which cycles
+// rx_ready must rise, fall or send a notice.
 module gsw_tb_link_sender #(
   parameter int PORT = 0
 ) (
@@ -32,8 +33,17 @@ module gsw_tb_link_sender #(
   script_flit_t script [$];
   bit holding_head = 1'b0;
   int credits [REGIONS] = '{0, 0, 0};
-  bit ready_seen = 1'b0;
   int eager_region = 0;
+
+  // Counters load on two cycles of rx_ready high after a low one since our own reset,
+  // so that a notice never loads them
+  bit loaded = 1'b0;
+  bit ready_last = 1'b0;
+  bit low_since_reset = 1'b0;
+  bit in_own_reset = 1'b0;
+
+  // Flits of an eager head taken before the counters loaded
+  int eager_debt [REGIONS] = '{0, 0, 0};
 
   initial begin
     rx_valid = 1'b0;
@@ -41,6 +51,11 @@ module gsw_tb_link_sender #(
     rx_head = 1'b0;
     rx_tail = 1'b0;
     rx_data = '0;
+    notice_due_at[PORT] = -1;
+    last_notice[PORT] = -1;
+    last_rise[PORT] = -1;
+    notices_seen[PORT] = 0;
+    sender_loaded[PORT] = 1'b0;
   end
 
   function automatic void build_packet(send_item item);
@@ -111,37 +126,69 @@ module gsw_tb_link_sender #(
 
   // Flit source and credit counters
   always @(posedge clk) begin
+    bit rx_high;
     bit ready_now;
+    bit taken;
     int region;
     int waiting;
     send_item item;
     send_item head_item;
     script_flit_t flit;
 
-    ready_now = armed && rst_n === 1'b1 && rx_ready === 1'b1;
+    rx_high = armed && rst_n === 1'b1 && rx_ready === 1'b1;
 
-    // Counters reload when ready rises, like the tile's own allocator
-    if (ready_now && !ready_seen) begin
-      credits[0] = SHARED_ROOM;
-      credits[1] = ESCAPE_ROOM;
-      credits[2] = ESCAPE_ROOM;
-    end else if (ready_seen && rx_credit === 1'b1) begin
-      region = region_of(int'(rx_credit_vc));
-      credits[region] += 1;
-      if (credits[region] > region_size(region)) begin
-        fail($sformatf("port %0d: credit beyond the size of region %0d", PORT, region));
-        credits[region] = region_size(region);
+    // Our own reset: counters at 0, the open packet cut, and a fresh start for the load rule
+    if (neighbour_reset[PORT]) begin
+      if (!in_own_reset) begin
+        low_since_reset = 1'b0;
+      end
+      in_own_reset = 1'b1;
+      loaded = 1'b0;
+      credits = '{0, 0, 0};
+      eager_debt = '{0, 0, 0};
+      script.delete();
+      holding_head = 1'b0;
+    end else begin
+      in_own_reset = 1'b0;
+
+      // Credits count only while the counters are loaded
+      if (loaded && rx_credit === 1'b1 && rst_n === 1'b1) begin
+        region = region_of(int'(rx_credit_vc));
+        credits[region] += 1;
+        if (credits[region] > region_size(region)) begin
+          fail($sformatf("port %0d: credit beyond the size of region %0d", PORT, region));
+          credits[region] = region_size(region);
+        end
+      end
+      if (!loaded && rx_high && ready_last && low_since_reset) begin
+        for (int index = 0; index < REGIONS; index++) begin
+          credits[index] = region_size(index) - eager_debt[index];
+          eager_debt[index] = 0;
+        end
+        loaded = 1'b1;
       end
     end
-    ready_seen = ready_now;
+    if (!rx_high) begin
+      loaded = 1'b0;
+      low_since_reset = 1'b1;
+    end
+    ready_last = rx_high;
+    ready_now = loaded && !in_own_reset;
 
-    // An eager head is presented until the tile takes it
-    if (holding_head && ready_now) begin
+    // An eager head is presented until the tile takes it, which a notice never does
+    taken = rx_high && notice_due_at[PORT] != cycle;
+    if (holding_head && taken) begin
       holding_head = 1'b0;
-      credits[eager_region] -= FLITS;
+      if (loaded) begin
+        credits[eager_region] -= FLITS;
+      end else begin
+        eager_debt[eager_region] += FLITS;
+      end
     end
 
-    if (!holding_head) begin
+    if (in_own_reset) begin
+      rx_valid <= 1'b0;
+    end else if (!holding_head) begin
       if (script.size() == 0 && armed) begin
         item = null;
         waiting = next_item(PORT);
@@ -214,6 +261,7 @@ module gsw_tb_link_sender #(
     for (int region = 0; region < REGIONS; region++) begin
       sender_credits[PORT][region] = credits[region];
     end
+    sender_loaded[PORT] = loaded;
     sender_busy[PORT] = holding_head || script.size() > 0 || next_item(PORT) >= 0;
   end
 
@@ -227,11 +275,25 @@ module gsw_tb_link_sender #(
   packet_record record = null;
   int occupancy [REGIONS] = '{0, 0, 0};
   int low_edges = 0;
-  int ready_low_cycles = 0;
+
+  // Ready model. The tile is judged from its first reset on. Edge R is the first edge that
+  // samples rst_n high. tx_ready reaches the ready logic through one register, so a pin
+  // fall in cycle m is a fall of the registered ready at the edge ending m + 1, where
+  // rx_ready falls, and the quiet time counts from that edge.
+  bit judged = 1'b0;
+  bit in_reset = 1'b0;
+  longint released = 0;
+  longint quiet_allowed = 0;
+  longint quiet_due = 0;
   bit ready_before = 1'b0;
-  bit tx_ready_before = 1'b0;
-  longint tx_fall_check_from = 0;
-  longint tx_fall_check_until = 0;
+  bit notice_before = 1'b0;
+  bit window_open = 1'b0;
+  bit tx_history [3] = '{1'b0, 1'b0, 1'b0};
+  bit tx_low_seen = 1'b0;
+  int expected_ready = 2;
+  string expected_reason = "";
+  longint report_after = 0;
+  bit notice_missed = 1'b0;
 
   // A malformed packet counts once, at its first fault, and every stray flit once
   function automatic void framing_event();
@@ -306,8 +368,79 @@ module gsw_tb_link_sender #(
     position = 1;
   endfunction
 
+  // The table clear ends at edge R + 256 and reaches the ready logic like a CTRL write, so
+  // an enabled port may rise from the cycle after that edge and must by three cycles later.
+  localparam int CLEAR_EARLIEST = CLEAR_CYCLES - 1;
+  localparam int CLEAR_LATEST = CLEAR_CYCLES + 2;
+
+  function automatic int enable_state(longint at);
+    if (!ctrl_bit_at(PORT, at) || at < released + CLEAR_EARLIEST) begin
+      return 0;
+    end
+    return at >= released + CLEAR_LATEST ? 1 : 2;
+  endfunction
+
+  // rx_ready in the next cycle: 0, 1, or 2 where the specification leaves the cycle open
+  function automatic void predict_ready(bit ready_now, bit notice_now, bit partner_fall, bit packet_open, int owed);
+    int enabled;
+    bit quiet_possible;
+    bit quiet_definite;
+    enabled = enable_state(cycle);
+    quiet_possible = cycle + 1 >= quiet_allowed;
+    quiet_definite = cycle + 1 >= quiet_due;
+    expected_reason = "";
+    if (ready_now) begin
+      if (notice_now) begin
+        expected_ready = 0;
+        expected_reason = "a notice lasted more than one cycle";
+      end else if (partner_fall) begin
+        expected_ready = 0;
+        expected_reason = "rx_ready stayed high after tx_ready fell";
+      end else if (enabled == 0) begin
+        expected_ready = 0;
+        expected_reason = "rx_ready stayed high with the port disabled";
+      end else begin
+        expected_ready = enabled == 1 ? 1 : 2;
+        expected_reason = "rx_ready fell with the port enabled and tx_ready steady";
+      end
+    end else if (!tx_low_seen) begin
+      // A notice, which neither the enable nor the queue holds back
+      expected_ready = quiet_definite ? 1 : quiet_possible ? 2 : 0;
+      if (expected_ready != 0) begin
+        notice_due_at[PORT] = cycle + 1;
+        expected_reason = "no notice although tx_ready has been high since reset";
+      end else begin
+        expected_reason = $sformatf("rx_ready rose after only %0d cycles of quiet time", cycle + 16 - quiet_allowed);
+      end
+    end else if (!quiet_possible) begin
+      expected_ready = 0;
+      expected_reason = $sformatf("rx_ready rose after only %0d cycles of quiet time", cycle + 16 - quiet_allowed);
+    end else if (partner_fall) begin
+      expected_ready = 0;
+      expected_reason = "rx_ready rose in the cycle in which a tx_ready fall was seen";
+    end else if (owed != 0) begin
+      expected_ready = 0;
+      expected_reason = $sformatf("rx_ready rose with %0d credits still owed", owed);
+    end else if (packet_open) begin
+      expected_ready = 0;
+      expected_reason = "rx_ready rose inside an open packet";
+    end else if (enabled == 0) begin
+      expected_ready = 0;
+      expected_reason = cycle < released + CLEAR_EARLIEST ? "rx_ready rose during the table clear" :
+                                                             "rx_ready rose with the port disabled";
+    end else begin
+      expected_ready = (enabled == 1 && quiet_definite) ? 1 : 2;
+      expected_reason = "rx_ready did not rise with every condition met";
+    end
+  endfunction
+
   always @(posedge clk) begin
     bit accepted;
+    bit ready_now;
+    bit notice_now;
+    bit partner_fall;
+    int owed;
+    bit was_open;
     int vc;
     int region;
 
@@ -321,9 +454,14 @@ module gsw_tb_link_sender #(
       dropping = 1'b0;
       record = null;
       occupancy = '{0, 0, 0};
-      ready_low_cycles = 0;
       ready_before = 1'b0;
-      tx_fall_check_until = 0;
+      notice_before = 1'b0;
+      window_open = 1'b0;
+      tx_low_seen = 1'b0;
+      notice_missed = 1'b0;
+      in_reset = 1'b1;
+      judged = judged || armed;
+      expected_ready = 2;
       if (armed && low_edges >= 4) begin
         if (rx_ready !== 1'b0) begin
           fail($sformatf("port %0d: rx_ready not low in reset", PORT));
@@ -334,7 +472,59 @@ module gsw_tb_link_sender #(
       end
     end else if (armed) begin
       low_edges = 0;
-      accepted = rx_valid === 1'b1 && rx_ready === 1'b1;
+      if (in_reset) begin
+        // The input stage leaves reset one edge after the top, and its quiet counter starts there
+        released = cycle;
+        quiet_allowed = cycle + QUIET_CYCLES;
+        quiet_due = cycle + QUIET_CYCLES + 2;
+        in_reset = 1'b0;
+      end
+      ready_now = rx_ready === 1'b1;
+      owed = outstanding_credits(PORT);
+      was_open = open;
+
+      // Ready against the model
+      notice_now = ready_now && !ready_before && notice_due_at[PORT] == cycle;
+      if (judged) begin
+        if (ready_now && expected_ready == 0) begin
+          fail($sformatf("port %0d: %s", PORT, expected_reason));
+        end else if (!ready_now && expected_ready == 1 && notice_due_at[PORT] == cycle) begin
+          // A missing notice is reported once until the next reset
+          if (!notice_missed) begin
+            fail($sformatf("port %0d: %s", PORT, expected_reason));
+          end
+          notice_missed = 1'b1;
+        end else if (!ready_now && expected_ready == 1 && cycle >= report_after) begin
+          // A missing rise is reported once a notice period
+          fail($sformatf("port %0d: %s", PORT, expected_reason));
+          report_after = cycle + QUIET_CYCLES + 1;
+        end
+        if (notice_now) begin
+          notices_seen[PORT]++;
+          last_notice[PORT] = cycle;
+        end else if (ready_now && !ready_before) begin
+          last_rise[PORT] = cycle;
+        end
+      end
+
+      // Quiet time restarts at a fall of rx_ready and at the edge after a fall of the registered
+      // tx_ready. A fall other than the end of a notice opens a window in which flits are still
+      // taken, until the quiet time has passed.
+      if (ready_before && !ready_now) begin
+        quiet_allowed = quiet_allowed > cycle + QUIET_CYCLES ? quiet_allowed : cycle + QUIET_CYCLES;
+        quiet_due = quiet_due > cycle + QUIET_CYCLES ? quiet_due : cycle + QUIET_CYCLES;
+        window_open = !notice_before;
+      end
+      partner_fall = cycle >= released + 2 && tx_history[1] && !tx_history[0];
+      if (partner_fall) begin
+        quiet_allowed = quiet_allowed > cycle + QUIET_CYCLES + 1 ? quiet_allowed : cycle + QUIET_CYCLES + 1;
+        quiet_due = quiet_due > cycle + QUIET_CYCLES + 1 ? quiet_due : cycle + QUIET_CYCLES + 1;
+      end
+      if (cycle >= released + 2 && !tx_history[0]) begin
+        tx_low_seen = 1'b1;
+      end
+      window_open = window_open && cycle < quiet_due;
+      accepted = rx_valid === 1'b1 && ((ready_now && !notice_now) || window_open);
 
       // Credits
       if (rx_credit === 1'b1) begin
@@ -347,37 +537,6 @@ module gsw_tb_link_sender #(
           occupancy[region] -= 1;
         end
       end
-
-      // Ready rules
-      if (rx_ready === 1'b1 && !ready_before) begin
-        if (ready_low_cycles < QUIET_CYCLES) begin
-          fail($sformatf("port %0d: rx_ready rose after only %0d cycles low", PORT, ready_low_cycles));
-        end
-        if (outstanding_credits(PORT) != 0) begin
-          fail($sformatf("port %0d: rx_ready rose with %0d credits still owed", PORT, outstanding_credits(PORT)));
-        end
-        if (open) begin
-          fail($sformatf("port %0d: rx_ready rose inside an open packet", PORT));
-        end
-        if (cycle < release_cycle + CLEAR_CYCLES) begin
-          fail($sformatf("port %0d: rx_ready rose during the table clear", PORT));
-        end
-        if (!ctrl_shadow[PORT] && cycle > ctrl_written_cycle + 1) begin
-          fail($sformatf("port %0d: rx_ready rose with the port disabled", PORT));
-        end
-      end
-      if (rx_ready === 1'b1 && !ctrl_shadow[PORT] && cycle > ctrl_written_cycle + 4) begin
-        fail($sformatf("port %0d: rx_ready high with the port disabled", PORT));
-      end
-      if (tx_ready_before && tx_ready !== 1'b1 && rx_ready === 1'b1) begin
-        tx_fall_check_from = cycle + 3;
-        tx_fall_check_until = cycle + QUIET_CYCLES;
-      end
-      if (rx_ready === 1'b1 && cycle >= tx_fall_check_from && cycle <= tx_fall_check_until) begin
-        fail($sformatf("port %0d: rx_ready stayed high after tx_ready fell", PORT));
-      end
-      ready_low_cycles = (rx_ready === 1'b1) ? 0 : ready_low_cycles + 1;
-      ready_before = rx_ready === 1'b1;
 
       // Framing
       if (open) begin
@@ -407,8 +566,14 @@ module gsw_tb_link_sender #(
       end else if (accepted && !dropping) begin
         framing_event();
       end
+
+      predict_ready(ready_now, notice_now, partner_fall, was_open, owed);
+      ready_before = ready_now;
+      notice_before = notice_now;
     end
-    tx_ready_before = tx_ready === 1'b1;
+    tx_history[2] = tx_history[1];
+    tx_history[1] = tx_history[0];
+    tx_history[0] = tx_ready === 1'b1;
     input_open[PORT] = open;
   end
 

@@ -29,6 +29,7 @@ package gsw_tb_pkg;
   // Receiver ready behaviour
   localparam int READY_FOLLOW = 0;
   localparam int READY_LOW = 1;
+  localparam int READY_HIGH = 2;
 
   // Sender traffic
   localparam int TRAFFIC_OFF = 0;
@@ -246,6 +247,35 @@ package gsw_tb_pkg;
   longint ctrl_written_cycle = 0;
   longint release_cycle = 0;
 
+  // CTRL writes since reset, newest first, with the cycle of each data phase
+  localparam int CTRL_HISTORY = 8;
+  logic [7:0] ctrl_values [CTRL_HISTORY];
+  longint ctrl_cycles [CTRL_HISTORY];
+  int ctrl_writes = 0;
+
+  function automatic void record_ctrl(logic [7:0] value, longint at);
+    for (int index = CTRL_HISTORY - 1; index > 0; index--) begin
+      ctrl_values[index] = ctrl_values[index - 1];
+      ctrl_cycles[index] = ctrl_cycles[index - 1];
+    end
+    ctrl_values[0] = value;
+    ctrl_cycles[0] = at;
+    if (ctrl_writes < CTRL_HISTORY) begin
+      ctrl_writes++;
+    end
+  endfunction
+
+  // The enable bit that the ready logic uses in cycle `at`. A write takes effect at the
+  // second edge after its data phase.
+  function automatic bit ctrl_bit_at(int port, longint at);
+    for (int index = 0; index < ctrl_writes; index++) begin
+      if (at >= ctrl_cycles[index] + 2) begin
+        return ctrl_values[index][port];
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // AHB-Lite transfers
   class ahb_request;
     bit write = 1'b0;
@@ -323,12 +353,32 @@ package gsw_tb_pkg;
 
   // Receiver controls and state
   int ready_mode [PORTS];
+  longint ready_low_from [PORTS];
+  longint ready_low_until [PORTS];
   int hold_flits [PORTS][REGIONS];
   int linger_cycles [PORTS];
+  int credit_delay_min [PORTS];
   int credit_delay_max [PORTS];
   int extra_credits [PORTS];
   int extra_credit_vc [PORTS];
+  longint extra_credit_at [PORTS];
   int stored_flits [PORTS][REGIONS];
+
+  // A neighbour held in its own reset, sender and receiver together
+  bit neighbour_reset [PORTS];
+
+  // The tile's counters for each output as the receiver models them, and the cycle of their last load
+  bit tile_loaded [PORTS];
+  int tile_count [PORTS][REGIONS];
+  int tile_count_low [PORTS][REGIONS];
+  longint tile_load_cycle [PORTS];
+
+  // Notices and rises of rx_ready as the input stage model classifies them
+  longint notice_due_at [PORTS];
+  int notices_seen [PORTS];
+  longint last_notice [PORTS];
+  longint last_rise [PORTS];
+  bit sender_loaded [PORTS];
 
   // Position of the flit on each link at the first edge of a reset, -1 for none
   int reset_rx_position [PORTS];
@@ -372,6 +422,7 @@ package gsw_tb_pkg;
       end
     end
     ctrl_shadow = '0;
+    ctrl_writes = 0;
   endfunction
 
   function automatic void clear_controls();
@@ -384,13 +435,18 @@ package gsw_tb_pkg;
       fixed_destination[port] = port;
       send_percent[port] = 100;
       ready_mode[port] = READY_FOLLOW;
+      ready_low_from[port] = -1;
+      ready_low_until[port] = -1;
       for (int region = 0; region < REGIONS; region++) begin
         hold_flits[port][region] = 0;
       end
+      credit_delay_min[port] = 0;
       credit_delay_max[port] = 2;
       linger_cycles[port] = 0;
       extra_credits[port] = 0;
       extra_credit_vc[port] = 0;
+      extra_credit_at[port] = -1;
+      neighbour_reset[port] = 1'b0;
       exact_choice[port] = 1'b0;
       tx_flits[port] = 0;
     end

@@ -18,7 +18,7 @@ module gsw_allocator_pause_tb;
   logic [NUM_PORTS*NUM_VCS*2-1:0] request_vc = '0;
   logic [NUM_PORTS-1:0]           credit_valid = '0;
   logic [NUM_PORTS*2-1:0]         credit_vc = '0;
-  logic [NUM_PORTS-1:0]           downstream_ready = '1;
+  logic [NUM_PORTS-1:0]           downstream_ready = '0;
   logic [NUM_PORTS-1:0]           grant_valid;
   logic [NUM_PORTS*2-1:0]         grant_vc;
   logic [NUM_PORTS-1:0]           select_valid;
@@ -86,7 +86,11 @@ module gsw_allocator_pause_tb;
     request_valid[CONTINUING] = 1'b1;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
-    repeat (START) @(posedge clk);
+
+    // The counters load only on a ready seen low since reset and then high for two samples
+    repeat (2) @(posedge clk);
+    downstream_ready = '1;
+    repeat (START - 2) @(posedge clk);
 
     request_port[3*ENTERING +: 3] = PORT_LOCAL_A0;
     request_vc[2*ENTERING +: 2] = 2'd1;
