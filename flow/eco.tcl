@@ -58,7 +58,11 @@ if {![info exists eco_repair_design_args]} {
     set eco_repair_design_args {-slew_margin 10 -cap_margin 10}
 }
 repair_design {*}$eco_repair_design_args
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization [expr {100 * $utilization_limit}]
+# No buffer removal here: OpenROAD 26Q2 crashed in it (signal 11 in
+# Resizer::stitchTrees) on a routed partition, and taking a buffer out of
+# routed nets gains little in an ECO.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
+    -max_utilization [expr {100 * $utilization_limit}]
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $utilization_limit}]
 
