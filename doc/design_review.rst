@@ -3,12 +3,17 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to
-R15 are their findings. A second reading of the plan found R16 to R20. Every
-fix below is part of the specification, and no requirement was eased.
+R15 are their findings. A second reading of the plan found R16 to R20. R27
+to R30 are faults of the ready protocol and the entry pause found at the
+tile's pins with neighbours that kept every link rule, and R31 to R40 come
+from a reading of the repaired rules by a reader who had only the
+requirements and the changed specification. Every fix below is part of the
+specification, and no requirement was eased.
 
 Bench runs are named by their testbench run (``workload``, ``permutation``,
 ``reset``, ``ahb``, ``bubble``, ``fill``, ``framing``, ``enable``,
-``ready``, ``starvation``). The Murphi models are ``ring`` and ``allocator``.
+``ready``, ``starvation`` and the runs listed in ``tb/README.rst``). The
+Murphi models are ``ring``, ``allocator`` and ``pause``.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +238,110 @@ rule, and the specification now carries the fixes.
      - Minor
      - Each is stated in the specification's table of events.
      - ``starvation``, ``reset``
+   * - R27
+     - Our queue holds a packet for a blocked output, so our ready is low
+       while the partner keeps 10 of our flits in its VC1 region. The tile
+       is reset. The partner sees no fall and keeps its ready high, and our
+       counters loaded 10 at edge R + 1, so the next VC1 packet put 11 to 15
+       flits into a 10-slot region. The same with our port disabled.
+     - Serious
+     - Counters load only after the partner's ready has been seen low since
+       our reset and then high for two samples. A port whose partner's ready
+       stays high sends a one-cycle notice, whose end makes the partner
+       lower its ready until it holds none of our flits.
+     - ``reset_low``, ``reset_disabled``, ``reset_input_off``, ``reset_quiet``, ``reset_queued``, ``reset_twice``, ``reset_grant``; ``ring`` model (reset configurations)
+   * - R28
+     - The partner is reset while its ready is already low and ours is high
+       with its flits in our queue. It loaded full counters on our high
+       ready and sent a packet into a full region, which was dropped.
+     - Serious
+     - As R27, on the partner's side: its notice makes our ready fall, and
+       it loads only on our next rise, which waits for an empty queue.
+     - ``neighbour_reset``; ``ring`` model
+   * - R29
+     - An entering request at a busy output counted as waiting whatever the
+       room, so with 84 free flits a pause began and the continuing input
+       got no grant for 600 cycles. Uniform random traffic paused too.
+     - Serious
+     - A request waits only while a registered flag of the count alone shows
+       fewer than 10 free flits.
+     - ``pause_room``; ``workload`` (``uniform_throughput``)
+   * - R30
+     - Three entering VC1 streams keep a pause alive on ``local_a0``, since
+       each entering grant leaves the region short again and credits keep
+       coming. A continuing packet waited over 1,500 cycles.
+     - Serious
+     - A pause ends at the edge after an entering grant into the region,
+       and a turn is then owed to continuing traffic. Both bounds are stated
+       in the specification.
+     - ``pause_continuing``; ``pause`` and ``ring`` models
+   * - R31
+     - Our port's ready rises in the same cycle as the partner's ready
+       falls. The rise won and the fall was never seen.
+     - Minor
+     - The partner's fall wins and restarts the quiet time.
+     - ``ready_race``
+   * - R32
+     - A partner that reloaded on a one-cycle notice could start a packet
+       that our input then ignores.
+     - Serious
+     - Any low sample unloads the counters, and a load needs two high
+       samples, so a notice never loads. Stated for neighbours as well.
+     - ``neighbour_reset``; ``allocator`` model
+   * - R33
+     - A partner clears its own input enable. Our ready follows its fall,
+       and the packets that it had already started towards us were cut
+       with filler.
+     - Serious
+     - Flits are accepted for the 16 quiet cycles after a fall, so a
+       packet started before the fall arrives whole.
+     - reasoning only; no bench run presents flits inside the 16 cycles after a fall
+   * - R34
+     - A neighbour with a slow serializer starts a packet just before it
+       sees our fall, and its head arrives after our ready rose again.
+     - Serious
+     - The link rules bound the neighbour: a head no later than 11 cycles
+       and a tail no later than 15 after our fall, stages included.
+     - link rules in the integration notes; no bench case
+   * - R35
+     - A reset value of the second ready register could be taken for a low
+       sample after reset, which would allow a load without a real rise.
+     - Serious
+     - Only samples of the pin count, and the first register is not reset.
+     - ``reset_credit``; ``allocator`` model
+   * - R36
+     - A neighbour that raises its ready after its own reset without having
+       seen ours low never gives us a reason to fall, so its counters never
+       load.
+     - Serious
+     - The link rules add that condition for neighbours, as the tile has it.
+     - link rules in the integration notes
+   * - R37
+     - An entering request with 10 free flits that only loses the round robin
+       stopped counting as waiting, the idle counter ended the pause after 8
+       cycles, and continuing traffic took the room again.
+     - Serious
+     - The idle counter looks only at whether an entering request is
+       present, with or without room.
+     - reasoning only; no bench run holds an entering request with room behind the round robin
+   * - R38
+     - The continuing bound ignored that VC0 and VC2 of one input both
+       continue into the shared pool, and gave no length for a pause.
+     - Minor
+     - The bound allows two pauses for the shared pool and states a pause's
+       length (about 640 cycles at most, 25 with a draining downstream).
+     - ``ring`` model
+   * - R39
+     - Folding the pause into the broadcast room level would move continuing
+       adaptive packets to an escape VC.
+     - Minor
+     - The pause acts on the allocator's own eligibility flag, and the text
+       says so.
+     - ``starvation``
+   * - R40
+     - The interface said ready is 0 in reset, while it is 0 from the third
+       edge of reset. The edge that clears the continuing turn was not given.
+     - Minor
+     - Both stated. The turn is cleared from the registered grant, so the
+       one-cycle loop gains nothing.
+     - ``reset``
