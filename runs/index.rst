@@ -562,6 +562,28 @@ the tree and its repair.
      - 0
      - top 22,552 cells
      - ``signoff.rst``
+   * - probe-1
+     - 2021dc4 with ``-skip_buffer_removal`` in ``eco.tcl`` (77d9969), 6 threads
+     - ``port_pair``
+     - final and views (the first ECO attempt crashed in OpenROAD's buffer removal)
+     - +10.6 (OpenROAD, final)
+     - 0.0
+     - not run
+     - 0
+     - not counted
+     - 26,848 synthesized / 4,780
+     - ``ready_protocol.rst``
+   * - probe-1
+     - 2021dc4 with 77d9969, 6 threads, on probe-1's partition views
+     - ``group_switch``
+     - global route (detailed route stopped)
+     - +15.6 (OpenROAD, global route)
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 20,742 synthesized
+     - ``ready_protocol.rst``
    * - hold-round-1
      - ``eco_hold.tcl`` (d43f253) on slew-probe-2's rerouted top, 4 threads, its routing at 6, final, flat checks
      - ``group_switch``
@@ -646,4 +668,4 @@ follows its synthesized area: 158.1 x 49.7 um at 115 (54.6% placed), and the
 die 330.8 x 172.0 um, with a 70.0 um strip and an 11.97 um channel. The top's
 worst paths are still the allocator's grant loop (20 to 22 cells, -7.6 ps).
 
-Other records: ``handoff_signoff-3.rst``, ``handoff_signoff-6.rst``, ``handoff_signoff-7.rst``, ``handoff_signoff-9.rst``, ``handoff_signoff-11.rst`` and ``handoff_signoff-13.rst`` (the hand-off views of those runs, the last three releases 1.0, 1.1 and 1.2), ``model_compare_signoff-3.rst``, ``model_compare_signoff-6.rst``, ``model_compare_signoff-7.rst``, ``model_compare_signoff-9.rst``, ``model_compare_signoff-11.rst``, ``model_compare_signoff-12.rst`` and ``model_compare_signoff-13.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-7, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route), ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads, and ir-probe-1), ``ir_straps.rst`` (ir-straps-1, the drop along the top's M7 straps against the die's M8 row pitch), ``clock_slew_repeaters.rst`` (slew-probe-1, clock repeaters in the routing ECO), ``port_register_leaves.rst`` (spread-probe-1 and -2, delay ahead of early leaves of port registers), ``partition_branch_mid.rst`` (clock-5 and clock-6, why the partitions ran early flat in signoff-6, and the tree stage's clock slew), ``timing_views.rst`` (views-1, what the partition's Liberty view left out), ``route_table_chains.rst`` (table-chain-1 and -2, the route tables' own clock chains) and ``hold_round.rst`` (hold-round-1, hold repaired once more after the ECO's routing, and the check of the shared ECO procedures).
+Other records: ``handoff_signoff-3.rst``, ``handoff_signoff-6.rst``, ``handoff_signoff-7.rst``, ``handoff_signoff-9.rst``, ``handoff_signoff-11.rst`` and ``handoff_signoff-13.rst`` (the hand-off views of those runs, the last three releases 1.0, 1.1 and 1.2), ``model_compare_signoff-3.rst``, ``model_compare_signoff-6.rst``, ``model_compare_signoff-7.rst``, ``model_compare_signoff-9.rst``, ``model_compare_signoff-11.rst``, ``model_compare_signoff-12.rst`` and ``model_compare_signoff-13.rst`` (the timing model against flat), ``mutants.rst`` (the bench's mutation score), ``ci_first.rst`` (the landing checks, failed and passed), ``coverage.rst`` (line and branch coverage), ``clock_tree.rst`` (tree settings and the top's balancing), ``entry_pause.rst`` (the entry pause and the allocator loop at synthesis), ``bench_pause_reset.rst`` (the starvation and reset runs), ``clock_estimate.rst`` (the top tree's estimate against extraction), ``top_clock_layers.rst`` (clock-1 and clock-2, the top tree on M4 to M7), ``eco_trials.rst`` (eco-2 to eco-7, the routing ECO on signoff-3's, signoff-4's and signoff-6's databases), ``partition_clock_layers.rst`` (clock-3, the partition's clock nets on M4 to M6), ``top_clock_route_balance.rst`` (clock-4, the top tree balanced at global route), ``ir_partition_nodes.rst`` (the top's IR rows behind the one-node partition loads, and ir-probe-1), ``ir_straps.rst`` (ir-straps-1, the drop along the top's M7 straps against the die's M8 row pitch), ``clock_slew_repeaters.rst`` (slew-probe-1, clock repeaters in the routing ECO), ``port_register_leaves.rst`` (spread-probe-1 and -2, delay ahead of early leaves of port registers), ``partition_branch_mid.rst`` (clock-5 and clock-6, why the partitions ran early flat in signoff-6, and the tree stage's clock slew), ``timing_views.rst`` (views-1, what the partition's Liberty view left out), ``route_table_chains.rst`` (table-chain-1 and -2, the route tables' own clock chains) ``hold_round.rst`` (hold-round-1, hold repaired once more after the ECO's routing, and the check of the shared ECO procedures) and ``ready_protocol.rst`` (the ready protocol and entry pause repair, and probe-1).
