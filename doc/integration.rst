@@ -549,9 +549,9 @@ link:
   moving a packet onto a ring), take 5 per packet and add 1 for each credit.
 * Hold the counters at 0 after its own reset. Load them to 10, 10 and 95
   only when its view of our ``P_rx_ready`` has been 0 at least once since
-  that reset and then 1 for two consecutive cycles. A ``P_rx_ready`` that
-  stayed 1 through its reset, or one that is 1 for a single cycle (our
-  notice), loads nothing. Any cycle in which its view is 0 unloads the
+  the end of its own reset and then 1 for two consecutive cycles. A
+  ``P_rx_ready`` that has stayed 1 since the end of its reset, or one that
+  is 1 for a single cycle (our notice), loads nothing. Any cycle in which its view is 0 unloads the
   counters, and the next load needs a new 0 and two 1s.
 * Start no packet while its counters are not loaded, finish a packet already
   begun, and ignore our credits while its counters are not loaded. A head
@@ -564,16 +564,18 @@ link:
   own view of our ``P_rx_ready`` falls, which includes the end of our
   notice. Raise it only when its queue is empty, every credit has been sent,
   it has been low for at least 16 cycles, and it has seen our
-  ``P_rx_ready`` at 0 at least once since its own reset.
+  ``P_rx_ready`` at 0 at least once since the end of its own reset.
 * Accept our flits for 16 cycles after our ``P_tx_ready`` falls, as the tile
   does for its own inputs. The tile starts no packet after the second edge
   after the fall at its pin, so the last tail reaches the neighbour in the
   11th cycle after the fall, plus one cycle for each register stage.
-* After its own reset, if our ``P_rx_ready`` has been 1 in every cycle
-  since the reset began, send a notice as the tile does: our ``P_tx_ready``
-  at 1 for exactly one cycle, once it has been low for 16 cycles. Our
-  ``P_rx_ready`` then falls and rises again once our queue holds none of its
-  flits, which gives it the rise to load on.
+* After its own reset, if its view of our ``P_rx_ready`` has been 1 in
+  every cycle since the end of that reset, send a notice as the tile does:
+  our ``P_tx_ready`` at 1 for exactly one cycle, once it has been low for 16
+  cycles. Our ``P_rx_ready`` then falls and rises again once our queue holds
+  none of its flits, which gives it the rise to load on. The load and the
+  notice count the same cycles of the same view, so a 0 that stops the
+  notice is also the 0 that allows the load.
 * Put at most two register stages in each direction of the link. The 16
   cycles of low ready are sized for that.
 

@@ -284,9 +284,10 @@ Ready
 
 An upstream must stop starting packets while ``P_rx_ready`` is 0, finish a
 packet it has begun, and reload its counters to 10, 10 and 95 when
-``P_rx_ready`` has been 1 for two consecutive cycles after being 0. It must
-treat a notice (1 for one cycle) as a fall and never reload on it. Credits
-sent while ``P_rx_ready`` is 0 belong to flits sent before it fell.
+``P_rx_ready`` has been 1 for two consecutive cycles after a 0 seen since
+its own reset. It must treat a notice (1 for one cycle) as a fall and never
+reload on it. Credits sent while ``P_rx_ready`` is 0 belong to flits sent
+before it fell.
 
 On the send side, ``P_tx_ready`` is registered twice before the allocator
 sees it, one register more than a credit. After reset the counters of every
@@ -294,8 +295,9 @@ output are 0, and they load to full only when the registered ``P_tx_ready``
 has been 0 at least once since reset and then 1 in two consecutive samples.
 Until then nothing is granted to the output and its credits are ignored.
 Only samples of the pin count, since the first register is not reset, and
-any sample at 0 unloads the counters again until the next 0 and two 1s. A packet that is being sent when
-``P_tx_ready`` falls is finished (all five flits go out).
+any sample at 0 unloads the counters again until the next 0 and two 1s. A
+packet that is being sent when ``P_tx_ready`` falls is finished (all five
+flits go out).
 
 For a ``P_tx_ready`` that rises at the pin in cycle n and stays 1, the
 counters load at the edge that ends cycle n + 2, so a waiting head can be on
