@@ -7,7 +7,8 @@ R15 are their findings. A second reading of the plan found R16 to R20. R27
 to R30 are faults of the ready protocol and the entry pause found at the
 tile's pins with neighbours that kept every link rule, and R31 to R40 come
 from a reading of the repaired rules by a reader who had only the
-requirements and the changed specification. Every fix below is part of the
+requirements and the changed specification. R41 was found by the testbench's
+window run. Every fix below is part of the
 specification, and no requirement was eased.
 
 Bench runs are named by their testbench run (``workload``, ``permutation``,
@@ -295,7 +296,7 @@ rule, and the specification now carries the fixes.
      - Serious
      - Flits are accepted for the 16 quiet cycles after a fall, so a
        packet started before the fall arrives whole.
-     - reasoning only; no bench run presents flits inside the 16 cycles after a fall
+     - ``accept_window``, ``ready_race``
    * - R34
      - A neighbour with a slow serializer starts a packet just before it
        sees our fall, and its head arrives after our ready rose again.
@@ -323,7 +324,7 @@ rule, and the specification now carries the fixes.
      - Serious
      - The idle counter looks only at whether an entering request is
        present, with or without room.
-     - reasoning only; no bench run holds an entering request with room behind the round robin
+     - ``pause_round_robin``
    * - R38
      - The continuing bound ignored that VC0 and VC2 of one input both
        continue into the shared pool, and gave no length for a pause.
@@ -345,3 +346,13 @@ rule, and the specification now carries the fixes.
      - Both stated. The turn is cleared from the registered grant, so the
        one-cycle loop gains nothing.
      - ``reset``
+   * - R41
+     - The interface took flits for 16 cycles after a fall. The input stage
+       ends its window with the quiet time, which a fall of the partner's
+       ready restarts, and took a late tail 19 cycles after our fall.
+     - Minor
+     - The window lasts until the quiet time has passed, as the
+       specification and interface now state. It only admits flits that a
+       neighbour keeping the link rules never sends, and they are queued
+       and credited as usual. The link rules ask for at least 16 cycles.
+     - ``ready_race``, ``accept_window``

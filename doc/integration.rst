@@ -557,7 +557,8 @@ link:
   begun, and ignore our credits while its counters are not loaded. A head
   must reach our pins no later than 11 cycles after our ``P_rx_ready`` fell
   at the pin, and its tail no later than 15, register stages and any
-  serializer included, since we take flits for 16 cycles after a fall.
+  serializer included, since we take flits for at least 16 cycles after a
+  fall.
 * Return one credit for every flit that leaves its own queue, with the VC the
   packet arrived on, and never more than one per cycle.
 * Drive our ``P_tx_ready`` low in reset and while disabled, and also when its
@@ -565,8 +566,8 @@ link:
   notice. Raise it only when its queue is empty, every credit has been sent,
   it has been low for at least 16 cycles, and it has seen our
   ``P_rx_ready`` at 0 at least once since the end of its own reset.
-* Accept our flits for 16 cycles after our ``P_tx_ready`` falls, as the tile
-  does for its own inputs. The tile starts no packet after the second edge
+* Accept our flits for at least 16 cycles after our ``P_tx_ready`` falls,
+  as the tile does for its own inputs. The tile starts no packet after the second edge
   after the fall at its pin, so the last tail reaches the neighbour in the
   11th cycle after the fall, plus one cycle for each register stage.
 * After its own reset, if its view of our ``P_rx_ready`` has been 1 in
