@@ -96,7 +96,9 @@ plusargs = [
   "+test=neighbour_reset +seed=1",
   "+test=pause_room +seed=1",
   "+test=pause_continuing +seed=1",
+  "+test=pause_round_robin +seed=1",
   "+test=ready_race +seed=1",
+  "+test=accept_window +seed=1",
   "+test=reset_input_off +seed=1",
   "+test=reset_quiet +seed=1",
   "+test=reset_queued +seed=1",

@@ -416,6 +416,17 @@ module group_switch_tb;
     end
   endfunction
 
+  // Entry base + p for each ring port p, with p as its escape output and, if asked, as its
+  // only minimal candidate
+  task automatic post_ring_entries(int base, bit minimal);
+    logic [7:0] port_bit;
+    for (int port = 2; port <= 5; port++) begin
+      port_bit = minimal ? 8'(1 << port) : 8'h00;
+      post_both(base + port, route_entry(1'b1, port_bit, port, port_bit, port));
+    end
+    wait_posted();
+  endtask
+
   task automatic read_entry(int table_index, int index, output logic [63:0] entry);
     ahb_request command;
     ahb_request low;
@@ -527,6 +538,17 @@ module group_switch_tb;
         traffic_vcs[port] = vcs;
       end
     end
+  endfunction
+
+  function automatic void set_credit_delay(int port, int shortest, int longest);
+    credit_delay_min[port] = shortest;
+    credit_delay_max[port] = longest;
+  endfunction
+
+  // The neighbour holds its ready low for `cycles` cycles from cycle `from`, or not at all with 0
+  function automatic void drop_partner_ready(int port, longint from, int cycles);
+    ready_low_from[port] = cycles > 0 ? from : -1;
+    ready_low_until[port] = cycles > 0 ? from + cycles - 1 : -1;
   endfunction
 
   function automatic longint flits_out();
@@ -1263,10 +1285,7 @@ module group_switch_tb;
     send_item probe;
     bit continuing;
 
-    for (int port = 2; port <= 5; port++) begin
-      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
-    end
-    wait_posted();
+    post_ring_entries(72, 1'b0);
 
     // Entering needs ten free slots, from an escape VC or as an adaptive fallback
     for (int port = 0; port < PORTS; port++) begin
@@ -2148,6 +2167,7 @@ module group_switch_tb;
   localparam int ENTRY_WAIT_LIMIT = 32;
   localparam int ENTRY_PAUSE_LIMIT = 64;
   localparam int ENTRY_WAIT_RESTART = 24;
+  localparam int ENTRY_IDLE_LIMIT = 8;
   localparam int ENTRY_BOUND = NOMINAL_LATENCY + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 16;
   localparam int PAUSE_SLACK = 6;
   localparam int LINGER_CYCLES = 16;
@@ -2316,10 +2336,7 @@ module group_switch_tb;
     int entering_ports [4] = '{0, 1, 6, 7};
 
     bring_up();
-    for (int port = 2; port <= 5; port++) begin
-      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
-    end
-    wait_posted();
+    post_ring_entries(72, 1'b0);
 
     // Every ring output and escape region, entered from a terminal or global port
     foreach (ring_outputs[index]) begin
@@ -2380,12 +2397,45 @@ module group_switch_tb;
     neighbour_reset[port] = 1'b0;
   endtask
 
-  // The tile alone is reset for the minimum length, CTRL is written in the first accepted cycle
-  // and the route entries again once the clear has ended. A head for `destination`, presented
-  // on port `eager_port` from the middle of the reset on, waits for the tile to take it.
+  // CTRL clears one input, and its output loads again once the neighbour has followed our fall
+  task automatic disable_input(int port, string what);
+    longint written;
+    ahb_write(ADDR_CTRL, 32'hFF ^ (32'h1 << port));
+    written = cycle;
+    wait_loaded(port, written, 100, what);
+  endtask
+
+  // Our ready low and the neighbour's high, as a reset of the tile alone finds them
+  function automatic void expect_link_held(int port, string message);
+    if (rx_ready[port] !== 1'b0 || tx_ready[port] !== 1'b1) begin
+      fail(message);
+    end
+  endfunction
+
+  // rst_n rises, CTRL is written in the first accepted cycle and the route entries again once
+  // the clear has ended
+  task automatic release_tile(logic [7:0] ports, string what, output longint released);
+    ahb_request first_write;
+    rst_n <= 1'b1;
+    released = cycle + 1;
+    first_write = ahb_post(1'b1, ADDR_CTRL, {24'h0, ports}, 3'd2, 1'b0, released);
+    post_uniform_routes();
+    ahb_wait(first_write);
+    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
+      fail($sformatf("%s: CTRL write after the reset was not in the first accepted cycle", what));
+    end
+    wait_posted();
+  endtask
+
+  // Notices sent by each port before the last reset_alone
+  int notices_at_reset [PORTS];
+
+  // The tile alone is reset for the minimum length and released as above. A head for
+  // `destination`, presented on port `eager_port` from the middle of the reset on, waits for the
+  // tile to take it.
   task automatic reset_alone(logic [7:0] ports, int eager_port, int destination, output send_item eager,
                              output longint released);
-    ahb_request first_write;
+    notices_at_reset = notices_seen;
     rst_n <= 1'b0;
     step(4);
     eager = null;
@@ -2395,15 +2445,7 @@ module group_switch_tb;
       eager.eager = 1'b1;
     end
     step(4);
-    rst_n <= 1'b1;
-    released = cycle + 1;
-    first_write = ahb_post(1'b1, ADDR_CTRL, {24'h0, ports}, 3'd2, 1'b0, released);
-    post_uniform_routes();
-    ahb_wait(first_write);
-    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
-      fail("CTRL write after the reset was not in the first accepted cycle");
-    end
-    wait_posted();
+    release_tile(ports, "tile reset", released);
   endtask
 
   // Reset of the tile while a neighbour holds 10 of its flits and our rx_ready is already low,
@@ -2415,7 +2457,6 @@ module group_switch_tb;
     send_item third;
     send_item eager;
     longint released;
-    int notices;
 
     bring_up_together();
     ready_mode[5] = READY_LOW;
@@ -2438,20 +2479,17 @@ module group_switch_tb;
     wait_delivered(kept[0], 80, "first VC1 packet for term0");
     wait_delivered(kept[1], 80, "second VC1 packet for term0");
     wait_stored(0, 1, ESCAPE_ROOM, 40);
-    if (rx_ready[0] !== 1'b0 || tx_ready[0] !== 1'b1) begin
-      fail("term0 link not in the planned state before the tile reset");
-    end
+    expect_link_held(0, "term0 link not in the planned state before the tile reset");
 
     // The tile alone is reset, with a head presented on term0 that the notice must not take. The
     // port opens before the entries are written again, so the head is for entry 100, which stays
     // invalid, and it is drained and counted.
-    notices = notices_seen[0];
     reset_alone(8'hFF, 0, 100, eager, released);
     ready_mode[5] = READY_FOLLOW;
     third = send_packet(1, 1, 0);
     wait_ready(8'h02, 100);
     expect_held(third, 100, "third VC1 packet for a neighbour that holds 10 flits from before the reset");
-    if (notices_seen[0] == notices) begin
+    if (notices_seen[0] == notices_at_reset[0]) begin
       fail("no notice on term0 after the reset");
     end
     if (tile_loaded[0]) begin
@@ -2476,29 +2514,22 @@ module group_switch_tb;
     send_item third;
     send_item eager;
     longint released;
-    longint written;
-    int notices;
 
     bring_up_together();
-    ahb_write(ADDR_CTRL, 32'hFD);
-    written = cycle;
-    wait_loaded(1, written, 100, "term1 neighbour ready after the disable");
+    disable_input(1, "term1 neighbour ready after the disable");
     hold_flits[1][2] = 1000;
     kept[0] = send_packet(0, 3, 1);
     kept[1] = send_packet(0, 3, 1);
     wait_delivered(kept[0], 80, "first VC3 packet for disabled term1");
     wait_delivered(kept[1], 80, "second VC3 packet for disabled term1");
     wait_stored(1, 2, ESCAPE_ROOM, 40);
-    if (rx_ready[1] !== 1'b0 || tx_ready[1] !== 1'b1) begin
-      fail("term1 link not in the planned state before the tile reset");
-    end
+    expect_link_held(1, "term1 link not in the planned state before the tile reset");
 
-    notices = notices_seen[1];
     reset_alone(8'hFD, -1, 0, eager, released);
     third = send_packet(0, 3, 1);
     wait_ready(8'h01, 100);
     expect_held(third, 100, "third VC3 packet for a neighbour that holds 10 flits from before the reset");
-    if (notices_seen[1] == notices) begin
+    if (notices_seen[1] == notices_at_reset[1]) begin
       fail("no notice on disabled term1 after the reset");
     end
     if (tile_loaded[1]) begin
@@ -2605,8 +2636,7 @@ module group_switch_tb;
     continuing_port = output_port ^ 1;
     streams = entering | 8'(1 << continuing_port);
     name = $sformatf("VC0 into port %0d from ports %b", output_port, streams);
-    credit_delay_min[output_port] = 1;
-    credit_delay_max[output_port] = 1;
+    set_credit_delay(output_port, 1, 1);
     inputs = 0;
     for (int port = 0; port < PORTS; port++) begin
       count[port] = 0;
@@ -2665,16 +2695,12 @@ module group_switch_tb;
                      tile_count_low[output_port][0], ROOM_FREE));
     end
     drain();
-    credit_delay_min[output_port] = 0;
-    credit_delay_max[output_port] = 2;
+    set_credit_delay(output_port, 0, 2);
   endtask
 
   task automatic test_pause_room();
     bring_up_together();
-    for (int port = 2; port <= 5; port++) begin
-      post_both(80 + port, route_entry(1'b1, 8'(1 << port), port, 8'(1 << port), port));
-    end
-    wait_posted();
+    post_ring_entries(80, 1'b1);
     for (int port = 2; port <= 5; port++) begin
       room_case(port, 8'h01);
       room_case(port, 8'h41);
@@ -2715,8 +2741,7 @@ module group_switch_tb;
     continuing_port = output_port ^ 1;
     destination = 72 + output_port;
     name = $sformatf("port %0d VC%0d continuing on port %0d", continuing_port, vc, output_port);
-    credit_delay_min[output_port] = 3;
-    credit_delay_max[output_port] = 3;
+    set_credit_delay(output_port, 3, 3);
     for (int port = 0; port < PORTS; port++) begin
       fixed_destination[port] = destination;
     end
@@ -2804,19 +2829,139 @@ module group_switch_tb;
     hold_flits[output_port][region] = 0;
     wait_delivered(item, 100, name);
     drain();
-    credit_delay_min[output_port] = 0;
-    credit_delay_max[output_port] = 2;
+    set_credit_delay(output_port, 0, 2);
   endtask
 
   task automatic test_pause_continuing();
     bring_up_together();
-    for (int port = 2; port <= 5; port++) begin
-      post_both(72 + port, route_entry(1'b1, 8'h00, port, 8'h00, port));
-    end
-    wait_posted();
+    post_ring_entries(72, 1'b0);
     for (int port = 2; port <= 5; port++) begin
       continuing_case(port, 1);
       continuing_case(port, 3);
+    end
+    final_checks();
+  endtask
+
+  // An entering packet whose region has 10 free flits during its pause but which still loses
+  // the output's round robin. Inputs 7, 0 and 1 keep the ring output busy with VC0 packets into
+  // its shared pool, which always has room, and the opposite ring port continues a VC1 stream.
+  // The downstream keeps one flit of the VC1 region, so a VC1 packet entering from global0
+  // waits and pauses that stream. `delay` cycles into the pause the downstream frees the flit,
+  // and the entering packet then waits for the busy inputs that the round robin puts ahead of
+  // it. From any of them the continuing port comes before global0, so a pause that ends while
+  // the entering packet waits lets a continuing packet in first.
+  localparam int ROBIN_ENTERING = 6;
+  localparam logic [7:0] ROBIN_BUSY = 8'h83;
+  localparam int ROBIN_CASES = 5;
+  localparam int ROBIN_FIRST_DELAY = 12;
+
+  // A credit reaches the counter 2 cycles after the pin and the room flag one edge later, the
+  // output then serves at most seven other inputs, and the head is on the pins 5 cycles after
+  // its grant
+  localparam int GRANT_TO_PINS = 5;
+  localparam int ROBIN_ROOM_BOUND = 3 + (PORTS - 1) * FLITS + GRANT_TO_PINS;
+  localparam int ROBIN_RESUME = (PORTS - 1) * FLITS + GRANT_TO_PINS;
+
+  task automatic robin_case(int output_port, int delay, output int held);
+    int continuing_port;
+    int destination;
+    int usual_gap;
+    longint start;
+    longint accept;
+    longint credit;
+    longint leave;
+    longint heads [$];
+    send_item entering;
+    string name;
+
+    continuing_port = output_port ^ 1;
+    destination = 80 + output_port;
+    name = $sformatf("port %0d VC1 entering port %0d behind port %0d, freed %0d cycles into the wait",
+                     ROBIN_ENTERING, output_port, continuing_port, ENTRY_WAIT_LIMIT + delay);
+    held = 0;
+    hold_flits[output_port][1] = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      fixed_destination[port] = destination;
+    end
+    set_traffic(TRAFFIC_FIXED, ROBIN_BUSY, 4'h1);
+    set_traffic(TRAFFIC_FIXED, 8'(1 << continuing_port), 4'h2);
+    step(150);
+    start = cycle - 100;
+
+    entering = send_packet(ROBIN_ENTERING, 1, destination);
+    wait_accepted(entering, 60, name);
+    accept = accepted_at.exists(entering.serial) ? accepted_at[entering.serial] : cycle;
+    while (cycle < accept + 2 + ENTRY_WAIT_LIMIT + delay) begin
+      step(1);
+    end
+    hold_flits[output_port][1] = 0;
+    wait_delivered(entering, ROBIN_ROOM_BOUND + 20, name);
+    step(RESUME_CYCLES);
+    set_traffic(TRAFFIC_OFF, 8'hFF);
+    drain();
+    if (!delivered(entering)) begin
+      return;
+    end
+    leave = delivered_cycle[entering.serial];
+
+    // The last credit before the grant gave the region its 10 free flits. The receiver records
+    // a credit at the edge that drives it, one cycle before it is on the pins.
+    credit = accept;
+    for (longint at = accept; at < leave; at++) begin
+      if (credit_sent_at.exists(credit_key(at, output_port, 1))) begin
+        credit = at + 1;
+      end
+    end
+    held = int'(leave - GRANT_TO_PINS - credit - 2);
+
+    heads_between(continuing_port, output_port, start, accept, heads);
+    usual_gap = widest_gap(heads);
+    if (heads.size() < 3) begin
+      fail($sformatf("%s: only %0d continuing packets in the 100 cycles before", name, heads.size()));
+    end
+
+    // None continues once the pause is on, until the entering packet has gone
+    heads_between(continuing_port, output_port, accept + 2 + ENTRY_WAIT_LIMIT + PAUSE_SLACK + 5, leave, heads);
+    if (heads.size() > 0) begin
+      fail($sformatf("%s: %0d continuing packets left during the pause, the first %0d cycles after it arrived",
+                     name, heads.size(), heads[0] - accept));
+    end
+    if (leave - credit > ROBIN_ROOM_BOUND) begin
+      fail($sformatf("%s: left %0d cycles after the credit that gave it room, more than %0d", name, leave - credit,
+                     ROBIN_ROOM_BOUND));
+    end
+
+    // Continuing traffic has its turn next, and no continuing packet waits longer than one pause
+    heads_between(continuing_port, output_port, leave + 1, leave + RESUME_CYCLES, heads);
+    if (heads.size() == 0 || heads[0] - leave > ROBIN_RESUME) begin
+      fail($sformatf("%s: continuing packets did not resume within %0d cycles after it", name, ROBIN_RESUME));
+    end
+    heads_between(continuing_port, output_port, start, leave + RESUME_CYCLES, heads);
+    $display("%s: left %0d cycles after it arrived and %0d after its room, about %0d cycles with room before its grant, continuing packets at most %0d cycles apart (%0d before)",
+             name, leave - accept, leave - credit, held, widest_gap(heads), usual_gap);
+    if (widest_gap(heads) > CONTINUE_BOUND) begin
+      fail($sformatf("%s: continuing packets %0d cycles apart, more than %0d", name, widest_gap(heads),
+                     CONTINUE_BOUND));
+    end
+  endtask
+
+  task automatic test_pause_round_robin();
+    int held;
+    int longest;
+
+    bring_up_together();
+    post_ring_entries(80, 1'b1);
+    longest = 0;
+    for (int port = 2; port <= 5; port++) begin
+      for (int index = 0; index < ROBIN_CASES; index++) begin
+        robin_case(port, ROBIN_FIRST_DELAY + 3 * index, held);
+        longest = held > longest ? held : longest;
+      end
+    end
+    $display("entering packets held with room behind the round robin for up to %0d cycles", longest);
+    if (longest <= ENTRY_IDLE_LIMIT + 1) begin
+      fail($sformatf("no case held the entering packet with room behind the round robin for more than %0d cycles",
+                     ENTRY_IDLE_LIMIT + 1));
     end
     final_checks();
   endtask
@@ -2862,8 +3007,7 @@ module group_switch_tb;
     data_end = start + 2;
     fall = offset < -1 ? -1 : data_end + 1 + offset;
     if (fall >= 0) begin
-      ready_low_from[port] = fall;
-      ready_low_until[port] = fall + QUIET_CYCLES - 1;
+      drop_partner_ready(port, fall, QUIET_CYCLES);
       rise = fall + QUIET_CYCLES;
       extra_credit_vc[port] = 1;
       if (probe == 0) begin
@@ -2906,8 +3050,7 @@ module group_switch_tb;
       check_error_register();
       clear_error_register(32'h1 << (24 + port));
     end
-    ready_low_from[port] = -1;
-    ready_low_until[port] = -1;
+    drop_partner_ready(port, 0, 0);
     extra_credit_at[port] = -1;
     step(20);
   endtask
@@ -2915,7 +3058,7 @@ module group_switch_tb;
   // A packet whose head is taken in the last cycle before a CTRL disable lowers rx_ready of port
   // 6. Its bodies come in the window after the fall. With a gap of `gap` cycles before the tail,
   // the packet is completed with filler at the gap, and the late tail counts as a stray flit
-  // taken_tails the window and is ignored after it. Returns the framing events of the case.
+  // inside the window and is ignored after it. Returns the framing events of the case.
   localparam int WINDOW_PORT = 6;
 
   task automatic window_round(int gap, output int events);
@@ -2949,8 +3092,8 @@ module group_switch_tb;
     clear_count(WINDOW_PORT);
   endtask
 
-  // The window lasts the quiet time, which the neighbour's own fall restarts, so the tail is
-  // swept from 11 to 17 cycles after the gap
+  // The tail comes 3 + gap cycles after the fall. The neighbour follows our fall with its own,
+  // which restarts the quiet time and so moves the window's end a few cycles later.
   localparam int WINDOW_GAP_FIRST = 11;
   localparam int WINDOW_GAP_LAST = 17;
 
@@ -2994,12 +3137,12 @@ module group_switch_tb;
     // the port enabled and the clear over, rx_ready only sends notices, and none of them takes
     // the head presented all along. It is taken at the first rise after the neighbour's low.
     ready_mode[3] = READY_HIGH;
-    notices = notices_seen[3];
     reset_alone(8'hFF, 3, 2, eager, released);
     step(3 * (QUIET_CYCLES + 1));
-    $display("port 3: %0d notices in the %0d cycles after reset", notices_seen[3] - notices, cycle - released);
-    if (notices_seen[3] - notices < (cycle - released - QUIET_CYCLES - 2) / (QUIET_CYCLES + 1)) begin
-      fail($sformatf("%0d notices on port 3 in %0d cycles, expected one every %0d", notices_seen[3] - notices,
+    notices = notices_seen[3] - notices_at_reset[3];
+    $display("port 3: %0d notices in the %0d cycles after reset", notices, cycle - released);
+    if (notices < (cycle - released - QUIET_CYCLES - 2) / (QUIET_CYCLES + 1)) begin
+      fail($sformatf("%0d notices on port 3 in %0d cycles, expected one every %0d", notices,
                      cycle - released, QUIET_CYCLES + 1));
     end
     if (accepted_at.exists(eager.serial)) begin
@@ -3015,11 +3158,113 @@ module group_switch_tb;
     final_checks();
   endtask
 
+  // A neighbour lowers its ready while its upstream half still has packets under way. Our
+  // rx_ready falls two cycles after the neighbour's ready, in cycle f, and flits are taken up to
+  // f + 15. The upstream sees rx_ready `lag` cycles late, so the last two packets that it starts
+  // have their heads in f + lag - 5 and f + lag. A lag of 10 is the most the link rules allow
+  // (head in the 11th cycle after the fall, tail in the 15th). The packets wait for an output
+  // held not ready, so rx_ready stays low past the window. A probe that breaks the link rules
+  // then starts either in the last cycle of the window, where only its head is taken and the
+  // packet is completed with filler, or in the cycle after it, where it is ignored whole.
+  localparam int WINDOW_LAG_LIMIT = 10;
+  localparam int WINDOW_LEAD = 24;
+  localparam int WINDOW_PARTNER_LOW = 40;
+
+  task automatic accept_window_round(int port, int lag, bit cut);
+    int output_port;
+    int events;
+    longint fall;
+    longint probe_head;
+    longint planned;
+    send_item last [2];
+    send_item probe;
+    string name;
+    string outcome;
+
+    output_port = (port + 4) % PORTS;
+    name = $sformatf("port %0d, upstream %0d cycles late", port, lag);
+    ready_mode[output_port] = READY_LOW;
+    ready_lag[port] = lag;
+    step(30);
+
+    events = framing_count[port];
+    fall = cycle + WINDOW_LEAD;
+    drop_partner_ready(port, fall - 2, WINDOW_PARTNER_LOW);
+    last[0] = send_packet(port, 0, output_port, fall + lag - FLITS - 1);
+    last[1] = send_packet(port, 0, output_port, fall + lag - 1);
+    probe_head = cut ? fall + QUIET_CYCLES - 1 : fall + QUIET_CYCLES;
+    probe = send_packet(port, 0, output_port, probe_head - 1);
+    probe.forced = 1'b1;
+    while (cycle < probe_head + FLITS + 2) begin
+      step(1);
+      if (cycle == fall - 1 && rx_ready[port] !== 1'b1) begin
+        fail($sformatf("%s: rx_ready low before the neighbour's ready fell", name));
+      end
+      if (cycle == fall && rx_ready[port] !== 1'b0) begin
+        fail($sformatf("%s: rx_ready high two cycles after the neighbour's ready fell", name));
+      end
+    end
+    if (rx_ready[port] !== 1'b0) begin
+      fail($sformatf("%s: rx_ready rose with the packets still queued", name));
+    end
+
+    // Both packets whole, the probe cut or ignored
+    for (int index = 0; index < 2; index++) begin
+      planned = fall + lag - FLITS * (1 - index);
+      if (!accepted_at.exists(last[index].serial) || accepted_at[last[index].serial] != planned) begin
+        fail($sformatf("%s: head %0d not taken %0d cycles after the fall", name, index, planned - fall));
+      end
+    end
+    if (framing_count[port] != events + (cut ? 1 : 0)) begin
+      fail($sformatf("%s: %0d framing events, expected %0d", name, framing_count[port] - events, cut ? 1 : 0));
+    end
+    if (cut && (!accepted_at.exists(probe.serial) || accepted_at[probe.serial] != probe_head)) begin
+      fail($sformatf("%s: probe head in the last cycle of the window not taken", name));
+    end
+    if (!cut && accepted_at.exists(probe.serial)) begin
+      fail($sformatf("%s: probe packet after the window taken", name));
+    end
+
+    ready_mode[output_port] = READY_FOLLOW;
+    wait_delivered(last[0], 200, name);
+    wait_delivered(last[1], 100, name);
+    if (cut) begin
+      wait_delivered(probe, 100, name);
+    end
+    wait_ready(8'(1 << port), 100);
+    outcome = cut ? "cut with filler" : "ignored";
+    $display("%s: heads taken %0d and %0d cycles after rx_ready fell, probe head %0d cycles after it %s", name,
+             lag - FLITS, lag, probe_head - fall, outcome);
+    drop_partner_ready(port, 0, 0);
+    check_error_register();
+    check_counts();
+    if (cut) begin
+      clear_error_register(32'h1 << port);
+      clear_count(port);
+    end
+    step(20);
+    ready_lag[port] = 0;
+  endtask
+
+  task automatic test_accept_window();
+    bring_up_together();
+    step(40);
+    for (int lag = WINDOW_LAG_LIMIT; lag >= 0; lag--) begin
+      accept_window_round(lag % PORTS, lag, lag % 2 == 1);
+    end
+    drain();
+    final_checks();
+  endtask
+
   // Resets that the ring model found against the old load rule, each with local_a0's neighbour
   // holding flits that the tile sent before its reset. Every run checks, besides the scoreboard,
-  // that a packet for local_a0 offered after the reset waits until the neighbour has seen a
-  // notice, drained, and shown a fall and a rise of its ready.
-  task automatic held_after_reset(send_item late [2], int notices, string name);
+  // that a packet for local_a0 offered after the reset, entering from term0 and in some runs
+  // also continuing from local_a1, waits until the neighbour has seen a notice, drained, and
+  // shown a fall and a rise of its ready.
+  task automatic held_after_reset(bit with_continuing, string name);
+    send_item late [2];
+    late[0] = send_packet(0, 1, 2);
+    late[1] = with_continuing ? send_packet(3, 1, 2) : null;
     wait_ready(8'h01, 100);
     step(100);
     for (int index = 0; index < 2; index++) begin
@@ -3027,7 +3272,7 @@ module group_switch_tb;
         fail($sformatf("%s: packet for local_a0 granted while its neighbour held flits from before the reset", name));
       end
     end
-    if (notices_seen[2] == notices) begin
+    if (notices_seen[2] == notices_at_reset[2]) begin
       fail($sformatf("%s: no notice on local_a0 after the reset", name));
     end
     if (tile_loaded[2]) begin
@@ -3057,25 +3302,15 @@ module group_switch_tb;
 
   // Reset while input local_a0 is disabled in CTRL
   task automatic test_reset_input_off();
-    send_item late [2];
     send_item eager;
     longint released;
-    longint written;
-    int notices;
 
     bring_up_together();
-    ahb_write(ADDR_CTRL, 32'hFB);
-    written = cycle;
-    wait_loaded(2, written, 100, "local_a0 neighbour ready after the disable");
+    disable_input(2, "local_a0 neighbour ready after the disable");
     fill_local_a0("input off");
-    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
-      fail("input off: local_a0 link not in the planned state before the reset");
-    end
-    notices = notices_seen[2];
+    expect_link_held(2, "input off: local_a0 link not in the planned state before the reset");
     reset_alone(8'hFB, -1, 0, eager, released);
-    late[0] = send_packet(0, 1, 2);
-    late[1] = null;
-    held_after_reset(late, notices, "input off");
+    held_after_reset(1'b0, "input off");
   endtask
 
   // Reset in the quiet time after the neighbour's ready fell for exactly QUIET_CYCLES, in the
@@ -3088,13 +3323,11 @@ module group_switch_tb;
     send_item late [2];
     longint fall;
     longint released;
-    ahb_request first_write;
     int notices;
 
     bring_up_together();
     fall = cycle + 4;
-    ready_low_from[2] = fall;
-    ready_low_until[2] = fall + QUIET_CYCLES - 1;
+    drop_partner_ready(2, fall, QUIET_CYCLES);
     waiting = send_packet(0, 1, 2, fall + 2);
     notices = notices_seen[2];
     while (cycle < fall + QUIET_CYCLES - 2) begin
@@ -3110,16 +3343,8 @@ module group_switch_tb;
         fail("quiet: local_a0 neighbour did not raise its ready after its quiet time");
       end
     end
-    rst_n <= 1'b1;
-    released = cycle + 1;
-    first_write = ahb_post(1'b1, ADDR_CTRL, 32'hFF, 3'd2, 1'b0, released);
-    post_uniform_routes();
-    wait_posted();
-    ready_low_from[2] = -1;
-    ready_low_until[2] = -1;
-    if (first_write.in_reset || first_write.done_cycle > released + 2) begin
-      fail("quiet: CTRL write after the reset was not in the first accepted cycle");
-    end
+    release_tile(8'hFF, "quiet", released);
+    drop_partner_ready(2, 0, 0);
 
     // The neighbour, still high, does not drain, so the two packets fill its region once loaded
     hold_flits[2][1] = 1000;
@@ -3141,11 +3366,9 @@ module group_switch_tb;
   // Reset while our ready is low because the neighbour's packet is queued for a stalled output
   task automatic test_reset_queued();
     send_item queued;
-    send_item late [2];
     send_item eager;
     longint released;
     longint dropped;
-    int notices;
 
     bring_up_together();
     ready_mode[1] = READY_LOW;
@@ -3154,34 +3377,25 @@ module group_switch_tb;
     wait_accepted(queued, 60, "queued: local_a0 packet for term1");
     step(10);
     dropped = cycle + 1;
-    ready_low_from[2] = dropped;
-    ready_low_until[2] = dropped + 19;
+    drop_partner_ready(2, dropped, 20);
     wait_loaded(2, dropped, 80, "queued: local_a0 neighbour ready after 20 cycles low");
     if (rx_ready[2] !== 1'b0) begin
       fail("queued: local_a0 rx_ready high with the neighbour's packet queued");
     end
     fill_local_a0("queued");
-    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
-      fail("queued: local_a0 link not in the planned state before the reset");
-    end
-    notices = notices_seen[2];
+    expect_link_held(2, "queued: local_a0 link not in the planned state before the reset");
     reset_alone(8'hFF, -1, 0, eager, released);
     ready_mode[1] = READY_FOLLOW;
-    ready_low_from[2] = -1;
-    ready_low_until[2] = -1;
-    late[0] = send_packet(0, 1, 2);
-    late[1] = null;
-    held_after_reset(late, notices, "queued");
+    drop_partner_ready(2, 0, 0);
+    held_after_reset(1'b0, "queued");
   endtask
 
   // A second reset before input local_a0 is enabled again. After the first, CTRL enables term0
   // only, output 2 loads on the neighbour's rise and sends one packet that the neighbour keeps.
   task automatic test_reset_twice();
     send_item first;
-    send_item late [2];
     send_item eager;
     longint released;
-    int notices;
 
     bring_up_together();
     reset_alone(8'h01, -1, 0, eager, released);
@@ -3190,14 +3404,9 @@ module group_switch_tb;
     first = send_packet(0, 1, 2);
     wait_delivered(first, 80, "twice: packet between the resets");
     wait_stored(2, 1, FLITS, 40);
-    if (rx_ready[2] !== 1'b0 || tx_ready[2] !== 1'b1) begin
-      fail("twice: local_a0 link not in the planned state before the second reset");
-    end
-    notices = notices_seen[2];
+    expect_link_held(2, "twice: local_a0 link not in the planned state before the second reset");
     reset_alone(8'h09, -1, 0, eager, released);
-    late[0] = send_packet(0, 1, 2);
-    late[1] = send_packet(3, 1, 2);
-    held_after_reset(late, notices, "twice");
+    held_after_reset(1'b1, "twice");
   endtask
 
   // Reset with the credits of a drained packet still on their way: they reach the pins after
@@ -3209,31 +3418,24 @@ module group_switch_tb;
     send_item late;
     send_item eager;
     longint released;
-    longint written;
-    int notices;
 
     bring_up_together();
-    ahb_write(ADDR_CTRL, 32'hFB);
-    written = cycle;
-    wait_loaded(2, written, 100, "credit: local_a0 neighbour ready after the disable");
-    credit_delay_min[2] = LATE_CREDIT_DELAY;
-    credit_delay_max[2] = LATE_CREDIT_DELAY;
+    disable_input(2, "credit: local_a0 neighbour ready after the disable");
+    set_credit_delay(2, LATE_CREDIT_DELAY, LATE_CREDIT_DELAY);
     item = send_packet(0, 1, 2);
     wait_delivered(item, 80, "credit: packet drained late");
     if (pending_credits[2] != FLITS) begin
       fail($sformatf("credit: local_a0 neighbour holds %0d credits at the reset, expected %0d", pending_credits[2], FLITS));
     end
-    notices = notices_seen[2];
     reset_alone(8'hFB, -1, 0, eager, released);
     if (pending_credits[2] != 0) begin
       fail("credit: the late credits were not sent");
     end
     check_error_register();
-    if (notices_seen[2] == notices) begin
+    if (notices_seen[2] == notices_at_reset[2]) begin
       fail("credit: no notice on local_a0 after the reset");
     end
-    credit_delay_min[2] = 0;
-    credit_delay_max[2] = 2;
+    set_credit_delay(2, 0, 2);
     late = send_packet(0, 1, 2);
     wait_delivered(late, 200, "credit: packet after the reset");
     drain();
@@ -3245,17 +3447,12 @@ module group_switch_tb;
   // filler and keeps its five slots.
   task automatic test_reset_grant();
     send_item cut;
-    send_item late [2];
     send_item eager;
     longint released;
-    longint written;
     longint reset_edge;
-    int notices;
 
     bring_up_together();
-    ahb_write(ADDR_CTRL, 32'hFB);
-    written = cycle;
-    wait_loaded(2, written, 100, "grant: local_a0 neighbour ready after the disable");
+    disable_input(2, "grant: local_a0 neighbour ready after the disable");
     hold_flits[2][1] = 1000;
     step(10);
     reset_edge = cycle + 40;
@@ -3263,7 +3460,6 @@ module group_switch_tb;
     while (cycle < reset_edge - 1) begin
       step(1);
     end
-    notices = notices_seen[2];
     reset_alone(8'hFB, -1, 0, eager, released);
     if (reset_tx_position[2] != 0) begin
       fail($sformatf("grant: reset met flit %0d on local_a0, planned the head", reset_tx_position[2]));
@@ -3272,9 +3468,7 @@ module group_switch_tb;
       fail($sformatf("grant: local_a0 neighbour holds %0d flits of the cut packet, expected %0d",
                      stored_flits[2][1], FLITS));
     end
-    late[0] = send_packet(0, 1, 2);
-    late[1] = send_packet(3, 1, 2);
-    held_after_reset(late, notices, "grant");
+    held_after_reset(1'b1, "grant");
   endtask
 
   // Run selection
@@ -3310,7 +3504,9 @@ module group_switch_tb;
       "neighbour_reset": test_neighbour_reset();
       "pause_room": test_pause_room();
       "pause_continuing": test_pause_continuing();
+      "pause_round_robin": test_pause_round_robin();
       "ready_race": test_ready_race();
+      "accept_window": test_accept_window();
       "reset_input_off": test_reset_input_off();
       "reset_quiet": test_reset_quiet();
       "reset_queued": test_reset_queued();

@@ -42,6 +42,11 @@ module gsw_tb_link_sender #(
   bit low_since_reset = 1'b0;
   bit in_own_reset = 1'b0;
 
+  // Our view of rx_ready can be up to LAG_LIMIT cycles late, as through link stages or a
+  // serializer, so that packets started before we saw a fall reach the tile in its window
+  localparam int LAG_LIMIT = 16;
+  bit rx_history [LAG_LIMIT];
+
   // Flits of an eager head taken before the counters loaded
   int eager_debt [REGIONS] = '{0, 0, 0};
 
@@ -127,6 +132,7 @@ module gsw_tb_link_sender #(
   // Flit source and credit counters
   always @(posedge clk) begin
     bit rx_high;
+    bit rx_view;
     bit ready_now;
     bit taken;
     int region;
@@ -136,6 +142,11 @@ module gsw_tb_link_sender #(
     script_flit_t flit;
 
     rx_high = armed && rst_n === 1'b1 && rx_ready === 1'b1;
+    rx_view = ready_lag[PORT] == 0 ? rx_high : rx_history[ready_lag[PORT] - 1];
+    for (int index = LAG_LIMIT - 1; index > 0; index--) begin
+      rx_history[index] = rx_history[index - 1];
+    end
+    rx_history[0] = rx_high;
 
     // Our own reset: counters at 0, the open packet cut, and a fresh start for the load rule
     if (neighbour_reset[PORT]) begin
@@ -160,7 +171,7 @@ module gsw_tb_link_sender #(
           credits[region] = region_size(region);
         end
       end
-      if (!loaded && rx_high && ready_last && low_since_reset) begin
+      if (!loaded && rx_view && ready_last && low_since_reset) begin
         for (int index = 0; index < REGIONS; index++) begin
           credits[index] = region_size(index) - eager_debt[index];
           eager_debt[index] = 0;
@@ -168,11 +179,11 @@ module gsw_tb_link_sender #(
         loaded = 1'b1;
       end
     end
-    if (!rx_high) begin
+    if (!rx_view) begin
       loaded = 1'b0;
       low_since_reset = 1'b1;
     end
-    ready_last = rx_high;
+    ready_last = rx_view;
     ready_now = loaded && !in_own_reset;
 
     // An eager head is presented until the tile takes it, which a notice never does
@@ -509,7 +520,8 @@ module gsw_tb_link_sender #(
 
       // Quiet time restarts at a fall of rx_ready and at the edge after a fall of the registered
       // tx_ready. A fall other than the end of a notice opens a window in which flits are still
-      // taken, until the quiet time has passed.
+      // taken until the quiet time has passed, so a fall of the registered tx_ready during the
+      // quiet time also moves the window's end.
       if (ready_before && !ready_now) begin
         quiet_allowed = quiet_allowed > cycle + QUIET_CYCLES ? quiet_allowed : cycle + QUIET_CYCLES;
         quiet_due = quiet_due > cycle + QUIET_CYCLES ? quiet_due : cycle + QUIET_CYCLES;
