@@ -12,7 +12,8 @@ proc open_routed_level {db} {
     read_constraints
     if {$design eq "group_switch"} {
         source $eco_flow_dir/link_nets.tcl
-        foreach name [dict keys [partition_link_nets]] {
+        set ::untouched_nets [dict keys [partition_link_nets]]
+        foreach name $::untouched_nets {
             set_dont_touch [get_nets $name]
         }
     }
@@ -57,13 +58,30 @@ proc cell_placements {block} {
 # Hold repair can stop short of a few endpoints (RSZ-0064), such as a link
 # input register clocked 29 ps after the mean in signoff-3 with 195 ps of
 # setup slack. Each endpoint still under 0 gets a hold buffer in front of its
-# pin, in up to four rounds.
+# pin, in up to four rounds. A partition pin on a link net is skipped and
+# reported: the net runs straight from the die edge, and only the
+# partition's own port budget can mend its hold (insert_buffer stopped the
+# top's ECO there with RSZ-3017 in signoff-14).
 proc buffer_hold_leftovers {stage buffer_name} {
     set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+    set untouched {}
+    if {[info exists ::untouched_nets]} {
+        set untouched $::untouched_nets
+    }
+    set skipped {}
     for {set round 1} {$round <= 4} {incr round} {
         set endpoints {}
         foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-            lappend endpoints [get_property $path_end endpoint]
+            set pin [get_property $path_end endpoint]
+            set net_name [get_full_name [get_nets -of_objects $pin]]
+            if {$net_name in $untouched} {
+                if {$net_name ni $skipped} {
+                    puts "$stage: link net $net_name left with hold slack [get_property $path_end slack] at [get_full_name $pin]"
+                    lappend skipped $net_name
+                }
+                continue
+            }
+            lappend endpoints $pin
         }
         if {[llength $endpoints] == 0} break
         foreach pin $endpoints {
