@@ -12,11 +12,14 @@ unless another run is named. A figure marked *estimate* rests on the
 partition's abstract or timing views, or on the SRAMs' typical-only models.
 
 Release 1.2 (signoff-13) hands over views whose figures differ from the
-ones below, which have not yet been brought to that run. Its partition
-publishes a clock latency of 206.2 ps at SS, 160.2 ps at TT and 134.6 ps
-at FF (197.9, 156.0 and 132.4 ps below), and its clock, timing and
-hand-off figures are in :doc:`clock_report`, ``runs/signoff.rst`` and
-``runs/handoff_signoff-13.rst``.
+ones below. Its partition publishes a clock latency of 206.2 ps at SS,
+160.2 ps at TT and 134.6 ps at FF (197.9, 156.0 and 132.4 ps below), and
+its hand-off is described in ``runs/handoff_signoff-13.rst``. The RTL on
+main, laid out in signoff-14, has a partition of 168.480 x 53.460 um and a
+tile of 351.540 x 179.550 um, publishes 203.2, 157.3 and 131.8 ps, and is
+not signed off (hold on two link inputs and the port registers' spread, see
+``README.rst``). :doc:`clock_report` gives signoff-14's clock figures. The
+link rules, the reset and the registers below are main's.
 
 Outline and pins
 ----------------

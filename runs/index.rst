@@ -562,6 +562,17 @@ the tree and its repair.
      - 0
      - top 22,552 cells
      - ``signoff.rst``
+   * - signoff-14
+     - 9fb9876, fast-forwarded to 1825a87 (testbench and documents only) during the top's detailed route and to 45fcb3d (the ECO's link-net skip) after its ECO stopped on RSZ-3017; ``make signoff RECORD=1`` in a clean clone, 8 threads
+     - both
+     - GDS; partition SIGNOFF PASS, top SIGNOFF FAIL on hold at two north-row link inputs (OPEN on its ``tool:`` rows), own checks fail on flat hold and port-register spread
+     - partition +10.4, top +15.6 (command); flat +12.4
+     - 0
+     - partition +0.9, top -10.2; flat -6.4
+     - 0
+     - 0
+     - top 22,924 cells
+     - ``signoff.rst``
    * - probe-1
      - 2021dc4 with ``-skip_buffer_removal`` in ``eco.tcl`` (77d9969), 6 threads
      - ``port_pair``

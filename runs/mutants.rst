@@ -190,3 +190,31 @@ The other survivors keep the reasons given above, after a new reading of
   the cycle in which a slot is both freed and taken. The specification does
   not state in which cycle a freed slot counts as room.
 - 5 and 11, equivalent at the ports as described above.
+
+signoff-14, the repaired ready protocol and entry pause
+-------------------------------------------------------
+
+The top's command in signoff-14 (bench of 1825a87, RTL of 2021dc4) drew a
+new set of mutants over the changed RTL and passed, with 27 of 30 and 15 of
+20 control mutants caught (85% and 70% needed). The partition's caught 29 of
+30 and 19 of 20::
+
+    PASS  mutants      2 of 2 items passed, 1086 s
+      survivors: 5, 11, 25 (all), 95, 97, 99, 104, 109 (control)
+
+5, 11 and 25 are the survivors described above, and 99 and 109 are the
+earlier 97 and 106 (the AHB-Lite command capture and a crossbar gate's
+reset term). Three survivors are new, all in the entry pause:
+
+- 95, the idle counter's end inverted in ``local_b1``'s VC1 region
+  (``g_output[5].g_region[1].g_entry.idle_done``).
+- 97, the two-packet room flag of the same region stuck at 1
+  (``room_two_q``), so that an entering request there never counts as
+  waiting.
+- 104, ``!pause_next`` inverted in the continuing turn of ``local_b0``'s
+  VC0 region (``g_output[4].g_region[0].g_entry.continuing_owed_q``).
+
+None of them is argued equivalent. The pause runs (``starvation``,
+``pause_room``, ``pause_continuing``, ``pause_round_robin``) do not catch
+them, and which run should has not been worked out yet. They need better
+tests, which are open.
