@@ -142,6 +142,9 @@ module gsw_tb_link_sender #(
     script_flit_t flit;
 
     rx_high = armed && rst_n === 1'b1 && rx_ready === 1'b1;
+    if (ready_lag[PORT] < 0 || ready_lag[PORT] > LAG_LIMIT) begin
+      fail($sformatf("port %0d: ready lag %0d outside 0 to %0d", PORT, ready_lag[PORT], LAG_LIMIT));
+    end
     rx_view = ready_lag[PORT] == 0 ? rx_high : rx_history[ready_lag[PORT] - 1];
     for (int index = LAG_LIMIT - 1; index > 0; index--) begin
       rx_history[index] = rx_history[index - 1];
