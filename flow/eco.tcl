@@ -17,7 +17,8 @@ set before [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -mi
     fanout [sta::max_fanout_violation_count]]
 puts "5_3_before_eco: $before"
 set violations [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin ||
-    [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0}]
+    [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] > 0 ||
+    [info exists port_hold_margin]}]
 
 proc net_pins {block} {
     set pins {}
@@ -69,6 +70,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $uti
 buffer_hold_leftovers 5_3_eco eco_hold
 
 # Input ports under the level's port margin
+# The level's port_hold_pattern, where it has one, picks the ports.
 # One delay cell behind the port buffer serves every register that the
 # port feeds, in up to three rounds. It stands at the centre of its loads,
 # so that the port buffer drives the long wire from the edge. Beside the
@@ -81,6 +83,7 @@ if {[info exists port_hold_margin]} {
     foreach port [get_ports -filter "direction == input"] {
         set port_name [get_full_name $port]
         if {$port_name eq "clk"} continue
+        if {[info exists port_hold_pattern] && ![regexp $port_hold_pattern $port_name]} continue
         for {set round 1} {$round <= 3} {incr round} {
             set port_net [get_nets [[[$block findBTerm $port_name] getNet] getName]]
             set port_loads [get_pins -of_objects $port_net -filter "direction == input"]

@@ -239,6 +239,103 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
+# Port registers on shared leaves
+# The step above moves only leaves that mostly drive port registers. In
+# signoff-14 eight configuration registers on shared leaves came 40 ps
+# before the mean of all sinks at SS in flat timing, and the east route
+# table's clear_busy register 42 ps after it. An early port register gets
+# a delay buffer ahead of its clock pin, shared with the early port
+# registers of its leaf, in up to three rounds. A late one moves to the
+# nearest leaf within 40 um whose registers lie near the mean.
+set port_register_limit 12.0
+proc sink_arrivals {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        if {![dict exists $corners SS]} continue
+        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+    }
+    return [list [sta::time_sta_ui [dict get $means SS]] $arrivals]
+}
+proc pin_instance {name} {
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+set register_steps {}
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [sink_arrivals] top_mean arrivals
+    set groups {}
+    set before {}
+    dict for {pin arrival} $arrivals {
+        if {![dict exists $port_register_names [pin_instance $pin]]} continue
+        if {$arrival >= $top_mean - $port_register_limit} continue
+        if {[dict exists $register_steps $pin]} {
+            set step [dict get $register_steps $pin]
+            if {$step < 1.0 || $arrival + $step / 2.0 >= $top_mean} continue
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        dict set before $pin $arrival
+    }
+    if {![dict size $groups]} break
+    dict for {net pins} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[$block findInst [pin_instance $pin]] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / double([llength $pins]) / $dbu}] [expr {$sum_y / double([llength $pins]) / $dbu}]]
+        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $branch_delay_cell -location $centre \
+            -buffer_name eco_clock_port
+        [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] setSigType CLOCK
+        incr clock_cells
+    }
+    lassign [sink_arrivals] top_mean arrivals
+    dict for {pin arrival} $before {
+        dict set register_steps $pin [expr {[dict get $arrivals $pin] - $arrival}]
+        puts [format "5_3_eco clock: port register %s from %.1f to %.1f ps, top registers at %.1f ps (round %d)" \
+            $pin $arrival [dict get $arrivals $pin] $top_mean $round]
+    }
+}
+lassign [sink_arrivals] top_mean arrivals
+set leaf_times {}
+dict for {pin arrival} $arrivals {
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend leaf_times [[$driver getInst] getName] $arrival
+}
+dict for {pin arrival} $arrivals {
+    if {![dict exists $port_register_names [pin_instance $pin]]} continue
+    if {$arrival <= $top_mean + $port_register_limit} continue
+    set register [$block findInst [pin_instance $pin]]
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set own_leaf [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$register getLocation] x y
+    set nearest ""
+    dict for {leaf times} $leaf_times {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {abs($leaf_mean - $top_mean) > $port_register_limit} continue
+        set inst [$block findInst $leaf]
+        if {$inst eq $own_leaf} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$distance <= 40.0 && ($nearest eq "" || $distance < $nearest_distance)} {
+            set nearest $inst
+            set nearest_distance $distance
+            set nearest_mean $leaf_mean
+        }
+    }
+    if {$nearest eq ""} {
+        puts [format "5_3_eco clock: port register %s at %.1f ps, no leaf near the mean within 40 um" $pin $arrival]
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "5_3_eco clock: port register %s at %.1f ps moved to the leaf %s (%.1f ps, %.1f um away)" \
+        $pin $arrival [$nearest getName] $nearest_mean $nearest_distance]
+    incr clock_cells
+}
+
 # The latest partition sets the floor for the register tree
 set top_mean [mean_clock_arrival clk SS]
 set latest [tcl::mathfunc::max {*}[lmap name $partitions {partition_register_arrival $name}]]
@@ -275,6 +372,33 @@ for {set count 0} {$top_mean < $latest - $balance_tolerance} {incr count} {
 # within 4 ps below the mean left three partitions 8 to 14 ps late (eco-4),
 # and every request path into the allocator launches from a partition.
 # A BUFx2 ahead of the branch buffer adds 12 to 15 ps at SS (signoff-4).
+# A delay buffer can overshoot: in signoff-14 one BUFx2 took each north
+# partition from about 6 ps early to 11 ps late, and flat hold failed at
+# two of their link inputs. Each new buffer takes the size, from the
+# list below, that leaves the partition nearest the mean, and it is taken
+# out again where none brings the partition nearer than it was without.
+set branch_delay_masters {}
+foreach master_name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R} {
+    lappend branch_delay_masters [[ord::get_db] findMaster $master_name]
+}
+proc remove_delay_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
 foreach name $partitions {
     set step 12.0
     for {set count 0} {[partition_register_arrival $name] + $step / 2 < $top_mean} {incr count} {
@@ -287,8 +411,27 @@ foreach name $partitions {
         insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
             -buffer_cell $branch_delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name eco_clock_branch
+        set buffer [[[[$block findInst clock_branch_$name] findITerm A] getNet] getFirstOutput] getInst]
+        set best [$buffer getMaster]
+        set best_error [expr {abs([partition_register_arrival $name] - $top_mean)}]
+        foreach master $branch_delay_masters {
+            $buffer swapMaster $master
+            set error [expr {abs([partition_register_arrival $name] - $top_mean)}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $buffer swapMaster $best
+        if {$best_error >= $top_mean - $before} {
+            puts [format "5_3_eco clock: %s at %.1f ps, no delay buffer brings it nearer %.1f ps" $name $before $top_mean]
+            remove_delay_buffer $buffer
+            break
+        }
         incr clock_cells
         set step [expr {[partition_register_arrival $name] - $before}]
+        puts [format "5_3_eco clock: %s from %.1f to %.1f ps by a %s" $name $before \
+            [partition_register_arrival $name] [$best getName]]
     }
     puts [format "5_3_eco clock: %s registers at %.1f ps, top registers at %.1f ps" $name \
         [partition_register_arrival $name] $top_mean]

@@ -53,6 +53,14 @@ set clock_cluster_diameter 20
 # the flat timing of each copy, which can differ from the partition alone.
 set setup_margin 10
 set hold_margin 10
+# Link inputs are repaired to 20 ps of hold. The top's tree reached the
+# north row's clock pins 10 to 12 ps after the south row's (signoff-14),
+# which the -20 ps budget of the partition's constraints does not cover,
+# and hold repair stopped at 1.1 ps on port0_rx_valid, whose port buffer
+# also drives a far load. The routing ECO puts a delay cell behind the
+# port buffer of each link input still under the margin.
+set port_hold_margin 20
+set port_hold_pattern {^port[01]_(rx|tx)_}
 
 # Routing
 # Clock nets route on M4 and above, where the tree's estimate (M5) holds.
