@@ -243,80 +243,103 @@ for {set round 1} {$round <= 3} {incr round} {
 # The step above moves only leaves that mostly drive port registers. In
 # signoff-14 eight configuration registers on shared leaves came 40 ps
 # before the mean of all sinks at SS in flat timing, and the east route
-# table's clear_busy register 42 ps after it. An early port register gets
-# a delay buffer ahead of its clock pin, shared with the early port
-# registers of its leaf, in up to three rounds. A late one moves to the
-# nearest leaf within 40 um whose registers lie near the mean.
-set port_register_limit 12.0
+# table's clear_busy register 42 ps after it. A port register more than
+# 16 ps before the top registers' mean gets a BUFx2 ahead of its clock
+# pin, shared with the early port registers of its leaf, in up to three
+# rounds, while half a step still brings it nearer. Ahead of a few
+# registers a BUFx2 adds 24 to 32 ps at SS. A late one moves to the nearest
+# leaf within 40 um that lies behind the same clock gate, or behind none
+# where it has none, and whose registers lie within 12 ps of the mean.
+set port_register_limit 16.0
+set leaf_mean_limit 12.0
+# The first clock gate above a clock net, or clk
+proc clock_gate_above {net} {
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return clk
+}
+# Each sink's SS arrival, clock pin and register name, by the pin's name
 proc sink_arrivals {} {
     lassign [::clock_arrival::measure clk] name pins means
-    set arrivals {}
+    set sinks {}
     dict for {pin corners} $pins {
         if {![dict exists $corners SS]} continue
-        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners SS]]
+        dict set sinks [get_full_name $pin] [list [sta::time_sta_ui [dict get $corners SS]] \
+            [sta::sta_to_db_pin $pin] [get_full_name [$pin instance]] $pin]
     }
-    return [list [sta::time_sta_ui [dict get $means SS]] $arrivals]
-}
-proc pin_instance {name} {
-    return [string range $name 0 [expr {[string last / $name] - 1}]]
+    return [list [sta::time_sta_ui [dict get $means SS]] $sinks]
 }
 set register_steps {}
 for {set round 1} {$round <= 3} {incr round} {
-    lassign [sink_arrivals] top_mean arrivals
+    lassign [sink_arrivals] top_mean sinks
     set groups {}
     set before {}
-    dict for {pin arrival} $arrivals {
-        if {![dict exists $port_register_names [pin_instance $pin]]} continue
+    dict for {pin sink} $sinks {
+        lassign $sink arrival iterm register sta_pin
+        if {![dict exists $port_register_names $register]} continue
         if {$arrival >= $top_mean - $port_register_limit} continue
+        set step 24.0
         if {[dict exists $register_steps $pin]} {
             set step [dict get $register_steps $pin]
-            if {$step < 1.0 || $arrival + $step / 2.0 >= $top_mean} continue
         }
-        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        if {$step < 1.0 || $arrival + $step / 2.0 >= $top_mean} continue
+        dict lappend groups [[$iterm getNet] getName] [list $iterm $sta_pin]
         dict set before $pin $arrival
     }
     if {![dict size $groups]} break
-    dict for {net pins} $groups {
+    dict for {net loads} $groups {
         set sum_x 0
         set sum_y 0
-        foreach pin $pins {
-            lassign [[$block findInst [pin_instance $pin]] getLocation] x y
+        set iterms {}
+        set load_pins {}
+        foreach load $loads {
+            lassign $load iterm sta_pin
+            lassign [[$iterm getInst] getLocation] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
+            lappend iterms $iterm
+            lappend load_pins $sta_pin
         }
-        set centre [list [expr {$sum_x / double([llength $pins]) / $dbu}] [expr {$sum_y / double([llength $pins]) / $dbu}]]
-        insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $branch_delay_cell -location $centre \
-            -buffer_name eco_clock_port
-        [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] setSigType CLOCK
+        set centre [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
+        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $load_pins 0]]] -load_pins $load_pins \
+            -buffer_cell $branch_delay_cell -location $centre -buffer_name eco_clock_port
+        [[lindex $iterms 0] getNet] setSigType CLOCK
         incr clock_cells
     }
-    lassign [sink_arrivals] top_mean arrivals
+    lassign [sink_arrivals] top_mean sinks
     dict for {pin arrival} $before {
-        dict set register_steps $pin [expr {[dict get $arrivals $pin] - $arrival}]
+        set after [lindex [dict get $sinks $pin] 0]
+        dict set register_steps $pin [expr {$after - $arrival}]
         puts [format "5_3_eco clock: port register %s from %.1f to %.1f ps, top registers at %.1f ps (round %d)" \
-            $pin $arrival [dict get $arrivals $pin] $top_mean $round]
+            $pin $arrival $after $top_mean $round]
     }
 }
-lassign [sink_arrivals] top_mean arrivals
+lassign [sink_arrivals] top_mean sinks
 set leaf_times {}
-dict for {pin arrival} $arrivals {
-    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+dict for {pin sink} $sinks {
+    set driver [[[lindex $sink 1] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    dict lappend leaf_times [[$driver getInst] getName] $arrival
+    dict lappend leaf_times [[$driver getInst] getName] [lindex $sink 0]
 }
-dict for {pin arrival} $arrivals {
-    if {![dict exists $port_register_names [pin_instance $pin]]} continue
+dict for {pin sink} $sinks {
+    lassign $sink arrival iterm register
+    if {![dict exists $port_register_names $register]} continue
     if {$arrival <= $top_mean + $port_register_limit} continue
-    set register [$block findInst [pin_instance $pin]]
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set own_leaf [[[$iterm getNet] getFirstOutput] getInst]
-    lassign [$register getLocation] x y
+    set own_gate [clock_gate_above [$iterm getNet]]
+    lassign [[$iterm getInst] getLocation] x y
     set nearest ""
     dict for {leaf times} $leaf_times {
         set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        if {abs($leaf_mean - $top_mean) > $port_register_limit} continue
+        if {abs($leaf_mean - $top_mean) > $leaf_mean_limit} continue
         set inst [$block findInst $leaf]
-        if {$inst eq $own_leaf} continue
+        if {$inst eq "NULL" || $inst eq $own_leaf} continue
+        if {[clock_gate_above [[$inst findITerm Y] getNet]] ne $own_gate} continue
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$distance <= 40.0 && ($nearest eq "" || $distance < $nearest_distance)} {
@@ -326,7 +349,7 @@ dict for {pin arrival} $arrivals {
         }
     }
     if {$nearest eq ""} {
-        puts [format "5_3_eco clock: port register %s at %.1f ps, no leaf near the mean within 40 um" $pin $arrival]
+        puts [format "5_3_eco clock: port register %s at %.1f ps, no leaf of its gate near the mean within 40 um" $pin $arrival]
         continue
     }
     $iterm disconnect
@@ -411,7 +434,7 @@ foreach name $partitions {
         insert_buffer -net [get_full_name [get_nets -of_objects $branch_input]] -load_pins $branch_input \
             -buffer_cell $branch_delay_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name eco_clock_branch
-        set buffer [[[[$block findInst clock_branch_$name] findITerm A] getNet] getFirstOutput] getInst]
+        set buffer [[[[[$block findInst clock_branch_$name] findITerm A] getNet] getFirstOutput] getInst]
         set best [$buffer getMaster]
         set best_error [expr {abs([partition_register_arrival $name] - $top_mean)}]
         foreach master $branch_delay_masters {
