@@ -192,7 +192,8 @@ foreach net [$block getNets] {
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        # The builder's dummy loads (clkload*) are buffers without an output net.
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
             lappend buffers $inst
         }
     }
