@@ -218,3 +218,81 @@ None of them is argued equivalent. The pause runs (``starvation``,
 ``pause_room``, ``pause_continuing``, ``pause_round_robin``) do not catch
 them, and which run should has not been worked out yet. They need better
 tests, which are open.
+
+Tests for the entry-pause survivors
+-----------------------------------
+
+The three entry-pause survivors of signoff-14 were worked out against the
+specification's entry pause rules. Two of them change the order of grants at
+the pins, and the bench now has a check for each. The third is equivalent.
+
+- 95 ends a pause in ``local_b1``'s VC1 region in the first cycle without an
+  entering request, not after 8. While an entering request is present every
+  cycle this changes nothing, and the entering grant ends a pause at the next
+  edge anyway. So the mutant only shows when the entering request goes away
+  without a grant in the region. The new ``pause_idle`` run does this with an
+  adaptive packet from ``term0`` that falls back to the escape VC of a ring
+  output, pauses the continuing stream there, and then leaves on ``term1``
+  once that output's full shared pool frees one packet. The next continuing
+  head must follow it by 8 cycles (``tb/README.rst``).
+- 97 does not count the cycle after a grant into ``local_b1``'s VC1 region
+  as waiting, so a pause begins one cycle later for each continuing packet
+  granted during the wait (about four cycles in these runs). ``starvation``
+  failed a continuing head only from 45 cycles after the entering head,
+  where the rules make 39 the last, and the late pause fitted inside that
+  slack. The limit is now the exact 39 cycles, and the ``local_b1`` case is
+  repeated with the entering packet sent at each of the 8 offsets from a
+  continuing head.
+- 104 sets the continuing turn bit of ``local_b0``'s shared pool at every
+  edge at which a pause goes on, instead of at the edge where it ends. The
+  turn bit is read only while no pause is on. A pause never ends in its
+  first cycle (its timer and idle counter are 0 then, and no entering grant
+  can meet its start), so the mutant has set the bit by the time the pause
+  ends. The only continuing grant that can meet a pause is one at the edge
+  where it begins, and the set wins over that grant's clear, so nothing
+  clears the bit before the pause ends. The bit is therefore the same as in
+  the RTL whenever it is read, and no test was added. A SymbiYosys proof on a
+  scratch copy of ``gsw_allocator`` alone, with the mutant's turn bit kept
+  beside the real one for that region, passed by k-induction (depth 2,
+  yices). Note that no bench run pauses the shared pool (see
+  ``tb/README.rst``).
+
+The mutants were applied by hand, each to its own scratch copy of the RTL and
+only in the named generate instance (``o == 5 && c == 1`` or
+``o == 4 && c == 0``). All 31 runs of ``design.json`` and ``[[extra_bench]]``
+were then run on each copy and on the RTL, with the bench built from the
+working tree at commit 792808b plus these edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail
+     - First failure
+   * - none (RTL)
+     - none, 31 of 31 pass
+     -
+   * - 95
+     - ``pause_idle``
+     - ``port 0 VC0 falling back to port 5 VC1 behind port 4: continuing
+       packets resumed 1 cycles after it, before 8 cycles without an entering
+       request``
+   * - 97
+     - ``starvation``, ``pause_idle``
+     - ``port 7 VC1 entering port 5 behind port 4: 1 continuing packets
+       overtook it after 32 cycles of waiting``, then four of the eight
+       offsets, for example ``sent 2 cycles after a continuing head: a
+       continuing packet left 43 cycles after it arrived``
+   * - 104
+     - none, 31 of 31 pass
+     - equivalent, see above
+
+On the RTL the last continuing head before the entering packet comes 32 to
+39 cycles after it across the offsets, and in ``pause_idle`` the continuing
+stream resumes exactly 8 cycles after the adaptive packet's head on every
+output and region. ``pause_idle`` also fails 95 with seeds 2 to 4, and
+``starvation`` fails 97 with seeds 2 to 4. ``starvation`` now takes about
+6,000 cycles (4,000 before) and ``pause_idle`` about 3,000.
+
+The sign-off command's mutation run has not yet been run on the new bench,
+so its own score for these mutants is still open.

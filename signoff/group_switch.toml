@@ -97,6 +97,7 @@ plusargs = [
   "+test=pause_room +seed=1",
   "+test=pause_continuing +seed=1",
   "+test=pause_round_robin +seed=1",
+  "+test=pause_idle +seed=1",
   "+test=ready_race +seed=1",
   "+test=accept_window +seed=1",
   "+test=reset_input_off +seed=1",

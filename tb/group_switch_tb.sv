@@ -2169,10 +2169,21 @@ module group_switch_tb;
   localparam int ENTRY_WAIT_RESTART = 24;
   localparam int ENTRY_IDLE_LIMIT = 8;
   localparam int ENTRY_BOUND = NOMINAL_LATENCY + ENTRY_WAIT_LIMIT + ENTRY_PAUSE_LIMIT + 16;
+  // In the round-robin cases the busy inputs share the entering input's route table, so its
+  // lookup and pause may come a few cycles later
   localparam int PAUSE_SLACK = 6;
   localparam int LINGER_CYCLES = 16;
   localparam int STREAM_CYCLES = 400;
   localparam int RESUME_CYCLES = 60;
+
+  // A grant registered at edge g puts the head on the pins in cycle g + 5
+  localparam int GRANT_TO_PINS = 5;
+
+  // An entering head's request is registered 2 edges after the head and waits from then on, so
+  // the pause begins at the edge that ends its 32nd waiting cycle. A continuing grant at that
+  // same edge is the last one before the entering packet. This holds only while no other head
+  // meets the entering one on its route table.
+  localparam int LAST_CONTINUING = 2 + ENTRY_WAIT_LIMIT + GRANT_TO_PINS;
 
   function automatic void heads_between(int from_port, int output_port, longint first, longint last,
                                         ref longint heads [$]);
@@ -2276,7 +2287,7 @@ module group_switch_tb;
       end
       overtaken = 0;
       foreach (heads[index]) begin
-        if (heads[index] >= accept + 2 + ENTRY_WAIT_LIMIT + PAUSE_SLACK + 5) begin
+        if (heads[index] > accept + LAST_CONTINUING) begin
           overtaken++;
         end
       end
@@ -2331,6 +2342,82 @@ module group_switch_tb;
     end
   endtask
 
+  // The same case with the entering packet sent at each offset from a continuing head. The
+  // continuing heads come several cycles apart, so a pause that begins a few waiting cycles late
+  // only lets a continuing packet through when one of its grants falls in those cycles.
+  task automatic starve_offsets(int entering_port, int output_port, int vc);
+    int continuing_port;
+    int destination;
+    int usual_gap;
+    int waited;
+    longint mark;
+    longint accept;
+    longint leave;
+    longint heads [$];
+    send_item entering;
+    string name;
+
+    continuing_port = output_port ^ 1;
+    destination = 72 + output_port;
+    linger_cycles[output_port] = LINGER_CYCLES;
+    fixed_destination[continuing_port] = destination;
+    set_traffic(TRAFFIC_FIXED, 8'(1 << continuing_port), 1 << vc);
+    step(150);
+    heads_between(continuing_port, output_port, cycle - 100, cycle, heads);
+    usual_gap = widest_gap(heads);
+    if (heads.size() < 5) begin
+      fail($sformatf("port %0d VC%0d behind port %0d: only %0d continuing packets in 100 cycles", output_port, vc,
+                     continuing_port, heads.size()));
+      usual_gap = FLITS;
+    end
+
+    for (int offset = 0; offset < usual_gap; offset++) begin
+      name = $sformatf("port %0d VC%0d entering port %0d behind port %0d, sent %0d cycles after a continuing head",
+                       entering_port, vc, output_port, continuing_port, offset);
+
+      // Wait for the stream to settle and for the next continuing head
+      step(30);
+      mark = cycle;
+      heads.delete();
+      waited = 0;
+      while (heads.size() == 0 && waited < 40) begin
+        step(1);
+        waited++;
+        heads_between(continuing_port, output_port, mark, cycle + 1, heads);
+      end
+      if (heads.size() == 0) begin
+        fail($sformatf("%s: no continuing packet within 40 cycles", name));
+        break;
+      end
+      entering = send_packet(entering_port, vc, destination, heads[0] + 10 + offset);
+      wait_accepted(entering, 60, name);
+      if (!accepted_at.exists(entering.serial)) begin
+        break;
+      end
+      accept = accepted_at[entering.serial];
+      wait_delivered(entering, ENTRY_BOUND + 20, name);
+      if (!delivered(entering)) begin
+        break;
+      end
+      leave = delivered_cycle[entering.serial];
+
+      heads_between(continuing_port, output_port, accept, leave, heads);
+      $display("%s: left %0d cycles after it arrived, the last continuing packet before it after %0d", name,
+               leave - accept, heads.size() > 0 ? heads[heads.size() - 1] - accept : -1);
+      if (leave - accept > ENTRY_BOUND) begin
+        fail($sformatf("%s: waited %0d cycles, more than %0d", name, leave - accept, ENTRY_BOUND));
+      end
+      if (heads.size() > 0 && heads[heads.size() - 1] > accept + LAST_CONTINUING) begin
+        fail($sformatf("%s: a continuing packet left %0d cycles after it arrived, after the pause should have begun",
+                       name, heads[heads.size() - 1] - accept));
+      end
+    end
+
+    set_traffic(TRAFFIC_OFF, 8'(1 << continuing_port));
+    linger_cycles[output_port] = 0;
+    drain();
+  endtask
+
   task automatic test_starvation();
     int ring_outputs [4] = '{2, 3, 4, 5};
     int entering_ports [4] = '{0, 1, 6, 7};
@@ -2343,6 +2430,11 @@ module group_switch_tb;
       starve_case(entering_ports[index], ring_outputs[index] ^ 1, ring_outputs[index], 1, 1'b1);
       starve_case(entering_ports[(index + 1) % 4], ring_outputs[index] ^ 1, ring_outputs[index], 3, 1'b1);
     end
+
+    // Every offset of the stream on local_b1
+    starve_offsets(7, 5, 1);
+    starve_offsets(0, 5, 3);
+
     starve_case(1, 2, 3, 1, 1'b0);
     final_checks();
   endtask
@@ -2858,7 +2950,6 @@ module group_switch_tb;
   // A credit reaches the counter 2 cycles after the pin and the room flag one edge later, the
   // output then serves at most seven other inputs, and the head is on the pins 5 cycles after
   // its grant
-  localparam int GRANT_TO_PINS = 5;
   localparam int ROBIN_ROOM_BOUND = 3 + (PORTS - 1) * FLITS + GRANT_TO_PINS;
   localparam int ROBIN_RESUME = (PORTS - 1) * FLITS + GRANT_TO_PINS;
 
@@ -2963,6 +3054,120 @@ module group_switch_tb;
       fail($sformatf("no case held the entering packet with room behind the round robin for more than %0d cycles",
                      ENTRY_IDLE_LIMIT + 1));
     end
+    final_checks();
+  endtask
+
+  // An adaptive packet from term0 whose only minimal candidate is term1 while term1's shared pool
+  // is full. It falls back to the escape VC of a ring output, where the downstream keeps one flit
+  // of the region, and pauses the continuing stream there. Some cycles into the pause term1 frees
+  // room for one packet and the adaptive packet leaves there instead. Its grant on term1 comes in
+  // the first cycle its request moved there, so the pause lasts 8 more cycles (ENTRY_IDLE_LIMIT)
+  // and the next continuing head follows the packet's head on term1 by 8 cycles.
+  localparam int IDLE_ENTERING = 0;
+  localparam int IDLE_CANDIDATE = 1;
+  localparam int IDLE_FILLER = 7;
+  localparam int IDLE_FREE_AFTER = 16;
+
+  task automatic idle_case(int output_port, int vc);
+    int continuing_port;
+    int region;
+    longint start;
+    longint accept;
+    longint leave;
+    longint heads [$];
+    send_item entering;
+    string name;
+
+    continuing_port = output_port ^ 1;
+    region = region_of(vc);
+    name = $sformatf("port %0d VC%0d falling back to port %0d VC%0d behind port %0d", IDLE_ENTERING, vc - 1,
+                     output_port, vc, continuing_port);
+    hold_flits[output_port][region] = 1;
+    fixed_destination[continuing_port] = 72 + output_port;
+    set_traffic(TRAFFIC_FIXED, 8'(1 << continuing_port), 1 << vc);
+    step(100);
+    start = cycle - 80;
+
+    entering = send_packet(IDLE_ENTERING, vc - 1, 88 + output_port);
+    wait_accepted(entering, 60, name);
+    accept = accepted_at.exists(entering.serial) ? accepted_at[entering.serial] : cycle;
+    while (cycle < accept + LAST_CONTINUING + IDLE_FREE_AFTER) begin
+      step(1);
+    end
+    if (delivered(entering)) begin
+      fail($sformatf("%s: left before its candidate had room", name));
+    end
+
+    // term1 returns one packet's credits and then keeps its pool full again
+    hold_flits[IDLE_CANDIDATE][0] = SHARED_ROOM - FLITS;
+    wait_stored(IDLE_CANDIDATE, 0, SHARED_ROOM - FLITS, 20);
+    hold_flits[IDLE_CANDIDATE][0] = SHARED_ROOM;
+    wait_delivered(entering, 40, name);
+    step(RESUME_CYCLES);
+    set_traffic(TRAFFIC_OFF, 8'(1 << continuing_port));
+    hold_flits[output_port][region] = 0;
+    step(RESUME_CYCLES);
+    if (!delivered(entering)) begin
+      return;
+    end
+    leave = delivered_cycle[entering.serial];
+    if (delivered_port[entering.serial] != IDLE_CANDIDATE) begin
+      fail($sformatf("%s: left on port %0d, the case needs it on port %0d", name, delivered_port[entering.serial],
+                     IDLE_CANDIDATE));
+      return;
+    end
+
+    heads_between(continuing_port, output_port, start, accept, heads);
+    if (heads.size() < 3) begin
+      fail($sformatf("%s: only %0d continuing packets in the 80 cycles before", name, heads.size()));
+    end
+    heads_between(continuing_port, output_port, accept + LAST_CONTINUING + 1, leave, heads);
+    if (heads.size() > 0) begin
+      fail($sformatf("%s: a continuing packet left %0d cycles after it arrived, during the pause", name,
+                     heads[0] - accept));
+    end
+
+    // The pause ends after 8 cycles without an entering request, and the continuing packet goes next
+    heads_between(continuing_port, output_port, leave, leave + RESUME_CYCLES, heads);
+    if (heads.size() == 0) begin
+      fail($sformatf("%s: continuing packets did not resume within %0d cycles", name, RESUME_CYCLES));
+      return;
+    end
+    $display("%s: left on port %0d %0d cycles after it arrived, continuing packets resumed %0d cycles after it",
+             name, IDLE_CANDIDATE, leave - accept, heads[0] - leave);
+    if (heads[0] - leave < ENTRY_IDLE_LIMIT) begin
+      fail($sformatf("%s: continuing packets resumed %0d cycles after it, before %0d cycles without an entering request",
+                     name, heads[0] - leave, ENTRY_IDLE_LIMIT));
+    end else if (heads[0] - leave > ENTRY_IDLE_LIMIT + 2) begin
+      fail($sformatf("%s: continuing packets resumed %0d cycles after it, expected %0d", name, heads[0] - leave,
+                     ENTRY_IDLE_LIMIT));
+    end
+  endtask
+
+  task automatic test_pause_idle();
+    logic [7:0] candidate;
+
+    bring_up_together();
+    post_ring_entries(72, 1'b0);
+    candidate = 8'(1 << IDLE_CANDIDATE);
+    for (int port = 2; port <= 5; port++) begin
+      post_both(88 + port, route_entry(1'b1, candidate, port, candidate, port));
+    end
+    wait_posted();
+
+    // Fill term1's shared pool
+    hold_flits[IDLE_CANDIDATE][0] = SHARED_ROOM;
+    for (int index = 0; index < SHARED_ROOM / FLITS; index++) begin
+      void'(send_packet(IDLE_FILLER, 0, IDLE_CANDIDATE));
+    end
+    wait_stored(IDLE_CANDIDATE, 0, SHARED_ROOM, 400);
+
+    for (int port = 2; port <= 5; port++) begin
+      idle_case(port, 1);
+      idle_case(port, 3);
+    end
+    hold_flits[IDLE_CANDIDATE][0] = 0;
+    drain();
     final_checks();
   endtask
 
@@ -3505,6 +3710,7 @@ module group_switch_tb;
       "pause_room": test_pause_room();
       "pause_continuing": test_pause_continuing();
       "pause_round_robin": test_pause_round_robin();
+      "pause_idle": test_pause_idle();
       "ready_race": test_ready_race();
       "accept_window": test_accept_window();
       "reset_input_off": test_reset_input_off();
