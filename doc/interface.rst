@@ -279,11 +279,11 @@ Ready
 * After a fall, other than the end of a notice, a flit presented while it
   is 0 is still accepted until the 16 cycles of the rise rule have passed.
   That is 16 cycles after the fall, or 17 after a later fall of the
-  registered ``P_tx_ready`` when that comes during them. A packet that the
-  upstream started before it saw the fall therefore arrives whole. Outside
-  that window a flit presented while it is 0 is ignored and an open packet
-  is completed with filler. Queued packets still drain and return their
-  credits.
+  registered ``P_tx_ready`` that comes in any but the last cycle of the
+  window. A packet that the upstream started before it saw the fall
+  therefore arrives whole. Outside that window a flit presented while it is
+  0 is ignored and an open packet is completed with filler. Queued packets
+  still drain and return their credits.
 
 An upstream must stop starting packets while ``P_rx_ready`` is 0, finish a
 packet it has begun, and reload its counters to 10, 10 and 95 when

@@ -515,10 +515,10 @@ Our ``P_rx_ready`` follows these rules:
   flit is accepted in its cycle.
 * Flits are still accepted after a fall until the quiet time has passed, so
   a packet that the upstream started before it saw the fall is stored whole.
-  A fall of the registered ``P_tx_ready`` during the quiet time restarts it
-  and so moves the window's end as well. A neighbour that lowers its ready
-  on seeing ours fall does exactly that, which keeps the window open a few
-  cycles longer. The link rules need only the first 16.
+  A fall of the registered ``P_tx_ready`` during the quiet time restarts it,
+  and one in any but its last cycle also moves the window's end. A
+  neighbour that lowers its ready on seeing ours fall does exactly that,
+  which keeps the window open a few cycles longer. The link rules need only the first 16.
   Outside that window, while it is low (in reset, after reset until the
   first rise, after a notice), presented flits are ignored and an open packet
   is completed with filler. Queued packets drain normally with their credits.
