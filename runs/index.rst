@@ -573,6 +573,28 @@ the tree and its repair.
      - 0
      - top 22,924 cells
      - ``signoff.rst``
+   * - signoff-15
+     - 13168a9; ``make signoff RECORD=1 THREADS=8`` in a clean clone, 8 threads
+     - both
+     - GDS; partition SIGNOFF PASS, top SIGNOFF FAIL on slew (37 loads of ``net9263`` at up to 372.7 ps against 320) and on four stale hold rows of ``signoff/pending``, own checks all pass
+     - partition +10.9, top +16.1 (command); flat +12.5
+     - 0
+     - partition +8.4, top +1.4; flat +1.4
+     - 0
+     - 0
+     - top 23,056 cells, 3,057.7 um2
+     - ``signoff.rst``
+   * - signoff-16
+     - f6eccd6 (the top's slew round), in signoff-15's clone and build folder, from the top's routing ECO; ``make signoff RECORD=1 THREADS=8``, 8 threads
+     - both
+     - GDS; partition SIGNOFF PASS, top SIGNOFF OPEN on its three ``tool:`` rows only, own checks all pass
+     - partition +10.9, top +16.1 (command); flat +12.5
+     - 0
+     - partition +8.4, top +1.4; flat +1.4
+     - 0
+     - 0
+     - top 23,061 cells, 3,058.3 um2
+     - ``signoff.rst``
    * - probe-1
      - 2021dc4 with ``-skip_buffer_removal`` in ``eco.tcl`` (77d9969), 6 threads
      - ``port_pair``

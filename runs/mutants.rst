@@ -294,5 +294,18 @@ output and region. ``pause_idle`` also fails 95 with seeds 2 to 4, and
 ``starvation`` fails 97 with seeds 2 to 4. ``starvation`` now takes about
 6,000 cycles (4,000 before) and ``pause_idle`` about 3,000.
 
-The sign-off command's mutation run has not yet been run on the new bench,
-so its own score for these mutants is still open.
+The top's command ran its mutation check on this bench in signoff-15 and
+again in signoff-16 (bench of 13168a9), with the same draw and result. It
+caught 27 of 30 (2 more judged equivalent) and 17 of 20 control mutants
+(1 more judged equivalent). 95 and 97 are caught by ``pause_idle``, which
+runs as an ``[[extra_bench]]``, so the command counts 90% and 75% by the
+design's own bench alone, against 85% and 70% needed::
+
+    PASS  mutants      2 of 2 items passed, 1200 s
+      survivors: 5, 11, 25 (all), 99, 104, 109 (control)
+
+104 is the mutant argued equivalent above. The command does not prove it
+equivalent and counts it as a survivor. 99 (the AHB-Lite command capture)
+and 109 (a crossbar gate's reset term) still need better tests. The
+partition's command caught 29 of 30 and 19 of 20, with 6 (a clock gate's
+test enable) and 102 (a queue's read-slot enable) surviving.
