@@ -1,30 +1,28 @@
 Integration notes
 =================
 
-The group switch tile is a hard block of 352.404 x 179.550 um in the ASAP7
+The group switch tile is a hard block of 351.540 x 179.550 um in the ASAP7
 kit. It routes on M2 to M7 and publishes its supplies on M7, with nothing
 above M7. It has one clock, a synchronous reset, eight link ports on the
 north and south edges, and an AHB-Lite configuration port and the scan ports
 at mid-west. These notes give what the fabric die must provide and what it
 can rely on. The signals and registers are specified in :doc:`interface`.
-Every figure here is from the release run signoff-11 (``runs/signoff.rst``)
-unless another run is named. A figure marked *estimate* rests on the
-partition's abstract or timing views, or on the SRAMs' typical-only models.
+Every figure here is from run signoff-16 (``runs/signoff.rst``) unless
+another run is named. A figure marked *estimate* rests on the partition's
+abstract or timing views, or on the SRAMs' typical-only models.
 
-Release 1.2 (signoff-13) hands over views whose figures differ from the
-ones below. Its partition publishes a clock latency of 206.2 ps at SS,
-160.2 ps at TT and 134.6 ps at FF (197.9, 156.0 and 132.4 ps below), and
-its hand-off is described in ``runs/handoff_signoff-13.rst``. The RTL on
-main, laid out in signoff-14, has a partition of 168.480 x 53.460 um and a
-tile of 351.540 x 179.550 um, publishes 203.2, 157.3 and 131.8 ps, and is
-not signed off (hold on two link inputs and the port registers' spread, see
-``README.rst``). :doc:`clock_report` gives signoff-14's clock figures. The
-link rules, the reset and the registers below are main's.
+Release 1.2 (signoff-13, ``runs/handoff_signoff-13.rst``) was the last
+hand-off before signoff-16. It was built from the RTL before the ready
+protocol repair (``runs/ready_protocol.rst``), with a partition of
+168.912 x 53.460 um in a tile of 352.404 x 179.550 um, and its partition
+publishes a clock latency of 206.2 ps at SS, 160.2 ps at TT and 134.6 ps at
+FF. The link rules, the reset and the registers below are those of the
+current RTL, which signoff-16 laid out.
 
 Outline and pins
 ----------------
 
-The four ``port_pair`` copies (168.912 x 53.460 um each) sit in two rows
+The four ``port_pair`` copies (168.480 x 53.460 um each) sit in two rows
 against the north and south edges, 1.296 um in, with a 70.038 um strip
 between the rows for the crossbar, the allocator and the two route tables,
 and an 11.976 um channel between west and east
@@ -52,42 +50,42 @@ run from east to west. The top's routed DEF gives every position.
    * - North
      - ``global0_*`` (274)
      - M5
-     - x 2.460 to 84.588
+     - x 2.460 to 84.396
      - 0.288 at least
    * - North
      - ``global1_*`` (274)
      - M5
-     - x 86.892 to 169.068
+     - x 86.700 to 168.636
      - 0.288 at least
    * - North
      - ``local_a1_*`` (274)
      - M5
-     - x 183.324 to 265.500
+     - x 182.892 to 264.828
      - 0.288 at least
    * - North
      - ``local_a0_*`` (274)
      - M5
-     - x 267.804 to 349.932
+     - x 267.132 to 349.068
      - 0.288 at least
    * - South
      - ``term0_*`` (274)
      - M5
-     - x 2.460 to 84.588
+     - x 2.460 to 84.396
      - 0.288 at least
    * - South
      - ``term1_*`` (274)
      - M5
-     - x 86.892 to 169.068
+     - x 86.700 to 168.636
      - 0.288 at least
    * - South
      - ``local_b1_*`` (274)
      - M5
-     - x 183.324 to 265.500
+     - x 182.892 to 264.828
      - 0.288 at least
    * - South
      - ``local_b0_*`` (274)
      - M5
-     - x 267.804 to 349.932
+     - x 267.132 to 349.068
      - 0.288 at least
    * - West
      - ``clk``
@@ -151,117 +149,119 @@ parasitics, midway between the early and the late arrival
      - FF max
      - FF skew
    * - ``u_pair_term`` registers
-     - 439.0
-     - 456.7
-     - 26.4
-     - 284.4
-     - 294.2
-     - 20.4
-   * - ``u_pair_ring_a`` registers
-     - 446.3
-     - 464.0
-     - 26.4
-     - 290.5
-     - 300.4
-     - 20.4
-   * - ``u_pair_ring_b`` registers
-     - 438.8
-     - 456.5
-     - 26.4
-     - 284.3
-     - 294.1
-     - 20.4
-   * - ``u_pair_global`` registers
      - 446.2
-     - 463.9
-     - 26.4
-     - 290.5
-     - 300.3
-     - 20.4
+     - 463.5
+     - 30.3
+     - 289.4
+     - 307.3
+     - 31.7
+   * - ``u_pair_ring_a`` registers
+     - 453.9
+     - 471.2
+     - 30.3
+     - 297.9
+     - 315.8
+     - 31.7
+   * - ``u_pair_ring_b`` registers
+     - 445.8
+     - 463.1
+     - 30.3
+     - 289.0
+     - 307.0
+     - 31.7
+   * - ``u_pair_global`` registers
+     - 453.4
+     - 470.7
+     - 30.3
+     - 297.5
+     - 315.4
+     - 31.7
    * - ``u_pair_term`` queue SRAMs (*estimate*)
-     - 446.8
-     - 449.4
-     - 5.2
-     - 289.1
-     - 291.1
-     - 3.6
+     - 455.8
+     - 462.2
+     - 13.4
+     - 295.6
+     - 300.3
+     - 9.6
    * - ``u_pair_ring_a`` queue SRAMs (*estimate*)
-     - 454.1
-     - 456.8
-     - 5.2
-     - 295.2
-     - 297.2
-     - 3.6
+     - 463.5
+     - 469.8
+     - 13.4
+     - 304.1
+     - 308.7
+     - 9.6
    * - ``u_pair_ring_b`` queue SRAMs (*estimate*)
-     - 446.6
-     - 449.2
-     - 5.2
-     - 288.9
-     - 291.0
-     - 3.6
-   * - ``u_pair_global`` queue SRAMs (*estimate*)
-     - 454.0
-     - 456.6
-     - 5.2
+     - 455.4
+     - 461.8
+     - 13.4
      - 295.2
-     - 297.2
-     - 3.6
+     - 299.9
+     - 9.7
+   * - ``u_pair_global`` queue SRAMs (*estimate*)
+     - 463.0
+     - 469.4
+     - 13.4
+     - 303.7
+     - 308.4
+     - 9.6
    * - Top registers
-     - 443.3
-     - 484.5
-     - 69.2
-     - 282.9
-     - 314.4
-     - 50.3
+     - 447.9
+     - 487.2
+     - 64.2
+     - 290.0
+     - 323.0
+     - 51.2
    * - Route tables (*estimate*)
-     - 467.9
-     - 501.5
-     - 67.2
-     - 307.9
-     - 333.6
-     - 51.4
-   * - All 17,838 sinks (*estimate* for max and skew)
-     - 442.7
-     - 501.5
-     - 86.1
-     - 286.9
-     - 333.6
-     - 69.5
+     - 441.3
+     - 443.1
+     - 3.6
+     - 289.1
+     - 294.8
+     - 11.3
+   * - All 17,922 sinks
+     - 449.6
+     - 487.2
+     - 64.2
+     - 293.0
+     - 323.0
+     - 51.2
 
 Every sink is within the specification's 595 ps and the skew over all sinks
-within its 100 ps at both corners. The latest sink at both corners is the
-east route table's SRAM (``u_rt_east.u_store.u_sram/clk``). The two route
-tables hang on copies of leaf buffers, and at SS the west one's SRAM sees
-the edge at 434.3 ps and the east one's at 501.5 ps.
+within its 100 ps at both corners. The latest sink at both corners is a top
+register in the allocator
+(``u_allocator.g_output[7].u_input_arbiter.priority_mask_q[1]_reg``). The
+two route tables' SRAMs are fed by buffer chains of their own
+(``clock_table_*``), and at SS the west one sees the edge at 439.5 ps and
+the east one at 443.1 ps.
 
 The partition publishes its mean register arrival from its own ``clk`` pin as
-its clock latency, 197.9 ps at SS, 156.0 ps at TT and 132.4 ps at FF. Timed
+its clock latency, 203.2 ps at SS, 157.3 ps at TT and 131.8 ps at FF. Timed
 flat at SS, the edge reaches the clock pins of ``u_pair_term`` and
-``u_pair_ring_b`` at 238.9 and 238.7 ps and those of the north row,
-``u_pair_ring_a`` and ``u_pair_global``, at 246.1 and 246.0 ps. At FF the
-south pins see 151.2 and 151.0 ps and the north ones 157.3 and 157.2 ps.
-Each copy's registers and SRAMs then sit 200.2 ps after its pin at SS and
-133.3 ps at FF, within 2.3 ps and 0.9 ps of the published figures. The
-partitions' register means lie 4.5 ps before to 3.0 ps after the top
-registers' mean at SS, and the route tables come 24.6 ps after it on
-average.
+``u_pair_ring_b`` at 240.0 and 239.7 ps and those of the north row,
+``u_pair_ring_a`` and ``u_pair_global``, at 247.7 and 247.4 ps. At FF the
+south pins see 156.4 and 156.1 ps and the north ones 164.8 and 164.6 ps.
+Each copy's registers and SRAMs then sit 206.1 to 206.2 ps after its pin at
+SS and 133.0 to 133.1 ps at FF, within 3.0 ps and 1.3 ps of the published
+figures. The partitions' register means lie 2.1 ps before to 5.9 ps after
+the top registers' mean at SS, and the route tables come 6.6 ps before it
+on average.
 
 Every pin of the clock network meets the SDC's clock-path slew limit of
-80 ps in both modes, at worst 78.7 ps at SS, 77.8 ps at TT and 79.3 ps at
-FF (``make check-clock-slew``). The worst pins are the partitions' root
-buffer inputs, which lie about 120 um of wire inside each partition from
-its ``clk`` pin, with 0.7 ps of margin at FF.
+80 ps in both modes, at worst 70.1 ps at SS, 63.8 ps at TT and 62.1 ps at
+FF (``make check-clock-slew``). The worst pin at every corner is the input
+of the top's leaf buffer ``clkbuf_leaf_57_clk_regs``, with 9.9 ps of margin
+at SS.
 
 The link ports carry no skew budget against the neighbours, so the die must
 align our mean sink arrival with theirs. The port budgets count from the
-register nearest our mean, 442.7 ps at SS. With the neighbouring tiles and
+register nearest our mean, 449.6 ps at SS. With the neighbouring tiles and
 PHY adapters at 595 ps mean insertion at SS, the die's tree must deliver
-``clk`` to our pin 595 - 442.7 = 152.3 ps later than to the neighbours' clock
-pins. At FF our mean is 286.9 ps, and the die's offset there must equal the
-neighbours' FF mean less 286.9 ps. The link registers sit in the partitions,
-whose register means lie 3.9 ps before to 3.6 ps after our mean at SS and
-2.6 ps before to 3.6 ps after it at FF. The 2,590 port registers lie within
-21.3 ps of our mean at SS and 19.2 ps at FF, inside the specification's
+``clk`` to our pin 595 - 449.6 = 145.4 ps later than to the neighbours' clock
+pins. At FF our mean is 293.0 ps, and the die's offset there must equal the
+neighbours' FF mean less 293.0 ps. The link registers sit in the partitions,
+whose register means lie 3.8 ps before to 4.3 ps after our mean at SS and
+4.0 ps before to 4.8 ps after it at FF. The 2,590 port registers lie within
+16.6 ps of our mean at SS and 17.5 ps at FF, inside the specification's
 25 ps (``make check-port-registers``). Flat timing of the link ports
 against their budgets counts each register's own arrival and passes (see
 below).
@@ -269,9 +269,10 @@ below).
 Note that ``group_switch_func.sdc`` in the hand-off is written on the
 partition's timing model, which has no registers of its own. Its reference
 register is therefore the one nearest the mean of the top's registers
-(*estimate*, 443.3 ps at SS and 282.9 ps at FF by the top's command),
-0.6 ps after the flat mean at SS and 4.0 ps before it at FF. A die that times the
-tile on the views must move the budgets' reference to the flat mean.
+(*estimate*, 447.9 ps at SS and 290.0 ps at FF by the top's command),
+1.7 ps before the flat mean at SS and 3.1 ps before it at FF. A die that
+times the tile on the views must move the budgets' reference to the flat
+mean.
 
 Port budgets
 ------------
@@ -280,9 +281,10 @@ The budgets are external delays at SS against our mean clock arrival. An
 input delay is the time the outside takes up to our pin, and an output delay
 the time it needs after our pin. Every minimum is 0 ps. The SDCs in
 ``build/handoff`` hold them per mode with the reference register resolved.
-Every link input and output is registered at the partition's edge with only
-a port buffer between pin and flop. Inputs are driven by the equivalent of
-``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
+Every link input and output is registered at the partition's edge. Between
+pin and flop there is a port buffer and, on 111 of the partition's link
+inputs, one or two delay cells that its routing ECO added for hold. Inputs
+are driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -340,21 +342,25 @@ netlists and extracted parasitics of both levels
      - Setup at SS
      - Hold at FF
    * - Partition, its own command
-     - +16.1
-     - +9.3
+     - +10.9
+     - +8.4
    * - Top on the partition's views (*estimate*)
-     - +8.9
-     - +6.0
+     - +16.1
+     - +1.4
    * - Tile, flat
-     - +8.5
-     - +6.0
+     - +12.5
+     - +1.4
 
-The worst setup path is the same on the views and flat. It crosses from
-``u_pair_ring_a``'s ``request_port[21]`` register into the allocator's
-entry counter ``u_allocator.g_output[2].g_region[1].g_entry.wait_count_q[5]_reg``.
-The worst hold path is also the same on both, a scan path inside the
-crossbar from ``u_crossbar.g_output[1].data_q[8]_reg`` into the scan input
-of ``u_crossbar.g_output[0].data_q[35]_reg``.
+On the views the worst setup path crosses from ``u_pair_global``'s
+``request_port[13]`` register into the allocator's entry register
+``u_allocator.g_output[4].g_region[1].g_entry.entry_taken_q_reg``, and flat
+the same path reads +12.8 ps. The worst flat setup path is an AHB-Lite
+input, from ``ahb_hwdata[14]`` into ``u_regs.stage_hi_q[14]_reg``. It reads
++17.5 ps on the views, because the views' reference register at SS
+(``u_regs.err_q[15]_reg``, see Clock) sees its late edge 5.0 ps before the
+flat one. The worst hold path is the same on both, a scan path from the
+crossbar's ``u_crossbar.g_output[6].data_q[79]_reg`` into the scan input of
+the west route table's ``u_rt_west.lookup_ack[0]_reg``.
 
 Timing views against flat
 -------------------------
@@ -368,18 +374,19 @@ signoff-7's routed top the two crossing paths that had disagreed most with
 flat timing read within 0.6 ps of it on the new views, where the old views
 had been 27.5 and 83.0 ps off.
 
-In signoff-11 the views and flat timing find the same worst setup path, at
-+8.9 and +8.5 ps (above). ``runs/model_compare_signoff-11.rst`` times the
-top's worst crossing paths on the views and again flat, at SS and FF. Setup
-at SS agrees within 0.6 ps on every path compared, and hold at FF within
-1.8 ps. The views are optimistic in two places. Hold at SS on paths out of
-a partition reads 22 to 29 ps better on the views than flat, and setup at FF
-on the request paths out of a partition 10 to 13 ps better. Both come from
-the spread between an output's early and late arrival, which one table per
-arc cannot hold. Neither corner is the one that binds there (hold binds at
-FF, setup at SS), but paths between the partitions and the top's allocator
-and route tables should still be signed off flat, with the partition's
-netlist and SPEF from the hand-off. ``runs/model_compare_signoff-7.rst``
+``runs/model_compare_signoff-16.rst`` times the top's worst crossing paths
+of signoff-16 on the views and again flat, at SS and FF. Setup at SS reads
+about 3 ps better on the views than flat on the paths into the top (the
+worst, out of ``u_pair_global`` into the allocator, +16.1 ps on the views
+and +12.8 ps flat) and about 3 ps worse on the paths out of it. Hold at FF
+agrees within 4.3 ps. The views are optimistic in two places. Hold at SS on
+the request paths out of a partition reads about 18 to 19 ps better on the
+views than flat, and setup at FF on the request paths 14 to 15 ps better.
+Both come from the spread between an output's early and late arrival, which
+one table per arc cannot hold. Neither corner is the one that binds there
+(hold binds at FF, setup at SS), but paths between the partitions and the
+top's allocator and route tables should still be signed off flat, with the
+partition's netlist and SPEF from the hand-off. ``runs/model_compare_signoff-7.rst``
 compares the old views, which the die should no longer use.
 
 Power
@@ -387,9 +394,10 @@ Power
 
 The supply nets are ``VDD`` and ``VSS`` at 0.63 V at SS. The die's M8 grid
 must run east and west with rows of each net at most 10.8 um apart, one for
-each M7 strap pitch, landing on every M7 strap it crosses. The tile's drop
-grows with the square of that pitch: rows 21.6 um apart pass with almost no
-margin, and rows 50 um apart give 12% on VDD (``runs/ir_straps.rst``).
+each M7 strap pitch, landing on every M7 strap it crosses. The drop grows
+steeply with that pitch. In the sweep of ``make check-ir-sum``, rows 21.6 um
+apart leave the top's share at 1.97% on VDD against its 2.0%, and rows
+50 um apart take the summed drop on VDD to 12.1%.
 
 .. list-table::
    :header-rows: 1
@@ -398,34 +406,34 @@ margin, and rows 50 um apart give 12% on VDD (``runs/ir_straps.rst``).
    * - Item
      - Value
    * - Partition power at SS on the ``workload`` run (*estimate*)
-     - 40.86 mW, of which 30.10 mW is its four queue SRAMs
+     - 40.90 mW, of which 30.11 mW is its four queue SRAMs
    * - Top's own cells and route tables (*estimate*)
-     - 20.14 mW, of which 11.68 mW is the two route tables and 8.47 mW
+     - 20.19 mW, of which 11.68 mW is the two route tables and 8.50 mW
        the top's own cells
    * - Tile, four partitions and the top (*estimate*)
-     - 183.6 mW
+     - 183.8 mW
    * - Current per rail (*estimate*)
-     - 291 mA for the tile, 64.9 mA into each partition's M6 pins and
+     - 292 mA for the tile, 64.9 mA into each partition's M6 pins and
        32.0 mA for the top's own cells and route tables
    * - Static IR-drop limit per rail at SS
      - 3% (18.9 mV), shared as 1.0% inside a partition and 2.0% at the top
    * - Drop inside a partition (*estimate*)
-     - 0.43% (VDD), 0.77% (VSS)
+     - 0.43% (VDD), 0.59% (VSS)
    * - Drop at the top, by its command (*estimate*)
-     - 4.30% (VDD), 4.15% (VSS), at a partition's one-node load
+     - 4.31% (VDD), 4.15% (VSS), at a partition's one-node load
    * - Drop at the top from M8 rows 10.8 um apart (``make check-ir-sum``,
        *estimate*)
-     - 1.20% (VDD), 1.05% (VSS)
+     - 1.215% (VDD), 1.063% (VSS)
    * - Summed over both levels (``make check-ir-sum``, *estimate*)
-     - 1.63% (VDD), 1.82% (VSS)
+     - 1.643% (VDD), 1.656% (VSS)
 
 Power and current come from each level's sign-off command on the
 ``workload`` run, with the SRAMs' power from their typical-only models. The
-top's command counts each partition copy with the 40.86 mW of the
+top's command counts each partition copy with the 40.90 mW of the
 partition's own run, so its total is the tile's.
 
 The top's IR-drop analysis loads that current too, but it puts each copy's
-whole current on one M1 node at the copy's centre, and the 4.30% and 4.15%
+whole current on one M1 node at the copy's centre, and the 4.31% and 4.15%
 are the drop into those four nodes (``runs/ir_partition_nodes.rst``). A
 partition draws its current through its M6 pins over its whole outline.
 ``make check-ir-sum`` therefore solves the top's M6 and M7 straps, the
@@ -437,7 +445,7 @@ out the drop along them. With sources at assumed landing points of the
 die's M8 rows, the command read 10.27% (VDD) and 24.60% (VSS) on
 signoff-8's build (run ir-probe-1), a figure dominated by the one-node
 loads. The die's drop up to the landing points is not part of the 3%. The
-figures above are from signoff-11's layout.
+figures above are from signoff-16's layout.
 
 Reset
 -----
@@ -523,19 +531,19 @@ stage, and a chain of odd length delivers its input inverted.
    * - Chains
      - Flops
      - Order file
-   * - j = 0, 1, 3, 4, 6 of each copy
-     - 487
-     - ``scan_chains_port_pair.txt``
-   * - j = 2, 5, 7 of each copy
+   * - j = 0 to 6 of each copy
      - 488
      - ``scan_chains_port_pair.txt``
+   * - j = 7 of each copy
+     - 489
+     - ``scan_chains_port_pair.txt``
    * - 32 to 35
-     - 552
+     - 567
      - ``scan_chains_group_switch.txt``
 
 The order files go out in ``build/handoff`` with the netlists they belong
 to. Every chain shifts through the routed netlists of both levels
-(``make check-scan``), with 22,212 bits compared and 0 failures.
+(``make check-scan``), with 22,752 bits compared and 0 failures.
 ``runs/scan_chains_*.txt`` are the copies from run signoff-1, with an older
 order and the top's old length.
 
@@ -620,12 +628,12 @@ the abstract check (``make check-abstract``) on the LEF that goes out.
    * - ``scan_chains_port_pair.txt``, ``scan_chains_group_switch.txt``
      - the chain order of each level
 
-The views of release 1.1 were built by ``make handoff`` from signoff-11's
-clean build, and the abstract check passed on them. Read back from
+The views of signoff-16 were built by ``make handoff`` from that run's
+build folder, and the abstract check passed on them. Read back from
 ``build/handoff`` alone (``make handoff-readback``), both levels gave the
-sign-off command's figures in ``func``, and in ``shift`` the partition's
-setup differed by 2.0 ps (``runs/handoff_signoff-11.rst``). The partition's
-abstract, views and netlist are release 1.0's byte for byte.
+sign-off command's setup and hold in ``func`` at SS. In ``shift`` the
+top's setup read 2.7 ps less than the command's, and the partition's setup
+and hold differed by 0.2 ps (``runs/handoff_signoff-16.rst``).
 
 OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so
 a die that times ``shift`` must hold ``SE`` at 0 on the tile's clock gates
@@ -635,7 +643,9 @@ untimed.
 Open items
 ----------
 
-These items are open in signoff-11 and listed in ``signoff/pending``:
+In signoff-16 the partition's sign-off command passes. The top's command is
+open only on the three ``tool:`` rows of ``signoff/pending``, where its
+method does not fit this design:
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +655,7 @@ These items are open in signoff-11 and listed in ``signoff/pending``:
      - Figure
      - Cause
    * - Top IR drop (``tool:`` rows, *estimate*)
-     - 4.30% (VDD) and 4.15% (VSS) against the top's 2.0%
+     - 4.31% (VDD) and 4.15% (VSS) against the top's 2.0%
      - The top's command loads each partition copy's whole current on one
        M1 node at the copy's centre (``runs/ir_partition_nodes.rst``).
        ``make check-ir-sum`` stands in for it (see Power), and holds only
