@@ -305,7 +305,10 @@ design's own bench alone, against 85% and 70% needed::
       survivors: 5, 11, 25 (all), 99, 104, 109 (control)
 
 104 is the mutant argued equivalent above. The command does not prove it
-equivalent and counts it as a survivor. 99 (the AHB-Lite command capture)
-and 109 (a crossbar gate's reset term) still need better tests. The
+equivalent and counts it as a survivor. 99 (the AHB-Lite command capture,
+the earlier 97) and 109 (a crossbar gate's reset term, the earlier 106)
+keep the reasons given above: the first shows only to a master that
+changes ``ahb_hwdata`` during wait states, and the second only on outputs
+that the specification leaves open while ``tx_valid`` is low. The
 partition's command caught 29 of 30 and 19 of 20, with 6 (a clock gate's
 test enable) and 102 (a queue's read-slot enable) surviving.
