@@ -595,6 +595,17 @@ the tree and its repair.
      - 0
      - top 23,061 cells, 3,058.3 um2
      - ``signoff.rst``
+   * - signoff-17
+     - 28bc052 (documents only after f6eccd6); ``make signoff RECORD=1 THREADS=8`` in a clean clone with an empty build folder, 8 threads
+     - both
+     - GDS; the same verdicts and recorded figures as signoff-16, DEFs and netlists equal byte for byte
+     - partition +10.9, top +16.1 (command); flat +12.5
+     - 0
+     - partition +8.4, top +1.4; flat +1.4
+     - 0
+     - 0
+     - top 23,061 cells, 3,058.3 um2
+     - ``signoff.rst``
    * - probe-1
      - 2021dc4 with ``-skip_buffer_removal`` in ``eco.tcl`` (77d9969), 6 threads
      - ``port_pair``
